@@ -1,0 +1,458 @@
+Leery-DLA interface
+===================
+
+Leery-DLA is the DECIMAL128 lane array of the analytics query accelerator.
+Software loads columns of signed 128-bit integers into tiles over the
+ingress stream, issues commands over AHB-Lite, and reads results back over
+the egress stream. This page specifies what is seen at the ports and in the
+registers of the top (``leery_dla``) and of the lane partition
+(``dla_lane``), fully enough to verify the design from. Sizes and timing
+budgets are derived in the plan.
+
+Data
+----
+
+A value is a signed 128-bit two's-complement integer. A column carries one
+decimal scale from 0 to 38, so the value 12.345 at scale 3 is stored as the
+integer 12345. The array holds four tiles, each of 2,048 rows:
+
+==== ==== ===================================================
+code tile use
+==== ==== ===================================================
+0    A    operand or result
+1    B    operand or result
+2    R    operand or result
+3    T    powers of ten and reciprocals, written only by LOAD
+==== ==== ===================================================
+
+Row ``r`` of a tile lives in lane ``r mod 8`` at entry ``r div 8``. Every
+lane has its own 256-entry SRAM for each tile.
+
+The sequencer keeps a scale for each tile. All four scales are 0 after a core
+reset. A LOAD sets the scale of its tile, and each arithmetic command sets
+the scale of its destination as given in the command table.
+
+Operations
+----------
+
+Arithmetic works on whole rows of a tile, starting at row 0. ``X`` is a row
+of the tile named by SRC_X, ``Y`` the same row of SRC_Y, and the result goes
+to the same row of DST. ``sX`` and ``sY`` are the tiles' scales.
+
+======= ==== =============================================== ==================== ================
+op      code result per row                                  destination scale    rule on scales
+======= ==== =============================================== ==================== ================
+ADD     0    X + Y                                           sX                   sX = sY
+SUB     1    X - Y                                           sX                   sX = sY
+CMP     2    -1, 0 or +1, the sign of the exact X - Y        0                    sX = sY
+ALIGN   3    X * 10^K                                        sX + K               sX + K <= 38
+MUL     4    X * Y                                           sX + sY              sX + sY <= 38
+RESCALE 5    X / 10^K, rounded half up on the magnitude      sX - K               K <= sX
+MULR    6    (X * Y) / 10^K, rounded half up                 sX + sY - K          K <= sX + sY, result <= 38
+DIV     7    X / Y, truncated toward zero                    sX - sY              sY <= sX
+MOD     8    X - Y * trunc(X / Y), which has the sign of X   sX                   sX = sY
+LOAD    9    fills tile DST from the ingress stream          K                    K <= 38
+STORE   10   sends tile SRC_X on the egress stream           unchanged            none
+======= ==== =============================================== ==================== ================
+
+Codes 11 to 15 are illegal.
+
+Results are exact. A result that lies outside -2^127 to 2^127 - 1 sets the
+overflow flag, and the row is written as 0. MUL and ALIGN check the full
+256-bit product. MULR does not check the product: it rescales all 256 bits
+of it and checks only the rounded quotient, so that 10^29 * 10^10 at K = 10
+gives 10^29. RESCALE never overflows. CMP never overflows, because it takes
+the sign of the 129-bit difference, so CMP of 2^127 - 1 and -1 gives +1.
+
+Rounding works on magnitudes. With ``n = |v|`` (where ``|-2^127|`` is the
+unsigned 2^127) and ``d = 10^K``, let ``q = floor(n / d)`` and
+``r = n - q * d``. The rounded magnitude is ``q + 1`` when ``2r >= d`` and
+``q`` otherwise, and the sign of ``v`` is then restored. Ties therefore go
+away from zero, as SQL ROUND does:
+
+============ === ======
+value        K   result
+============ === ======
+15           1   2
+-15          1   -2
+25           1   3
+-25          1   -3
+5            1   1
+-5           1   -1
+14           1   1
+-14          1   -1
+============ === ======
+
+DIV and MOD by zero set the divide-by-zero flag and write 0. DIV of -2^127
+by -1 sets the overflow flag and writes 0. MOD of -2^127 by -1 is 0 and sets
+no flag.
+
+Flags are counted per row, and a row that sets no flag is written with its
+result. The flags of a command are the OR over all its rows and lanes.
+
+Table T
+-------
+
+ALIGN, RESCALE and MULR read the table in tile T. Software loads it once
+after a core reset, with the same contents in every lane. For K from 0 to
+38, each lane's T holds:
+
+============= =========================================================
+entry         contents
+============= =========================================================
+K             10^K
+64 + K        the reciprocal M_K
+128 + K       the shift S_K in bits 7:0, all other bits 0
+============= =========================================================
+
+``S_0 = 127`` and ``M_0 = 2^127``. For K >= 1, with ``b`` the bit length of
+10^K (so that 2^(b-1) < 10^K < 2^b), ``S_K = 127 + b`` and
+``M_K = floor(2^S_K / 10^K)``, which lies between 2^127 and 2^128. Then
+``floor(n * M_K / 2^S_K)`` is ``floor(n / 10^K)`` or one less, for every
+``n < (2^127 + 1) * 10^K``, so that one correction step gives the exact
+quotient. For example ``S_1 = 131`` and ``M_1 = 0xCCCC...CCCC`` (128 bits).
+The other entries of T are not read. With other contents in the entries that
+are read, the results of ALIGN, RESCALE and MULR are not specified.
+
+Commands
+--------
+
+A command is one 32-bit write to the CMD register:
+
+======= ====== ===========================================================
+bits    field  meaning
+======= ====== ===========================================================
+3:0     OP     operation code
+4       RSVD   reserved, written as 0
+6:5     SRC_X  first source tile, or the tile of a STORE
+8:7     SRC_Y  second source tile
+10:9    DST    destination tile, or the tile of a LOAD
+16:11   K      power of ten (ALIGN, RESCALE, MULR) or the scale (LOAD)
+28:17   COUNT  rows (arithmetic) or beats (LOAD, STORE)
+31:29   --     ignored, written as 0
+======= ====== ===========================================================
+
+Fields that an operation does not use are ignored. A command is illegal when
+any of these holds:
+
+- OP is 11 to 15, or RSVD is 1;
+- COUNT is 0, or above 2,048 for arithmetic, 512 for LOAD and STORE of A,
+  B or R, or 256 for LOAD of T;
+- DST is T, or equal to SRC_X, for arithmetic;
+- SRC_Y equals SRC_X or DST, for ADD, SUB, CMP, MUL, MULR, DIV and MOD;
+- SRC_X is T for ALIGN, RESCALE and MULR, or SRC_Y is T for MULR;
+- K is above 38 for ALIGN, RESCALE, MULR and LOAD;
+- the rule on scales in the operation table fails.
+
+An illegal command completes at once. It sets the ILLEGAL flag, writes
+nothing and changes no scale.
+
+For arithmetic over COUNT rows, every lane works on ``ceil(COUNT / 8)``
+entries. In the last entry, lane ``l`` takes part only when
+``l < COUNT mod 8`` or ``COUNT mod 8 = 0``. A lane that does not take part
+steps in lockstep, writes nothing and raises no flag, so rows at and beyond
+COUNT keep their contents.
+
+Order of execution
+------------------
+
+Commands leave the command FIFO in the order in which they were written. The
+command at the head waits until every tile that it names (SRC_X, SRC_Y and
+DST, whether used or not) is free and its unit is free: the ingress for a
+LOAD, the egress for a STORE, and the lanes for arithmetic. It then holds
+those tiles until it completes, and the next command may start. So:
+
+- Two commands that name a common tile run one after the other, in the order
+  written. The later one sees every row that the earlier one wrote.
+- Commands that name no common tile and use different units may run at the
+  same time, and may complete in either order. Their results are the same as
+  if they had run one after the other.
+- At most one LOAD, one STORE and one arithmetic command run at a time.
+
+Arithmetic rates
+----------------
+
+Every lane takes the same number of cycles for every entry of an operation,
+whatever the data. At ``MUL_BITS`` = 16 the cycles per entry are at most:
+
+===================== ==============
+op                    cycles / entry
+===================== ==============
+ADD, SUB, CMP         1
+ALIGN, MUL            12
+RESCALE               36
+MULR                  56
+DIV, MOD              80
+===================== ==============
+
+ADD over a full tile (2,048 rows) completes within 273 core cycles of its
+issue, which is at least 7.5 rows per cycle. In each lane, ADD, SUB and CMP
+take at most 6 cycles from the read of a source entry to the write of its
+result.
+
+Streams
+-------
+
+Both streams are AXI4-Stream with 512-bit data, no TKEEP and no TSTRB. A
+beat's quarter ``q`` is ``tdata[128q+127:128q]``. A beat is transferred in a
+cycle in which TVALID and TREADY are both 1.
+
+Ingress
+~~~~~~~
+
+A LOAD of COUNT beats into tile A, B or R writes beat ``2n`` into entry
+``n`` of lanes 0 to 3 (quarter ``q`` to lane ``q``) and beat ``2n+1`` into
+entry ``n`` of lanes 4 to 7 (quarter ``q`` to lane ``4+q``), so that the rows
+arrive in order, four to a beat. A LOAD into T writes beat ``n`` into entry
+``n`` of every lane, lane ``l`` taking quarter ``l mod 4``, so software sends
+each table entry in all four quarters.
+
+``s_axis_tready`` is 1 only while a LOAD is running or the ingress is
+discarding a packet. The LOAD's packet begins with the first beat after the
+LOAD starts, and the LOAD completes on the beat with ``s_axis_tlast``:
+
+- ``tlast`` on beat COUNT - 1: the normal case.
+- ``tlast`` earlier: the LOAD completes with the LOAD_SHORT flag, and the
+  entries after the last beat keep their contents.
+- no ``tlast`` by beat COUNT - 1: the following beats are accepted and
+  dropped up to and including the one with ``tlast``, and the LOAD completes
+  with the LOAD_LONG flag. The tile address never wraps.
+
+Egress
+~~~~~~
+
+A STORE of COUNT beats from any tile sends beat ``2n`` from entry ``n`` of
+lanes 0 to 3 and beat ``2n+1`` from entry ``n`` of lanes 4 to 7, in the same
+layout as a LOAD, with ``m_axis_tlast`` on beat COUNT - 1. The STORE
+completes when that beat is transferred. ``m_axis_tvalid`` may fall between
+beats. Once it is 1, it stays 1 with ``tdata`` and ``tlast`` unchanged until
+the beat is transferred, except in a core reset.
+
+AHB-Lite registers
+------------------
+
+The registers are 32 bits wide, on ``fabric_clk``. Every transfer with
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` at 1 is taken, with no
+wait state. ``ahb_hburst`` and ``ahb_hprot`` are ignored. A transfer whose
+``ahb_hsize`` is not 2 (a word) or whose ``ahb_haddr[1:0]`` is not 0 gets an
+ERROR response, and so does a write to CMD while STATUS.CMD_READY is 0. An
+ERROR response takes two cycles, as AHB-Lite requires, and changes nothing.
+Reads of unused addresses return 0 and writes to them, and to read-only
+registers, are ignored.
+
+====== ========== ====== ====================================================
+offset name       access contents
+====== ========== ====== ====================================================
+0x000  ID         RO     0x444C_4101
+0x004  CTRL       RW     control bits
+0x008  STATUS     RO     state
+0x00C  CMD        WO     command, pushed into the command FIFO; reads 0
+0x010  FLAGS      W1C    sticky flags of completed commands
+0x014  DONE_COUNT RO     bits 15:0, commands completed, modulo 2^16
+0x018  OP_CYCLES  RO     bits 23:0, core cycles of the last completed command
+0x020  --         RO     reserved for per-lane flags, reads 0
+====== ========== ====== ====================================================
+
+CTRL:
+
+==== ============== ==============================================================
+bit  name           meaning
+==== ============== ==============================================================
+0    UPSTREAM_RESET 1 when the upstream engine is reset with the core, so that the
+                    ingress does not discard a packet after a core reset
+1    EGRESS_RELEASE 1 ends an egress hold after a core reset (see Resets)
+2    --             reserved for the rounding mode, reads 0
+==== ============== ==============================================================
+
+STATUS:
+
+===== =============== =======================================================
+bits  name            meaning
+===== =============== =======================================================
+0     BUSY            commands have been accepted and not completed
+1     CMD_READY       a CMD write will be accepted
+2     CORE_RESET      the core side is in reset
+3     EGRESS_HOLD     the egress holds ``m_axis_tvalid`` at 0 after a reset
+4     INGRESS_DROP    the ingress is discarding the rest of an interrupted packet
+11:8  OUTSTANDING     commands accepted and not completed (0 to 15)
+===== =============== =======================================================
+
+FLAGS, each set by a completed command and cleared by writing 1:
+
+==== =========== ==========================================================
+bit  name        set when
+==== =========== ==========================================================
+0    OVF         a row overflowed
+1    DBZ         a row divided by zero
+2    ILLEGAL     the command was illegal
+3    LOAD_SHORT  a LOAD's packet ended early
+4    LOAD_LONG   a LOAD's packet ran past COUNT beats
+5    CMD_LOST    a reset dropped accepted commands that had not completed
+==== =========== ==========================================================
+
+A flag that is set and cleared in the same cycle stays set. The command FIFO
+holds eight commands. CMD_READY is 0 while it is full and while either half
+of it is in reset. DONE_COUNT, OP_CYCLES, FLAGS and STATUS follow the core a
+few cycles late, because they cross from ``core_clk``. Software waits for a
+command by polling BUSY or DONE_COUNT. OP_CYCLES counts from the cycle in
+which the command is issued to the cycle in which its last completion
+reaches the sequencer, and holds 0 for an illegal command. It saturates at
+2^24 - 1.
+
+Resets
+------
+
+Both resets are active low and synchronous. ``core_rst_n`` may change at any
+time and is synchronised inside, and it must stay low for at least four
+``core_clk`` cycles. ``fabric_rst_n`` must be released synchronously to
+``fabric_clk``, as AMBA requires of HRESETn, and must stay low for at least
+two ``fabric_clk`` cycles. Every flop has a defined value after each reset,
+except the SRAM contents, which a reset never changes. No port accepts a
+transfer while the logic behind it is in reset.
+
+Core reset alone:
+
+- The running commands end, and their tiles keep whatever was written. All
+  tile scales become 0.
+- The command FIFO is emptied. Commands that were accepted and had not
+  completed are dropped, and FLAGS.CMD_LOST is set if there were any.
+  Completions that had not yet reached the registers are lost.
+- While the core side is in reset, ``s_axis_tready`` and ``m_axis_tvalid``
+  are 0 and CMD writes get an ERROR response. The other registers keep their
+  contents and work as usual.
+- If an ingress packet was open (a beat without ``tlast`` had been accepted
+  and its ``tlast`` had not), the ingress afterwards accepts and drops beats
+  up to and including the next ``tlast``, with STATUS.INGRESS_DROP at 1,
+  unless CTRL.UPSTREAM_RESET is 1. With no packet open, the next packet is
+  taken as the next LOAD's.
+- If an egress packet was open (a beat without ``tlast`` had been
+  transferred), a beat on offer is withdrawn, and with CTRL.EGRESS_RELEASE at
+  0 STATUS.EGRESS_HOLD becomes 1. While it is 1, ``m_axis_tvalid`` stays 0,
+  and a STORE waits. Software makes the receiver drop its open packet, then
+  sets EGRESS_RELEASE, which clears the hold, and clears EGRESS_RELEASE
+  again.
+
+Fabric reset alone:
+
+- The registers return to their reset values (all 0 but ID), the bus takes a
+  transfer in the first cycle after the reset ends, and FLAGS.CMD_LOST is 0.
+- The command FIFO is emptied. The command running in the core completes,
+  but its completion is not counted and its flags are lost.
+- CMD writes get an ERROR response until the core side has seen the reset,
+  which STATUS.CMD_READY shows a few cycles after the reset ends. Register
+  reads and the other writes work from the first cycle.
+- The streams are not affected.
+
+Both resets together return everything to its reset value, including the
+record of open packets, so that after power-up the first packet is taken as
+the first LOAD's.
+
+The command FIFO and the completion crossing are reset as one unit. Each
+side holds its half in reset from its own reset until the other side has
+confirmed that its half entered reset, so a core reset of four cycles also
+empties the fabric half, however the two clocks are aligned.
+
+Ports of the top
+----------------
+
+============================ === ===== ============ ===================================
+port                         dir width clock        function
+============================ === ===== ============ ===================================
+``core_clk``                 in  1                  datapath clock, 1.0 GHz
+``fabric_clk``               in  1                  AHB-Lite clock, 400 MHz, asynchronous
+``core_rst_n``               in  1     (async)      core reset, active low
+``fabric_rst_n``             in  1     fabric_clk   fabric reset, active low
+``s_axis_tdata``             in  512   core_clk     ingress data
+``s_axis_tvalid``            in  1     core_clk
+``s_axis_tready``            out 1     core_clk
+``s_axis_tlast``             in  1     core_clk
+``m_axis_tdata``             out 512   core_clk     egress data
+``m_axis_tvalid``            out 1     core_clk
+``m_axis_tready``            in  1     core_clk
+``m_axis_tlast``             out 1     core_clk
+``ahb_hsel``                 in  1     fabric_clk
+``ahb_haddr``                in  12    fabric_clk
+``ahb_htrans``               in  2     fabric_clk
+``ahb_hwrite``               in  1     fabric_clk
+``ahb_hsize``                in  3     fabric_clk
+``ahb_hburst``               in  3     fabric_clk   ignored
+``ahb_hprot``                in  4     fabric_clk   ignored
+``ahb_hwdata``               in  32    fabric_clk
+``ahb_hready``               in  1     fabric_clk
+``ahb_hreadyout``            out 1     fabric_clk
+``ahb_hresp``                out 1     fabric_clk   1 for ERROR
+``ahb_hrdata``               out 32    fabric_clk
+``scan_en``                  in  1                  scan shift enable
+``scan_mode``                in  1                  test mode, bypasses the core reset synchroniser
+``scan_in``                  in  116                scan chain inputs
+``scan_out``                 out 116                scan chain outputs
+============================ === ===== ============ ===================================
+
+Scan chains 12l to 12l + 11 belong to lane ``l``, and chains 96 to 115 to
+the top. In functional use ``scan_en`` and ``scan_mode`` are 0.
+
+Lane partition
+--------------
+
+``dla_lane`` is one lane. The top places it eight times (``u_lane0`` to
+``u_lane7``) and drives all eight through the same number of spine
+registers, so the lanes run in lockstep. Every lane input and output is a
+flop inside the lane.
+
+========================= === ===== ==================================================
+port                      dir width function
+========================= === ===== ==================================================
+``core_clk``              in  1     clock
+``core_rst_n``            in  1     synchronous reset, active low, from the top's reset pipeline
+``cmd_valid``             in  1     one-cycle command strobe
+``cmd_op``                in  5     OP, with RSVD in bit 4
+``cmd_src_x``             in  2     SRC_X
+``cmd_src_y``             in  2     SRC_Y
+``cmd_dst``               in  2     DST
+``cmd_k``                 in  6     K
+``cmd_entries``           in  9     entries to process, 1 to 256
+``cmd_last_en``           in  1     this lane writes the last entry
+``wr_valid``              in  1     tile write strobe
+``wr_tile``               in  2     tile
+``wr_addr``               in  8     entry
+``wr_data``               in  128   data
+``rd_valid``              in  1     tile read strobe
+``rd_tile``               in  2     tile
+``rd_addr``               in  8     entry
+``rd_resp_valid``         out 1     read data valid
+``rd_data``               out 128   read data
+``st_done``               out 1     one-cycle pulse when a command completes
+``st_ovf``                out 1     overflow in this lane, valid with ``st_done``
+``st_dbz``                out 1     divide by zero in this lane, valid with ``st_done``
+``st_illegal``            out 1     illegal command, valid with ``st_done``
+``scan_en``               in  1     scan shift enable
+``scan_mode``             in  1     test mode
+``scan_in``               in  12    scan chain inputs
+``scan_out``              out 12    scan chain outputs
+========================= === ===== ==================================================
+
+The lane's rules:
+
+- ``cmd_valid`` is taken when the lane is idle, and ignored while a command
+  runs, that is until its ``st_done``. The lane takes the command's fields in
+  the cycle of ``cmd_valid``.
+- The lane executes arithmetic (OP 0 to 8) on its ``cmd_entries`` entries,
+  with the results and flags above. The lane does not check tiles, counts or
+  scales, which the top has done. It does check OP: RSVD at 1 or OP above 8
+  gives ``st_done`` with ``st_illegal``, and nothing is written.
+- ``st_ovf``, ``st_dbz`` and ``st_illegal`` are 0 when ``st_done`` is 0.
+- ``st_done`` comes after the command's last tile write, so a read issued in
+  the cycle of ``st_done`` sees every result. For one entry of ADD, SUB or
+  CMP it comes at most 8 cycles after ``cmd_valid``: one cycle for the
+  command register, at most six from the tile read to the result write, and
+  one for the register of ``st_done``.
+- A tile write takes ``wr_data`` into entry ``wr_addr`` of tile ``wr_tile``.
+  A read written in the next cycle or later sees it.
+- ``rd_resp_valid`` and ``rd_data`` follow ``rd_valid`` by exactly three
+  cycles.
+- The top gives the write port, the read port and the running command
+  different tiles. Where two of them meet on one tile in one cycle, the write
+  port wins, then the read port, and the loser's access is lost (a lost read
+  returns unspecified data with ``rd_resp_valid`` at 1).
+- After ``core_rst_n`` is 0 for one cycle, the lane is idle with all outputs
+  at 0.
