@@ -136,8 +136,8 @@ Fields that an operation does not use are ignored. A command is illegal when
 any of these holds:
 
 - OP is 11 to 15, or RSVD is 1;
-- COUNT is 0, or above 2,048 for arithmetic, 512 for LOAD and STORE of A,
-  B or R, or 256 for LOAD of T;
+- COUNT is 0, or above 2,048 for arithmetic, 512 for a STORE or a LOAD of
+  A, B or R, or 256 for a LOAD of T;
 - DST is T, or equal to SRC_X, for arithmetic;
 - SRC_Y equals SRC_X or DST, for ADD, SUB, CMP, MUL, MULR, DIV and MOD;
 - SRC_X is T for ALIGN, RESCALE and MULR, or SRC_Y is T for MULR;
