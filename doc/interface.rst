@@ -158,7 +158,8 @@ Order of execution
 
 Commands leave the command FIFO in the order in which they were written. The
 command at the head waits until every tile that it names (SRC_X, SRC_Y and
-DST, whether used or not) is free and its unit is free: the ingress for a
+DST, whether used or not), and T for ALIGN, RESCALE and MULR, which read the
+table, is free and its unit is free: the ingress for a
 LOAD, the egress for a STORE, and the lanes for arithmetic. It then holds
 those tiles until it completes, and the next command may start. So:
 
