@@ -347,7 +347,11 @@ module lane_booth #(
         S_IDLE: begin
           if (start) begin
             state_q      <= S_PASS;
-            phase_q      <= (op == OP_RESCALE) ? PH_RECIP : PH_PRODUCT;
+            if (op == OP_RESCALE) begin
+              phase_q <= PH_RECIP;
+            end else begin
+              phase_q <= PH_PRODUCT;
+            end
             run_a_q      <= 1'b1;
             pass_count_q <= COUNT_BITS'(SHORT_PASSES - 1);
           end
