@@ -174,15 +174,17 @@ Arithmetic rates
 ----------------
 
 Every lane takes the same number of cycles for every entry of an operation,
-whatever the data. At ``MUL_BITS`` = 16 the cycles per entry are at most:
+whatever the data. The multiply rates follow the lane's sizing parameter
+``MUL_BITS``, the multiplier bits retired per cycle, which is 8. The cycles
+per entry are at most:
 
 ===================== ==============
 op                    cycles / entry
 ===================== ==============
 ADD, SUB, CMP         1
-ALIGN, MUL            12
-RESCALE               36
-MULR                  56
+ALIGN, MUL            20
+RESCALE               44
+MULR                  80
 DIV, MOD              80
 ===================== ==============
 

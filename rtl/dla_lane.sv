@@ -5,7 +5,7 @@
 // outputs clear on either, so that the outputs are 0 after a single reset
 // cycle and a transfer in the first cycle after reset is still taken.
 module dla_lane #(
-  parameter int MUL_BITS = 16
+  parameter int MUL_BITS = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -31,7 +31,7 @@ module dla_lane_tb;
   // Limits of the lane contract
   localparam int ADD_LATENCY_LIMIT = 8;
   localparam int ADD_256_LIMIT = ADD_LATENCY_LIMIT + 255;
-  localparam int RATE_LIMIT [9] = '{1, 1, 1, 12, 12, 36, 56, 80, 80};
+  localparam int RATE_LIMIT [9] = '{1, 1, 1, 20, 20, 44, 80, 80, 80};
   localparam string OP_NAMES [9] = '{"add", "sub", "cmp", "align", "mul", "rescale", "mulr", "div", "mod"};
 
   // Lane ports
