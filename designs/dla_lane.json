@@ -32,7 +32,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/vectors"
     ],
     "plusargs": [
       "+test=workload",

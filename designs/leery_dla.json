@@ -52,7 +52,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/vectors"
     ],
     "plusargs": [
       "+test=workload",
@@ -64,8 +64,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_short",
-      "+test=mix1",
-      "+test=mix2"
+      "+test=mix1 +seed=1",
+      "+test=mix2 +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,4 +1,4 @@
-// Self-checking testbench of the dla_lane partition, driven by tb/vectors/lane_<test>.hex
+// Self-checking testbench of the dla_lane partition, driven by tests/cases/vectors/lane_<test>.hex
 `timescale 1ns / 1ps
 
 module dla_lane_tb;
@@ -563,7 +563,7 @@ module dla_lane_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    path = {"tb/vectors/lane_", test_name, ".hex"};
+    path = {"tests/cases/vectors/lane_", test_name, ".hex"};
     $readmemh(path, vectors);
     if (vectors[0][127:64] !== VECTOR_MAGIC || vectors[0][63:0] > 64'(VECTOR_WORDS)) begin
       $display("ERROR %s is missing or not a lane vector file", path);

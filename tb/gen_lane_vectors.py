@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the vector files of the dla_lane testbench (tb/vectors/lane_*.hex)."""
+"""Writes the vector files of the dla_lane testbench (tests/cases/vectors/lane_*.hex)."""
 
 import pathlib
 import random
@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import dla_model as model  # noqa: E402
 
-OUTPUT = ROOT / "tb" / "vectors"
+OUTPUT = ROOT / "tests" / "cases" / "vectors"
 
 WORD_MASK = (1 << 128) - 1
 INT_MIN = -(1 << 127)
