@@ -1,0 +1,147 @@
+# Leery-DLA implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 8
+CHECKS ?= fatal
+LANE_ABSTRACT_FROM ?= 4_place
+
+KIT := $(FLOW_HOME)/platforms/asap7
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME must point at the OpenROAD flow scripts, which hold the ASAP7 platform)
+endif
+
+export NUM_THREADS CHECKS
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS := yosys
+OPENROAD := openroad -exit -no_init -no_splash
+
+# Sources of each level
+RTL_dla_lane := rtl/dla_lane.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/sram_256x128.sv rtl/clock_gate.sv
+# The top reads the lane's sources too, because the front end parses the black box's body.
+RTL_leery_dla := rtl/leery_dla.sv $(sort $(wildcard rtl/dla_*.sv)) rtl/sync_2ff.sv rtl/reset_sync.sv \
+  $(RTL_dla_lane)
+# The flow reads one SDC a level, with scan_en and scan_mode free, which sources the others.
+SDC_dla_lane := constraints/dla_lane.sdc
+SDC_leery_dla := constraints/leery_dla.sdc
+SDC_FILES = $(sort $(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc))
+
+COMMON := flow/common.tcl flow/kit.tcl
+SETTINGS = flow/$(1)/synthesis.tcl flow/$(1)/physical.tcl
+
+LANE_VIEWS := build/dla_lane/dla_lane.lef build/dla_lane/dla_lane_SS.lib build/dla_lane/dla_lane_FF.lib
+
+.PHONY: all synth place ci ci-flow check-floorplan check-floorplan-ci check-vectors clean FORCE
+all: place
+
+# Kit views
+# Liberty is read from gunzipped copies. The stamp follows the kit's content, so a new
+# kit release unpacks again.
+KIT_LIBS := $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SF][SF]_nldm_2*.lib*) $(KIT)/lib/NLDM/fakeram_256x128.lib
+
+build/kit/stamp: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(KIT_LIBS) | sed 's|$(KIT)/||' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  for lib in $(KIT_LIBS); do \
+	    name=$$(basename $$lib .gz); \
+	    case $$lib in *.gz) gunzip -c $$lib > build/kit/$$name ;; *) cp $$lib build/kit/$$name ;; esac; \
+	  done; \
+	  mv $@.new $@; echo "kit: $(words $(KIT_LIBS)) Liberty files unpacked"; fi
+
+# A stage's stamp holds the hash of its inputs and changes only with their content, so
+# a fresh checkout with new file dates reruns nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "threads $(NUM_THREADS) checks $(CHECKS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage, keeps its log and prints its summary line.
+# $(1) level, $(2) stage, $(3) command
+define run_stage
+	@mkdir -p build/$(1)/logs
+	@echo "$(1) $(2) ..."
+	@LEVEL=$(1) SDC=$(SDC_$(1)) RTL_FILES="$(RTL_$(1))" $(3) > build/$(1)/logs/$(2).log 2>&1 \
+	  || { grep -E "ERROR|Error" build/$(1)/logs/$(2).log | head -20; echo "$(1) $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; }
+	@grep -h "^SUMMARY" build/$(1)/logs/$(2).log
+endef
+
+# Stages of one level
+define level_rules
+build/$(1)/stamps/1_synth: $(RTL_$(1)) flow/1_synth.tcl flow/kit.tcl flow/$(1)/synthesis.tcl build/kit/stamp FORCE
+	$$(stamp)
+build/$(1)/1_synth.v: build/$(1)/stamps/1_synth
+	$$(call run_stage,$(1),1_synth,$(YOSYS) -c flow/1_synth.tcl)
+
+build/$(1)/stamps/2_floorplan: build/$(1)/1_synth.v $(call SDC_FILES,$(1)) flow/2_floorplan.tcl $(COMMON) \
+  $(call SETTINGS,$(1)) flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl $(if $(filter leery_dla,$(1)),$(LANE_VIEWS)) FORCE
+	$$(stamp)
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/2_floorplan
+	$$(call run_stage,$(1),2_floorplan,$(OPENROAD) flow/2_floorplan.tcl)
+
+build/$(1)/stamps/3_scan: build/$(1)/2_floorplan.odb $(call SDC_FILES,$(1)) flow/3_scan.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+build/$(1)/3_scan.odb: build/$(1)/stamps/3_scan
+	$$(call run_stage,$(1),3_scan,$(OPENROAD) flow/3_scan.tcl)
+
+build/$(1)/stamps/4_1_global_place: build/$(1)/3_scan.odb $(call SDC_FILES,$(1)) flow/4_1_global_place.tcl flow/scan_stitch.tcl \
+  flow/port_regions.tcl flow/$(1)/pins.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+build/$(1)/4_1_global_place.odb: build/$(1)/stamps/4_1_global_place
+	$$(call run_stage,$(1),4_1_global_place,$(OPENROAD) flow/4_1_global_place.tcl)
+
+build/$(1)/stamps/4_place: build/$(1)/4_1_global_place.odb $(call SDC_FILES,$(1)) flow/4_place.tcl flow/port_registers.tcl \
+  $(COMMON) $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+build/$(1)/4_place.odb: build/$(1)/stamps/4_place
+	$$(call run_stage,$(1),4_place,$(OPENROAD) flow/4_place.tcl)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global_place $(1)-place
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-scan: build/$(1)/3_scan.odb
+$(1)-global_place: build/$(1)/4_1_global_place.odb
+$(1)-place: build/$(1)/4_place.odb
+endef
+
+$(foreach level,dla_lane leery_dla,$(eval $(call level_rules,$(level))))
+
+# Lane views for the top: LEF and one Liberty file per corner, each corner in its own session
+build/dla_lane/stamps/abstract: build/dla_lane/$(LANE_ABSTRACT_FROM).odb $(call SDC_FILES,dla_lane) flow/abstract.tcl \
+  $(COMMON) $(call SETTINGS,dla_lane) FORCE
+	$(stamp)
+$(LANE_VIEWS) &: build/dla_lane/stamps/abstract
+	$(call run_stage,dla_lane,abstract_SS,CORNER=SS SOURCE=$(LANE_ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,dla_lane,abstract_FF,CORNER=FF SOURCE=$(LANE_ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl)
+
+.PHONY: dla_lane-abstract
+dla_lane-abstract: $(LANE_VIEWS)
+
+# Both levels
+synth: build/dla_lane/1_synth.v build/leery_dla/1_synth.v
+place: build/dla_lane/4_place.odb $(LANE_VIEWS) build/leery_dla/4_place.odb
+
+# The lane through global placement, with every check fatal
+ci-flow:
+	$(MAKE) CHECKS=fatal build/dla_lane/4_1_global_place.odb
+
+# Checks of every landing
+ci:
+	tests/run_ci.sh
+
+check-floorplan-ci: ci-flow
+	LEVEL=dla_lane $(OPENROAD) flow/check_floorplan.tcl
+
+check-floorplan: place
+	LEVEL=dla_lane ODB=build/dla_lane/4_place.odb $(OPENROAD) flow/check_floorplan.tcl
+	LEVEL=leery_dla $(OPENROAD) flow/check_floorplan.tcl
+
+check-vectors:
+	python3 tb/gen_vectors.py --check
+
+clean:
+	rm -rf build/kit build/dla_lane build/leery_dla

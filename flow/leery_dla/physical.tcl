@@ -1,0 +1,85 @@
+# Top floorplan, scan and placement settings
+
+# Views of hardened blocks
+set extra_lefs {build/dla_lane/dla_lane.lef}
+set extra_liberty_by_corner {SS build/dla_lane/dla_lane_SS.lib FF build/dla_lane/dla_lane_FF.lib}
+
+# Floorplan
+# Eight lanes stand in two rows of four about a horizontal spine. The lane outline (W x H)
+# is read from its abstract. Channels between lanes and at the die edge are 12 um rounded
+# down to the grid (11.664 um in x on 0.432 um, 11.88 um in y on rows), and the spine is
+# 40 um rounded up to rows (40.5 um):
+#   width  = 4 W + 5 x 11.664 = 4 x 135.6 + 58.3 = 600.9 um
+#   height = 2 H + 40.5 + 2 x 11.88 = 2 x 135.5 + 64.3 = 335.3 um, about 1.8 to 1
+# Every lane then lands on the site and track grid.
+set lane_lef [open build/dla_lane/dla_lane.lef]
+regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $lane_lef] -> lane_width lane_height
+close $lane_lef
+
+set channel_x [expr {floor(12.0 / 0.432) * 0.432}]
+set channel_y [expr {floor(12.0 / 0.54) * 0.54}]
+set spine_height [expr {ceil(40.0 / 0.54) * 0.54}]
+set die_width [expr {4 * $lane_width + 5 * $channel_x}]
+set die_height [expr {2 * $lane_height + $spine_height + 2 * $channel_y}]
+set margin_x 0.432
+set margin_y 0.54
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+set spine_bottom [expr {$channel_y + $lane_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+
+# Lanes 0 to 3 west to east below the spine, 4 to 7 above it, mirrored so that their pins
+# on the north edge face the spine
+set lane_sites {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$channel_x + $column * ($lane_width + $channel_x)}]
+  dict set lane_sites $column [list $x $channel_y R0]
+  dict set lane_sites [expr {$column + 4}] [list $x $spine_top MX]
+}
+set macro_orientations {R0 MX}
+set macro_halo 2.0
+
+# Pins
+# Streams at the spine ends on M4 and M6, the rest on the south edge near the southwest
+# corner on M5 and M7
+set pin_groups [list \
+  ingress west  $spine_bottom $spine_top {s_axis_*} {M4 M6} \
+  egress  east  $spine_bottom $spine_top {m_axis_*} {M4 M6} \
+  control south 0.0 [expr {$channel_x + $lane_width}] {core_clk fabric_clk core_rst_n fabric_rst_n ahb_* scan_*} {M5 M7}]
+
+# Power grid
+# M1 and M2 rails, M5 and M6 straps where the top has cells, M7 straps over everything that
+# land on the lanes' M6 pins, and M8 and M9, which carry power only. The spine's M6 straps
+# stay out of the stream register zones.
+set pdn_rail_width 0.018
+set pdn_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0}
+set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set pdn_m7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
+set pdn_m8 {-width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0}
+set pdn_m9 {-width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0}
+set pdn_pin_layer M9
+set tap_distance 25
+
+# Scan
+# Chains 0 to 95 pass through the lanes on their own ports. The top stitches 96 to 115,
+# with 114 and 115 on fabric_clk as the SDC times them.
+set scan_chain_plan [dict create core_clk {} fabric_clk {114 115}]
+for {set chain 96} {$chain < 114} {incr chain} {
+  dict lappend scan_chain_plan core_clk $chain
+}
+set scan_chain_max 400
+set async_inputs {core_rst_n}
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set place_density 0.55
+
+# Stream registers stand within 20 um of their pins, in zones at the spine ends.
+set port_register_distance 20.0
+set registered_ports {s_axis_* m_axis_*}
+set stream_zone 16.0
+set port_register_regions [list \
+  ingress_ports [list $margin_x $spine_bottom [expr {$margin_x + $stream_zone}] $spine_top] {s_axis_*} \
+  egress_ports [list [expr {$die_width - $margin_x - $stream_zone}] $spine_bottom [expr {$die_width - $margin_x}] $spine_top] {m_axis_*}]
