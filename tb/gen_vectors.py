@@ -55,6 +55,7 @@ HOOK_CORE_RESET_IDLE = 22
 HOOK_CTRL = 23
 HOOK_CORE_RESET_UPSTREAM = 24
 HOOK_BOTH_RESETS = 25
+HOOK_EGRESS_IDLE = 26
 HOOK_FABRIC_RESET_BUSY = 30
 HOOK_CORE_RESET_SHORT = 40
 
@@ -78,6 +79,15 @@ ENTRY_CYCLES = {
 
 ALL_FLAGS = 0x3F
 TABLE_BEATS = 167
+
+# DIV and MOD operands whose partial remainders reach the selection limits of the top divisor band
+BAND_LIMIT_PAIRS = [
+    (0x77B91CD030380FB6F93BAB4EC9743E77, 0x1FFC55916CC42B0DA2088),
+    (0x41BC1003E644D36E6834613049619276, -0x1FFFF2CA),
+    (-0x4ABBAAB2BDFFD80F44C342FBDA7879B2, -0x3FFFFFFFFE2A),
+    (-0x318403D6AAEA323033C995AAE9EC3CAD, 0x1FFFFD52),
+    (-0xEFF8BAD3D4D5759BE7C113C6117CC30, -0x7FFFFFFD4),
+]
 
 
 def tile_name(tile):
@@ -413,6 +423,17 @@ def build_ops(p):
         (MIN, -1), (MIN, 1), (MAX, -1), (MIN, MIN), (MAX, MIN), (MIN, MAX), (7, 2), (-7, 2), (7, -2),
         (-7, -2), (5, 0), (0, 0), (MIN, 0), (0, 5), (MAX, 1), (MAX, MAX), (1, MAX), (MIN, 3), (MAX, 10 ** 19),
     ]
+    # The lane bench's pairs at the digit-selection limits of the top band, each in all eight lanes
+    for pair in BAND_LIMIT_PAIRS:
+        pairs += [pair] * 8
+
+    # Sixteen divisors with the leading one in bits 67:66 and bits 65:64 clear, two in every lane.
+    # The leading-zero count must not take the nibble at 67:64 for zero.
+    for index in range(8):
+        top = (1 + index % 3) << 66
+        for divisor in (top, -(top | p.random.getrandbits(64))):
+            pairs.append((p.exact_value(p.random.randint(100, 127)), divisor))
+
     # divisors of many lengths in every lane, dividends mostly no shorter
     divide_rows = 512
     while len(pairs) < divide_rows:
@@ -430,6 +451,15 @@ def build_ops(p):
     pairs[0] = (MIN, -1)
     op_group(p, OP_MOD, [x for x, _ in pairs], [y for _, y in pairs], 3, 3, [0], divide_rows,
              {0: FLAG_DBZ})
+
+    # T as the X source of ADD and as the Y source of SUB
+    p.load(TILE_A, p.random_rows(320, limit=1 << 120), 0)
+    p.arith(OP_ADD, TILE_T, TILE_A, TILE_R, 0, 320)
+    p.arith(OP_SUB, TILE_A, TILE_T, TILE_B, 0, 320)
+    p.wait()
+    p.store(TILE_R, 80)
+    p.store(TILE_B, 80)
+    p.wait()
 
 
 def build_lane_flags(p):
@@ -759,6 +789,17 @@ def build_reset_core(p):
     p.load(TILE_R, p.random_rows(256), 0)
     p.store(TILE_R, 64)
     p.wait()
+
+    # Idle egress data after a four-cycle core reset, the same whatever was sent before it. Seven
+    # beats leave the skid's read pointer on its last slot, which no beat has reached since the reset.
+    for trial, tile in enumerate((TILE_A, TILE_B)):
+        p.store(tile, 16)
+        p.wait()
+        p.hook(HOOK_CORE_RESET_SHORT, 3, "four-cycle core reset with nothing running")
+        p.array.core_reset()
+        p.store(TILE_R, 7)
+        p.wait()
+        p.hook(HOOK_EGRESS_IDLE, trial, f"m_axis_tdata after the STORE, trial {trial}")
 
 
 def build_reset_fabric(p):

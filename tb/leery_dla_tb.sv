@@ -893,6 +893,21 @@ module leery_dla_tb;
     done_offset = '0;
   endtask
 
+  // Every flop has a defined value after a core reset, so m_axis_tdata must not carry traffic from
+  // before the reset even while m_axis_tvalid is 0. Trial 0 records the idle value after a fixed
+  // sequence and later trials, with other traffic before their reset, must show the same.
+  logic [511:0] egress_idle_data = '0;
+
+  task automatic hook_egress_idle(input int trial);
+    repeat (4) @(posedge core_clk);
+    if (m_axis_tvalid) fail("m_axis_tvalid is 1 with no STORE running");
+    if (trial == 0)
+      egress_idle_data = m_axis_tdata;
+    else if (m_axis_tdata != egress_idle_data)
+      fail($sformatf("idle m_axis_tdata after a core reset is %h in trial %0d and %h in trial 0",
+                     m_axis_tdata, trial, egress_idle_data));
+  endtask
+
   // Hooks: fabric reset
   task automatic hook_fabric_reset_busy(input logic [31:0] command);
     logic [31:0] value;
@@ -980,6 +995,7 @@ module leery_dla_tb;
       23: reg_write(ADDR_CTRL, param);
       24: hook_core_reset_upstream();
       25: hook_both_resets();
+      26: hook_egress_idle(int'(param));
       30: hook_fabric_reset_busy(param);
       40: hook_core_reset_short(int'(param));
       default: fail($sformatf("unknown hook %0d", number));
