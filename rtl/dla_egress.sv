@@ -48,7 +48,6 @@ module dla_egress (
 
   logic         issue;
   logic         transfer;
-  logic         load_out;
   logic         last_transfer;
   logic         packet_open;
   logic         open_now;
@@ -105,21 +104,44 @@ module dla_egress (
   end
 
   // Output register
-  // m_axis_tready goes straight to the load enable of the output register,
-  // because AXI needs the next beat in the cycle after a transfer.
+  // m_axis_tready arrives late, so every register that depends on it takes
+  // one of two next values computed from flops alone, and the ready signal
+  // drives only the final select.
+  logic         skid_ready;
+  logic         load_idle;
+  logic         load_busy;
+  logic         valid_idle;
+  logic         valid_busy;
+  logic         last_idle;
+  logic         last_busy;
+  logic [7:0]   select_turned;
+  logic [3:0]   count_base;
+  logic [3:0]   credits_base;
+  logic [9:0]   left_turned;
+
+  assign skid_ready = skid_count != 4'd0;
+
+  assign load_idle = skid_ready && !m_axis_tvalid;
+  assign load_busy = skid_ready;
+
   assign transfer = m_axis_tvalid && m_axis_tready;
-  assign load_out = skid_count != 4'd0 && (!m_axis_tvalid || m_axis_tready);
   assign last_transfer = transfer && m_axis_tlast;
+
+  assign valid_idle = m_axis_tvalid || skid_ready;
+  assign valid_busy = skid_ready;
+  assign last_idle = load_idle ? out_left == 10'd1 : m_axis_tlast;
+  assign last_busy = skid_ready ? out_left == 10'd1 : m_axis_tlast;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
-    end else if (load_out) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tlast  <= out_left == 10'd1;
     end else if (m_axis_tready) begin
-      m_axis_tvalid <= 1'b0;
+      m_axis_tvalid <= valid_busy;
+      m_axis_tlast  <= last_busy;
+    end else begin
+      m_axis_tvalid <= valid_idle;
+      m_axis_tlast  <= last_idle;
     end
   end
 
@@ -134,6 +156,11 @@ module dla_egress (
   end
 
   // Pointers and credits
+  assign select_turned = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+  assign count_base = skid_count + {3'd0, resp_valid};
+  assign credits_base = credits - {3'd0, issue};
+  assign left_turned = out_left - 10'd1;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_slot  <= '0;
@@ -144,11 +171,15 @@ module dla_egress (
       if (resp_valid) begin
         write_slot <= write_slot + 3'd1;
       end
-      if (load_out) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      if (m_axis_tready) begin
+        read_select <= load_busy ? select_turned : read_select;
+        skid_count  <= count_base - {3'd0, load_busy};
+        credits     <= credits_base + {3'd0, m_axis_tvalid};
+      end else begin
+        read_select <= load_idle ? select_turned : read_select;
+        skid_count  <= count_base - {3'd0, load_idle};
+        credits     <= credits_base;
       end
-      skid_count <= skid_count + {3'd0, resp_valid} - {3'd0, load_out};
-      credits    <= credits - {3'd0, issue} + {3'd0, transfer};
     end
   end
 
@@ -178,8 +209,8 @@ module dla_egress (
         issue_left <= issue_left - 10'd1;
         issue_beat <= issue_beat + 9'd1;
       end
-      if (load_out) begin
-        out_left <= out_left - 10'd1;
+      if (m_axis_tready ? load_busy : load_idle) begin
+        out_left <= left_turned;
       end
     end
   end
