@@ -48,6 +48,7 @@ module dla_egress (
 
   logic         issue;
   logic         transfer;
+  logic         last_transfer_q;
   logic         last_transfer;
   logic         packet_open;
   logic         open_now;
@@ -183,6 +184,17 @@ module dla_egress (
     end
   end
 
+  // The end of a STORE is taken a cycle late, which keeps the STORE logic
+  // off the m_axis_tready path. Credits return at once, because nine are
+  // just enough to cover the read round trip at full rate.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      last_transfer_q <= 1'b0;
+    end else begin
+      last_transfer_q <= last_transfer;
+    end
+  end
+
   // STORE progress
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -191,10 +203,10 @@ module dla_egress (
     end else begin
       if (store_start) begin
         store_active <= 1'b1;
-      end else if (last_transfer) begin
+      end else if (last_transfer_q) begin
         store_active <= 1'b0;
       end
-      store_done <= last_transfer;
+      store_done <= last_transfer_q;
     end
   end
 
