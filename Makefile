@@ -142,6 +142,7 @@ check-floorplan: place
 
 check-vectors:
 	python3 tb/gen_vectors.py --check
+	python3 tb/gen_lane_vectors.py --check
 
 clean:
 	rm -rf build/kit build/dla_lane build/leery_dla

@@ -16,24 +16,12 @@ source flow/$level/pins.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Port registers move to the point of their band nearest the pin. Their other loads pull
-# them away in global placement, and detailed placement legalises the moves.
+# them away in global placement.
 foreach bterm [$block getBTerms] {
-  if {![is_registered_port $bterm]} {
-    continue
-  }
-  set pin [$bterm getBBox]
-  foreach inst [registers_near_port $bterm 3] {
-    set group [$inst getGroup]
-    if {$group eq "NULL"} {
-      continue
+  if {[is_registered_port $bterm]} {
+    foreach inst [lindex [plain_port_paths $bterm] 0] {
+      pull_to_pin $inst $bterm
     }
-    set band [lindex [[$group getRegion] getBoundaries] 0]
-    set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$band xMin]), [$band xMax] - $width)}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$band yMin]), [$band yMax] - $height)}]
-    $inst setLocation $x $y
   }
 }
 
@@ -42,6 +30,7 @@ source flow/scan_stitch.tcl
 # Every port gets a buffer
 buffer_ports
 global_connect
+claim_port_paths
 
 # Legal placement, so that the checks and the early sign-off run read real rows
 detailed_placement

@@ -8,6 +8,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -verbose
 global_connect
+claim_port_paths
 
 detailed_placement
 optimize_mirroring

@@ -139,15 +139,17 @@ proc total_negative_slack_ps {} {
   return [format %.0f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 }
 
-# Registers behind a port, searched through buffers and at most a few other gates. Only
-# the registers at the smallest depth count, so a reset that fans out further down is not
-# followed.
-proc registers_near_port {bterm depth} {
+# Registers behind a port, searched through buffers and at most a few other gates, and
+# the cells on the way. Only the registers at the smallest depth count, so a reset that
+# fans out further down is not followed. Returns {registers path_cells}.
+proc port_paths {bterm depth} {
   set found {}
+  set path {}
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set nets [list [$bterm getNet]]
   for {set step 0} {$step < $depth && [llength $nets] > 0} {incr step} {
     set next {}
+    set level_cells {}
     for {set i 0} {$i < [llength $nets]} {incr i} {
       set net [lindex $nets $i]
       if {$net eq "NULL"} {
@@ -166,6 +168,7 @@ proc registers_near_port {bterm depth} {
           lappend found $inst
           continue
         }
+        lappend level_cells $inst
         set buffer [regexp {^(BUF|HB)} [$master getName]]
         foreach other [$inst getITerms] {
           if {[$other isOutputSignal] == $input && [[$other getMTerm] getSigType] eq "SIGNAL"} {
@@ -181,9 +184,70 @@ proc registers_near_port {bterm depth} {
     if {[llength $found] > 0} {
       break
     }
+    lappend path {*}$level_cells
     set nets $next
   }
-  return [lsort -unique $found]
+  return [list [lsort -unique $found] [lsort -unique $path]]
+}
+
+proc registers_near_port {bterm depth} {
+  return [lindex [port_paths $bterm $depth] 0]
+}
+
+# The path of a plain port, or nothing for a control input such as m_axis_tready, which
+# fans out through many gates to many registers. Those stay where their logic is.
+proc plain_port_paths {bterm} {
+  lassign [port_paths $bterm 3] registers path
+  if {[llength $registers] + [llength $path] > $::port_path_limit} {
+    return {{} {}}
+  }
+  return [list $registers $path]
+}
+
+# Moves a cell to the point of its region nearest the pin. Detailed placement legalises it.
+proc pull_to_pin {inst bterm} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return
+  }
+  set pin [$bterm getBBox]
+  set zone [lindex [[$group getRegion] getBoundaries] 0]
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$zone xMin]), [$zone xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$zone yMin]), [$zone yMax] - $height)}]
+  $inst setLocation $x $y
+}
+
+# Detailed placement keeps every other cell out of a region, so the buffers and gates
+# between a port and its register join the register's region. New cells from buffering
+# and repair are pulled beside the pin.
+proc claim_port_paths {} {
+  set claimed 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![is_registered_port $bterm]} {
+      continue
+    }
+    lassign [plain_port_paths $bterm] registers path
+    set group "NULL"
+    foreach register $registers {
+      if {[$register getGroup] ne "NULL"} {
+        set group [$register getGroup]
+      }
+    }
+    if {$group eq "NULL"} {
+      continue
+    }
+    foreach inst $path {
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        pull_to_pin $inst $bterm
+        incr claimed
+      }
+    }
+  }
+  puts "port regions: $claimed cells between ports and their registers joined the regions"
 }
 
 proc is_registered_port {bterm} {

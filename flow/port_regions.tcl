@@ -1,6 +1,5 @@
-# Port registers are kept in a band beside their pins
-# Each region is inclusive: its registers must stay inside, and other cells may use the
-# room that is left.
+# Port registers are kept in a band beside their pins, with the gates between pin and
+# register
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,12 +24,12 @@ foreach {name box patterns} $port_register_regions {
     if {!$matched} {
       continue
     }
-    foreach inst [registers_near_port $bterm 3] {
+    foreach inst [concat {*}[plain_port_paths $bterm]] {
       if {[$inst getGroup] eq "NULL"} {
         $group addInst $inst
         incr members
       }
     }
   }
-  puts "region $name: $members port registers in ([join $box {, }])"
+  puts "region $name: $members port registers and gates in ([join $box {, }])"
 }

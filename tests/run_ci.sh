@@ -25,6 +25,7 @@ step() {
 # Flow steps run in the background while the benches run, since they share no files.
 flow_steps() {
   step flow_lane make ci-flow
+  step kept_round_flops tests/check_kept_flops.sh build/dla_lane/1_synth.v
   step floorplan_lane make check-floorplan-ci
   step early_lane signoff run signoff/dla_lane.toml --early build/dla_lane/4_1_global_place.odb --out "$out/early-dla_lane"
   step synth_top make leery_dla-synth

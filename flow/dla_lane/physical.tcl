@@ -46,6 +46,9 @@ set sram_sites [dict create \
   r [list $sram_east R0]]
 set macro_orientations {R0 MY}
 
+# Taps every 25 um, which keeps every cell well inside the kit's 30 um rule
+set tap_distance 25
+
 # Signal pins on M5 along the north edge, by group from west to east
 set pin_layer M5
 set pin_groups [list \
@@ -60,7 +63,6 @@ set pdn_rail_width 0.018
 set pdn_m5 {-width 0.12 -spacing 0.072 -pitch 5.4}
 set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set pdn_pin_layer M6
-set tap_distance 25
 
 # Scan
 set scan_chain_plan {core_clk {0 1 2 3 4 5 6 7 8 9 10 11}}
@@ -76,6 +78,8 @@ set place_density 0.62
 # Port registers stand in a band 4.32 um (16 rows) deep along the north edge, so each is
 # within 15 um of its pin once the pins are placed over them.
 set port_register_distance 15.0
+# Ports whose path holds more registers and gates than this are left out of the regions.
+set port_path_limit 8
 set registered_ports {core_rst_n cmd_* wr_* rd_* st_*}
 set port_band_depth 4.32
 set port_register_regions [list \

@@ -39,6 +39,9 @@ for {set column 0} {$column < 4} {incr column} {
 set macro_orientations {R0 MX}
 set macro_halo 2.0
 
+# Taps every 25 um, which keeps every cell well inside the kit's 30 um rule
+set tap_distance 25
+
 # Pins
 # Streams at the spine ends on M4 and M6, the rest on the south edge near the southwest
 # corner on M5 and M7
@@ -58,7 +61,6 @@ set pdn_m7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
 set pdn_m8 {-width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0}
 set pdn_m9 {-width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0}
 set pdn_pin_layer M9
-set tap_distance 25
 
 # Scan
 # Chains 0 to 95 pass through the lanes on their own ports. The top stitches 96 to 115,
@@ -78,6 +80,8 @@ set place_density 0.55
 
 # Stream registers stand within 20 um of their pins, in zones at the spine ends.
 set port_register_distance 20.0
+# Ports whose path holds more registers and gates than this are left out of the regions.
+set port_path_limit 8
 set registered_ports {s_axis_* m_axis_*}
 set stream_zone 16.0
 set port_register_regions [list \
