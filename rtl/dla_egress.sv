@@ -1,8 +1,9 @@
 // AXI4-Stream manager that sends a STORE's tile out of the lanes. Reads are
-// issued only against free credits, one for each slot of the skid buffer
-// and one for the output register, so the buffer always has room for what
-// the spine returns whatever m_axis_tready does. After a core reset that
-// cut a packet, the egress holds tvalid at 0 until software releases it.
+// issued only against free credits, one for each slot of the skid buffer,
+// so the buffer always has room for what the spine returns. A two-entry
+// output stage beside the pins takes m_axis_tready, and the skid behind it
+// sees only the stage's registered spare flag. After a core reset that cut
+// a packet, the egress holds tvalid at 0 until software releases it.
 module dla_egress (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -31,7 +32,7 @@ module dla_egress (
 );
 
   localparam int DEPTH = 8;
-  localparam logic [3:0] CREDITS = 4'(DEPTH + 1);
+  localparam logic [3:0] CREDITS = 4'(DEPTH);
 
   logic [511:0] skid [DEPTH];
   logic [2:0]   write_slot;
@@ -44,7 +45,9 @@ module dla_egress (
   logic [1:0]   store_tile_q;
   logic [9:0]   issue_left;
   logic [8:0]   issue_beat;
-  logic [9:0]   out_left;
+  logic [9:0]   resp_left;
+  logic [DEPTH-1:0] slot_last;
+  logic         head_last;
 
   logic         issue;
   logic         transfer;
@@ -94,6 +97,16 @@ module dla_egress (
     assign skid[slot] = slot_data;
   end
 
+  // Each slot also keeps whether its beat ends the STORE, counted on the
+  // response side so that tlast needs no counter behind m_axis_tready.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      slot_last <= '0;
+    end else if (resp_valid) begin
+      slot_last[write_slot] <= resp_left == 10'd1;
+    end
+  end
+
   // Skid head
   // The read pointer is one-hot, so each select bit fans out to only one
   // slot's 512 bits and the head mux stays a shallow AND-OR.
@@ -104,64 +117,55 @@ module dla_egress (
     end
   end
 
-  // Output register
-  // m_axis_tready arrives late, so every register that depends on it takes
-  // one of two next values computed from flops alone, and the ready signal
-  // drives only the final select.
-  logic         skid_ready;
-  logic         load_idle;
-  logic         load_busy;
-  logic         valid_idle;
-  logic         valid_busy;
-  logic         last_idle;
-  logic         last_busy;
-  logic [7:0]   select_turned;
-  logic [3:0]   count_base;
-  logic [3:0]   credits_base;
-  logic [9:0]   left_turned;
+  assign head_last = (slot_last & read_select) != '0;
 
-  assign skid_ready = skid_count != 4'd0;
+  // Output stage
+  // The port register and a spare form a two-entry buffer. A beat leaves
+  // the skid only while the spare is empty, and the spare copies every beat
+  // that leaves, so m_axis_tready drives only the port register's load and
+  // the spare's valid flag.
+  logic         pop;
+  logic         take;
+  logic         spare_valid;
+  logic [511:0] spare_data;
+  logic         spare_last;
 
-  assign load_idle = skid_ready && !m_axis_tvalid;
-  assign load_busy = skid_ready;
-
+  assign pop = skid_count != 4'd0 && !spare_valid;
+  assign take = !m_axis_tvalid || m_axis_tready;
   assign transfer = m_axis_tvalid && m_axis_tready;
   assign last_transfer = transfer && m_axis_tlast;
-
-  assign valid_idle = m_axis_tvalid || skid_ready;
-  assign valid_busy = skid_ready;
-  assign last_idle = load_idle ? out_left == 10'd1 : m_axis_tlast;
-  assign last_busy = skid_ready ? out_left == 10'd1 : m_axis_tlast;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
-    end else if (m_axis_tready) begin
-      m_axis_tvalid <= valid_busy;
-      m_axis_tlast  <= last_busy;
-    end else begin
-      m_axis_tvalid <= valid_idle;
-      m_axis_tlast  <= last_idle;
+      m_axis_tdata  <= '0;
+    end else if (take) begin
+      m_axis_tvalid <= spare_valid || pop;
+      m_axis_tlast  <= spare_valid ? spare_last : head_last;
+      m_axis_tdata  <= spare_valid ? spare_data : skid_head;
     end
   end
 
-  // The data loads whenever no beat is held, even from an empty skid, so
-  // that its enable does not wait for the skid count.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      m_axis_tdata <= '0;
-    end else if (m_axis_tready || !m_axis_tvalid) begin
-      m_axis_tdata <= skid_head;
+      spare_valid <= 1'b0;
+    end else if (spare_valid) begin
+      spare_valid <= !take;
+    end else begin
+      spare_valid <= pop && !take;
+    end
+  end
+
+  // The spare also loads during reset, so that it holds the reset skid.
+  always_ff @(posedge core_clk) begin
+    if (pop || !core_rst_n) begin
+      spare_data <= skid_head;
+      spare_last <= head_last;
     end
   end
 
   // Pointers and credits
-  assign select_turned = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-  assign count_base = skid_count + {3'd0, resp_valid};
-  assign credits_base = credits - {3'd0, issue};
-  assign left_turned = out_left - 10'd1;
-
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_slot  <= '0;
@@ -172,21 +176,17 @@ module dla_egress (
       if (resp_valid) begin
         write_slot <= write_slot + 3'd1;
       end
-      if (m_axis_tready) begin
-        read_select <= load_busy ? select_turned : read_select;
-        skid_count  <= count_base - {3'd0, load_busy};
-        credits     <= credits_base + {3'd0, m_axis_tvalid};
-      end else begin
-        read_select <= load_idle ? select_turned : read_select;
-        skid_count  <= count_base - {3'd0, load_idle};
-        credits     <= credits_base;
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
+      skid_count <= skid_count + {3'd0, resp_valid} - {3'd0, pop};
+      credits    <= credits - {3'd0, issue} + {3'd0, pop};
     end
   end
 
+  // STORE progress
   // The end of a STORE is taken a cycle late, which keeps the STORE logic
-  // off the m_axis_tready path. Credits return at once, because nine are
-  // just enough to cover the read round trip at full rate.
+  // off the m_axis_tready path.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       last_transfer_q <= 1'b0;
@@ -195,7 +195,6 @@ module dla_egress (
     end
   end
 
-  // STORE progress
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       store_active <= 1'b0;
@@ -215,14 +214,14 @@ module dla_egress (
       store_tile_q <= store_tile;
       issue_left   <= store_count;
       issue_beat   <= '0;
-      out_left     <= store_count;
+      resp_left    <= store_count;
     end else begin
       if (issue) begin
         issue_left <= issue_left - 10'd1;
         issue_beat <= issue_beat + 9'd1;
       end
-      if (m_axis_tready ? load_busy : load_idle) begin
-        out_left <= left_turned;
+      if (resp_valid) begin
+        resp_left <= resp_left - 10'd1;
       end
     end
   end
