@@ -32,7 +32,8 @@ SDC_FILES = $(sort $(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc))
 COMMON := flow/common.tcl flow/kit.tcl
 SETTINGS = flow/$(1)/synthesis.tcl flow/$(1)/physical.tcl
 
-LANE_VIEWS := build/dla_lane/dla_lane.lef build/dla_lane/dla_lane_SS.lib build/dla_lane/dla_lane_FF.lib
+LANE_FLOW_VIEWS := build/dla_lane/dla_lane.lef build/dla_lane/dla_lane_SS.lib build/dla_lane/dla_lane_FF.lib
+LANE_VIEWS := $(LANE_FLOW_VIEWS) build/dla_lane/dla_lane_TT.lib
 
 .PHONY: all synth place ci ci-flow check-floorplan check-floorplan-ci check-vectors clean FORCE
 all: place
@@ -51,6 +52,16 @@ build/kit/stamp: FORCE
 	    case $$lib in *.gz) gunzip -c $$lib > build/kit/$$name ;; *) cp $$lib build/kit/$$name ;; esac; \
 	  done; \
 	  mv $@.new $@; echo "kit: $(words $(KIT_LIBS)) Liberty files unpacked"; fi
+
+# Typical Liberty, read only for the lane's typical view, which sign-off's typical corner needs
+KIT_TT_LIBS := $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*)
+
+build/kit/typical.stamp: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(KIT_TT_LIBS) | sed 's|$(KIT)/||' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  for lib in $(KIT_TT_LIBS); do gunzip -c $$lib > build/kit/$$(basename $$lib .gz); done; \
+	  mv $@.new $@; echo "kit: $(words $(KIT_TT_LIBS)) typical Liberty files unpacked"; fi
 
 # A stage's stamp holds the hash of its inputs and changes only with their content, so
 # a fresh checkout with new file dates reruns nothing.
@@ -78,7 +89,7 @@ build/$(1)/1_synth.v: build/$(1)/stamps/1_synth
 	$$(call run_stage,$(1),1_synth,$(YOSYS) -c flow/1_synth.tcl)
 
 build/$(1)/stamps/2_floorplan: build/$(1)/1_synth.v $(call SDC_FILES,$(1)) flow/2_floorplan.tcl $(COMMON) \
-  $(call SETTINGS,$(1)) flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl $(if $(filter leery_dla,$(1)),$(LANE_VIEWS)) FORCE
+  $(call SETTINGS,$(1)) flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl $(if $(filter leery_dla,$(1)),$(LANE_FLOW_VIEWS)) FORCE
 	$$(stamp)
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/2_floorplan
 	$$(call run_stage,$(1),2_floorplan,$(OPENROAD) flow/2_floorplan.tcl)
@@ -111,12 +122,13 @@ endef
 $(foreach level,dla_lane leery_dla,$(eval $(call level_rules,$(level))))
 
 # Lane views for the top: LEF and one Liberty file per corner, each corner in its own session
-build/dla_lane/stamps/abstract: build/dla_lane/$(LANE_ABSTRACT_FROM).odb $(call SDC_FILES,dla_lane) flow/abstract.tcl \
+build/dla_lane/stamps/abstract: build/dla_lane/$(LANE_ABSTRACT_FROM).odb $(call SDC_FILES,dla_lane) flow/abstract.tcl build/kit/typical.stamp \
   $(COMMON) $(call SETTINGS,dla_lane) FORCE
 	$(stamp)
 $(LANE_VIEWS) &: build/dla_lane/stamps/abstract
 	$(call run_stage,dla_lane,abstract_SS,CORNER=SS SOURCE=$(LANE_ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl)
 	$(call run_stage,dla_lane,abstract_FF,CORNER=FF SOURCE=$(LANE_ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,dla_lane,abstract_TT,CORNER=TT SOURCE=$(LANE_ABSTRACT_FROM) $(OPENROAD) flow/abstract.tcl)
 
 .PHONY: dla_lane-abstract
 dla_lane-abstract: $(LANE_VIEWS)

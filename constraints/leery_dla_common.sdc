@@ -54,19 +54,19 @@ set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Scan ports
-# Chains 0 to 95 run through the lanes and 96 to 113 through the top's core_clk flops. The
-# stitcher puts the fabric_clk flops on the last two chains, 114 and 115. The scan ports take
-# the stream budget.
+# Chains 0 to 95 run through the lanes and 96 to 114 through the top's core_clk flops. The
+# stitcher puts the fabric_clk flops on the last chain, 115. The scan ports take the stream
+# budget.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 114} {incr chain} {
+for {set chain 0} {$chain < 115} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_scan_in [get_ports [concat scan_en scan_mode $core_scan_in]]
 set core_scan_out [get_ports $core_scan_out]
-set fabric_scan_in [get_ports {scan_in[114] scan_in[115]}]
-set fabric_scan_out [get_ports {scan_out[114] scan_out[115]}]
+set fabric_scan_in [get_ports {scan_in[115]}]
+set fabric_scan_out [get_ports {scan_out[115]}]
 set_input_delay {*}$core_outside -max 400 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 400 $core_scan_out

@@ -194,8 +194,10 @@ stitched by location. An odb script of our own swaps ``DFFHQNx1`` for
 ``SDFHx1`` has only a QN output, so every chain inverts at each flop. A lane
 has 12 chains (4,800 flops at most), which come out to top ports, since a
 chain cannot pass through two lanes within 400 flops. The top adds 20 chains
-of its own (8,000 flops at most), so the top has 116 chains in all. No chain
-ends on a synchroniser's first stage.
+of its own, 19 for its ``core_clk`` flops and one for its ``fabric_clk``
+flops, so the top has 116 chains in all. At the first synthesis the top has
+7,320 ``core_clk`` flops (96% of 19 chains) and 382 ``fabric_clk`` flops.
+No chain ends on a synchroniser's first stage.
 
 Partitions and floorplan
 ------------------------

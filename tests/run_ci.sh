@@ -28,6 +28,7 @@ flow_steps() {
   step kept_round_flops tests/check_kept_flops.sh build/dla_lane/1_synth.v
   step floorplan_lane make check-floorplan-ci
   step early_lane signoff run signoff/dla_lane.toml --early build/dla_lane/4_1_global_place.odb --out "$out/early-dla_lane"
+  step lane_views make LANE_ABSTRACT_FROM=4_1_global_place dla_lane-abstract
   step synth_top make leery_dla-synth
   step early_top signoff run signoff/leery_dla.toml --early build/leery_dla/1_synth.v --out "$out/early-leery_dla"
   echo "$passed $failed" > "$out/flow.count"

@@ -64,9 +64,10 @@ set pdn_pin_layer M9
 
 # Scan
 # Chains 0 to 95 pass through the lanes on their own ports. The top stitches 96 to 115,
-# with 114 and 115 on fabric_clk as the SDC times them.
-set scan_chain_plan [dict create core_clk {} fabric_clk {114 115}]
-for {set chain 96} {$chain < 114} {incr chain} {
+# with 115 on fabric_clk as the SDC times it. The 7,320 core_clk flops fill 19 chains to
+# 96%, and the 382 fabric_clk flops fit one.
+set scan_chain_plan [dict create core_clk {} fabric_clk {115}]
+for {set chain 96} {$chain < 115} {incr chain} {
   dict lappend scan_chain_plan core_clk $chain
 }
 set scan_chain_max 400
