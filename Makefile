@@ -60,7 +60,10 @@ build/kit/typical.stamp: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(KIT_TT_LIBS) | sed 's|$(KIT)/||' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else \
-	  for lib in $(KIT_TT_LIBS); do gunzip -c $$lib > build/kit/$$(basename $$lib .gz); done; \
+	  for lib in $(KIT_TT_LIBS); do \
+	    name=$$(basename $$lib .gz); \
+	    case $$lib in *.gz) gunzip -c $$lib > build/kit/$$name ;; *) cp $$lib build/kit/$$name ;; esac; \
+	  done; \
 	  mv $@.new $@; echo "kit: $(words $(KIT_TT_LIBS)) typical Liberty files unpacked"; fi
 
 # A stage's stamp holds the hash of its inputs and changes only with their content, so

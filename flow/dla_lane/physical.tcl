@@ -2,7 +2,7 @@
 
 # Views of hardened blocks
 set extra_lefs {}
-set extra_liberty_by_corner {SS {} FF {}}
+set extra_liberty_by_corner {SS {} TT {} FF {}}
 
 # Floorplan
 # The lane is square and sized for 46% utilisation of its placeable core, which is the core
