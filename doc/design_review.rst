@@ -23,17 +23,17 @@ check that covers the case.
      - MULR of 10^29 x 10^10 at K = 10 failed the 128-bit check on the product although the result fits, and a 128-bit unnormalised reciprocal missed the quotient by about 9e8
      - high
      - MULR rescales the whole 256-bit product, skips the product check and checks only the rounded quotient. T holds normalised reciprocals and their shifts.
-     - top ``ops``, lane ``ops``, model self-check
+     - top ``ops``, lane ``mulr``, model self-check
    * - O2
      - CMP of (2^127 - 1, -1) read the wrapped sign, gave -1 and set the overflow flag
      - medium
      - CMP takes the sign of the 129-bit difference and never overflows.
-     - top ``ops``, lane ``ops``
+     - top ``ops``, lane ``addsub``
    * - O3
      - an operation over 1,001 rows ran entry 125 in lanes 1 to 7 on stale words, and a stale zero set the divide-by-zero flag
      - medium
      - Commands carry a row count, the last entry gets a lane mask, and masked lanes write nothing and raise no flag.
-     - top ``masks``, lane ``ops``
+     - top ``masks``, lane ``mask``
    * - O4
      - the throughput figure was defined over 256 rows, which is 32 entries a lane, so fixed latency dominated it
      - medium
@@ -63,12 +63,12 @@ check that covers the case.
      - RESCALE of -15 by 10 in floor form with a sign-only increment gave -1 where SQL ROUND gives -2
      - medium
      - Rounding works on magnitudes and the sign is restored after. ``tie`` and ``above`` are detected separately.
-     - top ``ops``, lane ``ops``, model self-check
+     - top ``ops``, lane ``rescale``, model self-check
    * - L5
      - the reserved operation bit was read by nothing, so synthesis would sweep it, and a mode bit sampled at issue would race queued commands
      - medium
      - The reserved bit makes a command illegal, so it stays live. The later mode is copied into it when the command enters the FIFO.
-     - top ``ahb``, lane ``ops`` (illegal commands)
+     - top ``ahb``, lane ``illegal``
    * - L6
      - synchronous-reset flops behind a closed clock gate never saw the reset
      - medium
@@ -78,7 +78,7 @@ check that covers the case.
      - -2^127 / -1 had no overflow detection in the divider
      - medium
      - ``lane_srt`` detects it and sets the overflow flag.
-     - top ``ops``, lane ``ops``
+     - top ``ops``, lane ``divmod``
    * - B1
      - lane pins on M4 and M6 are horizontal and cannot cross the lane's north edge
      - high
@@ -128,4 +128,4 @@ check that covers the case.
      - the separate ``tie`` signal need not survive synthesis, and rebuilding it later would exceed the 150-cell ECO limit
      - medium
      - ``tie`` and ``above`` are registered in two separate kept flops ahead of the increment.
-     - netlist check at RTL freeze (not written yet)
+     - CI check that both flops are registers of the lane's synthesised netlist

@@ -1,0 +1,26 @@
+Runs
+====
+
+Every run of the flow that decided something, with the commit it ran on.
+Timing is at the SS corner with 5% OCV, 30 ps setup uncertainty and
+placement parasitics, with ideal clocks. Hold, routing overflow and DRC are
+not measured before the clock tree and global routing, which are not built
+yet, so those columns stay empty. Area is standard-cell area with taps, over
+the placeable core.
+
+==== ========= ========= =============== ======== ========== ==== ======== === ============== ==================
+run  commit    level     stage reached   WNS (ps) TNS (ps)   hold overflow DRC area (um²)     record
+==== ========= ========= =============== ======== ========== ==== ======== === ============== ==================
+1    2b8fe32   dla_lane  synthesis x 5                                         see R001       R001 sizing
+2    --        dla_lane  placement       -216     not kept                                    R002 lane
+3    06ea7f8   dla_lane  placement       -2       -3                           5,481 (49.3%)  R002 lane
+4    --        leery_dla placement       -96      -27,029                      4,478 (9.8%)   R003 top
+5    06ea7f8   leery_dla placement       -93      -23,634                      not kept       R003 top
+6    cd5fa2e   leery_dla placement       -5       -5                           4,739 (10.6%)  R003 top
+==== ========= ========= =============== ======== ========== ==== ======== === ============== ==================
+
+Run 1 synthesised the lane at ``MUL_BITS`` = 8, 12, 16, 20 and 24 (cell
+area with the SRAMs). Runs 2 and 4 ran on work that was committed later in
+changed form, so they name no commit: run 2 is the lane at ``MUL_BITS`` = 16
+with the stock mapping, and run 4 the top before its port regions held the
+gates beside the stream registers.
