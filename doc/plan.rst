@@ -64,7 +64,9 @@ multiplier bits retired per pass. A pass Booth-recodes ``W`` bits into
 ``W/2`` partial products of 130 bits, adds them and the accumulator's sum and
 carry in one carry-save tree, and shifts ``W`` resolved bits out through a
 ``W``-bit retire adder. One pass takes one cycle. At ``W`` = 16 a 128-bit
-product takes 8 passes and a 256-bit multiplier 16 or 17.
+product takes 8 passes and a 256-bit multiplier 16 or 17. ``W`` is set to 8
+from the first synthesis (see the floorplan section), which doubles those
+counts: a MUL entry takes 20 cycles and a MULR entry 75.
 
 RESCALE divides by ``10^K`` through a reciprocal multiply on the same array.
 The table in tile T holds ``M_K`` and ``S_K`` so that
@@ -72,7 +74,8 @@ The table in tile T holds ``M_K`` and ``S_K`` so that
 range that can give a representable result. We then multiply the estimate
 back by ``10^K``, correct once from the remainder, and round. MULR first
 forms the full 256-bit product and rescales all of it, which takes about 33
-passes plus overhead at ``W`` = 16, within 56 cycles per entry.
+passes plus overhead at ``W`` = 16, within 56 cycles per entry, and twice the
+passes at 8.
 
 ``lane_round`` detects the tie (``2r = 10^K``) by equality, in parallel with
 the magnitude comparison, and registers ``tie`` and ``above`` in two separate
@@ -217,6 +220,18 @@ placeable area, 5,618 um² of SRAM and about 1,700 um² of halo, so about
 synthesis. The top is four lanes and five 12 um channels wide
 (4 x 121 + 5 x 12 = 544 um) and two lanes, the 40 um spine and two 12 um
 edge channels tall (2 x 121 + 40 + 2 x 12 = 306 um), which is 1.78:1.
+
+The first synthesis came out well above these estimates. At ``MUL_BITS`` =
+8, the smallest value and so the one nearest 24,000 cells, the lane has
+37,766 cells (40,181 at 16), because the divider, the rescale and rounding
+stages, the add path and the control do not scale with the multiplier width.
+Its 4,600 um² of cells, with 0.073 um² more for each of 3,536 scan flops,
+give 4,858 um², and at 46% of the placeable core the lane is 133.6 um on a
+side, rounded to the row and site grid and the SRAM tracks as a die of
+135.6 x 135.5 um. The top then has channels of 11.66 um (x) and 11.88 um
+(y) on the grid and a spine of 40.5 um, so its die is 600.9 x 335.3 um
+(1.79:1). The top itself has 18,478 cells, of which the egress skid and its
+output stage take about 4,600 flops.
 
 Lane frame
 ~~~~~~~~~~
