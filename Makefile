@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 NUM_THREADS ?= 8
 CHECKS ?= fatal
-LANE_ABSTRACT_FROM ?= 4_place
+LANE_ABSTRACT_FROM ?= 6_final
 
 KIT := $(FLOW_HOME)/platforms/asap7
 ifeq ($(strip $(FLOW_HOME)),)
@@ -35,7 +35,7 @@ SETTINGS = flow/$(1)/synthesis.tcl flow/$(1)/physical.tcl
 LANE_FLOW_VIEWS := build/dla_lane/dla_lane.lef build/dla_lane/dla_lane_SS.lib build/dla_lane/dla_lane_FF.lib
 LANE_VIEWS := $(LANE_FLOW_VIEWS) build/dla_lane/dla_lane_TT.lib
 
-.PHONY: all synth place ci ci-flow check-floorplan check-floorplan-ci check-vectors clean FORCE
+.PHONY: all synth place route ci ci-flow check-floorplan check-floorplan-ci check-vectors power-sources signoff clean FORCE
 all: place
 
 # Kit views
@@ -114,13 +114,59 @@ build/$(1)/stamps/4_place: build/$(1)/4_1_global_place.odb $(call SDC_FILES,$(1)
 build/$(1)/4_place.odb: build/$(1)/stamps/4_place
 	$$(call run_stage,$(1),4_place,$(OPENROAD) flow/4_place.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global_place $(1)-place
+build/$(1)/stamps/5_cts: build/$(1)/4_place.odb $(call SDC_FILES,$(1)) flow/5_cts.tcl flow/$(1)/clock.tcl \
+  $(COMMON) $(call SETTINGS,$(1)) $(if $(filter leery_dla,$(1)),$(LANE_CLOCK)) FORCE
+	$$(stamp)
+build/$(1)/5_cts.odb: build/$(1)/stamps/5_cts
+	$$(call run_stage,$(1),5_cts,$(OPENROAD) flow/5_cts.tcl)
+
+build/$(1)/stamps/6_1_global_route: build/$(1)/5_cts.odb $(call SDC_FILES,$(1)) flow/6_1_global_route.tcl \
+  $(COMMON) $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+build/$(1)/6_1_global_route.odb: build/$(1)/stamps/6_1_global_route
+	$$(call run_stage,$(1),6_1_global_route,$(OPENROAD) flow/6_1_global_route.tcl)
+
+build/$(1)/stamps/6_2_detail_route: build/$(1)/6_1_global_route.odb flow/6_2_detail_route.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+build/$(1)/6_2_detail_route.odb: build/$(1)/stamps/6_2_detail_route
+	$$(call run_stage,$(1),6_2_detail_route,$(OPENROAD) flow/6_2_detail_route.tcl)
+
+build/$(1)/stamps/6_final: build/$(1)/6_2_detail_route.odb $(call SDC_FILES,$(1)) flow/6_final.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef build/$(1)/reports/clock_arrival.txt &: build/$(1)/stamps/6_final
+	$$(call run_stage,$(1),6_final,$(OPENROAD) flow/6_final.tcl)
+
+build/$(1)/stamps/gds: build/$(1)/6_final.def flow/stream.py $(if $(filter leery_dla,$(1)),build/dla_lane/6_final.gds $(LANE_VIEWS)) FORCE
+	$$(stamp)
+build/$(1)/6_final.gds: build/$(1)/stamps/gds
+	$$(call run_stage,$(1),gds,DEF=build/$(1)/6_final.def GDS_OUT=$$@ TOP=$(1) LEFS="$(GDS_LEFS_$(1))" \
+	  CELL_GDS="$(GDS_CELLS_$(1))" ALLOW_EMPTY='fakeram_.*' klayout -zz -r flow/stream.py)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-final $(1)-gds
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-scan: build/$(1)/3_scan.odb
 $(1)-global_place: build/$(1)/4_1_global_place.odb
 $(1)-place: build/$(1)/4_place.odb
+$(1)-cts: build/$(1)/5_cts.odb
+$(1)-global_route: build/$(1)/6_1_global_route.odb
+$(1)-route: build/$(1)/6_2_detail_route.odb
+$(1)-final: build/$(1)/6_final.odb
+$(1)-gds: build/$(1)/6_final.gds
 endef
+
+# Layouts merged into each level's GDS. The kit ships no layout for the SRAM.
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_LEFS_dla_lane := $(KIT_LEFS)
+GDS_CELLS_dla_lane := $(KIT_GDS)
+GDS_LEFS_leery_dla := $(KIT_LEFS) build/dla_lane/dla_lane.lef
+GDS_CELLS_leery_dla := $(KIT_GDS) build/dla_lane/6_final.gds
+
+# The top's tree matches its registers to the lanes' mean clock arrival, which the lane's
+# final timing writes.
+LANE_CLOCK := build/dla_lane/reports/clock_arrival.txt
 
 $(foreach level,dla_lane leery_dla,$(eval $(call level_rules,$(level))))
 
@@ -139,6 +185,17 @@ dla_lane-abstract: $(LANE_VIEWS)
 # Both levels
 synth: build/dla_lane/1_synth.v build/leery_dla/1_synth.v
 place: build/dla_lane/4_place.odb $(LANE_VIEWS) build/leery_dla/4_place.odb
+
+# Both levels to GDS
+route: build/dla_lane/6_final.gds $(LANE_VIEWS) build/leery_dla/6_final.gds
+
+# The top's IR feed points, written into the sign-off configuration from its floorplan
+power-sources: build/leery_dla/2_floorplan.odb
+	ODB=$< OUT=signoff/leery_dla.power.toml $(OPENROAD) flow/power_sources.tcl
+
+# Every level to GDS, the signoff command at each level and the project's own checks
+signoff: route
+	tests/run_signoff.sh
 
 # The lane through global placement, with every check fatal
 ci-flow:

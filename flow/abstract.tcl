@@ -6,11 +6,20 @@ set corner $::env(CORNER)
 read_views $corner
 read_db $out/$::env(SOURCE).odb
 
+# Once the tree is built the model holds its latency, and the port budgets count from it.
+if {$::env(SOURCE) ni {4_1_global_place 4_place}} {
+  set ::clock_tree_built 1
+}
+
 # The clock port stays undriven, because write_timing_model counts its driving cell into every arc.
 set ::clock_driver ""
 read_constraints $::env(SDC)
 set_layer_parasitics
-estimate_parasitics -placement
+if {[file exists $out/$::env(SOURCE).spef]} {
+  read_spef $out/$::env(SOURCE).spef
+} else {
+  estimate_parasitics -placement
+}
 check_timing_setup
 
 # The model holds the latency inside the lane, none from outside it.

@@ -84,3 +84,22 @@ set registered_ports {core_rst_n cmd_* wr_* rd_* st_*}
 set port_band_depth 4.32
 set port_register_regions [list \
   north_ports [list $margin_x [expr {$margin_bottom + $core_height - $port_band_depth}] [expr {$margin_x + $core_width}] [expr {$margin_bottom + $core_height}]] $registered_ports]
+
+# Clock tree
+# LVT buffers on M5 and up. The SRAMs hang on a tap about 25 ps ahead of the mean register
+# found within 40 um of their clock pin.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_master fakeram_256x128
+set sram_clock_lead 25.0
+set sram_tap_reach 40.0
+
+# Repair margins (ps). Hold inside a block reads 4 to 6 ps worse in flat timing than alone,
+# so the lane keeps 15 ps of hold margin.
+set setup_margin 10
+set hold_margin 15
+
+# Routing
+set route_layers {M2 M6}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}

@@ -21,5 +21,12 @@ if {[llength [lsort -unique $placed_ports]] != [llength $all_ports]} {
   fail "pin groups cover [llength [lsort -unique $placed_ports]] of [llength $all_ports] ports"
 }
 
+# The clock pin stands on the M5 track nearest the middle of the north edge, where the
+# top's H-tree ends, so that the lower and the mirrored upper lane of a column take their
+# clock at the same x.
+set clock_pin_x [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name core_clk -layer $pin_layer -location [list $clock_pin_x $die_height] \
+  -pin_size {0.024 0.084} -force_to_die_boundary
+
 # The horizontal layer is required by the pin placer and stays unused, since every pin is on the north edge.
 place_pins -hor_layers M4 -ver_layers $pin_layer

@@ -88,3 +88,23 @@ set stream_zone 16.0
 set port_register_regions [list \
   ingress_ports [list $margin_x $spine_bottom [expr {$margin_x + $stream_zone}] $spine_top] {s_axis_*} \
   egress_ports [list [expr {$die_width - $margin_x - $stream_zone}] $spine_bottom [expr {$die_width - $margin_x}] $spine_top] {m_axis_*}]
+
+# Clock tree
+# The trunk and H-tree are LVT BUFx16f with a repeater every 100 um. The top's registers
+# get a stock tree whose root is delayed by BUFx4 stages to the lanes' mean arrival.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set leaf_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 100.0
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffer_ps 20.0
+set max_delay_buffers 16
+
+# Repair margins (ps)
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set route_layers {M2 M7}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -19,4 +19,8 @@ if {[llength [lsort -unique $placed_ports]] != [llength $all_ports]} {
   fail "pin groups cover [llength [lsort -unique $placed_ports]] of [llength $all_ports] ports"
 }
 
+# core_clk stands in the middle of the west channel's south end, where the trunk starts.
+set clock_pin_x [expr {0.012 + round(($channel_x / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_pin_x 0] -pin_size {0.024 0.084} -force_to_die_boundary
+
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}

@@ -1,0 +1,66 @@
+# Lane clock tree from the clock pin on the north edge
+
+# The tree builder would put the four SRAMs on a macro tree of their own, clocked well
+# ahead of the registers. Their clock pins come off the net while the register tree is
+# built, and are then hung on a tree net that arrives about 25 ps ahead of the mean
+# register, which covers their 50 ps hold by skew instead of by hold buffers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk SS]
+puts [format "mean register clock arrival %.1f ps (SS)" $mean]
+
+# Tree nets: every net driven by a buffer that the tree builder placed
+set taps {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/Y]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk SS]
+  lappend taps [list [$output getNet] [expr {[sta::time_sta_ui $arrival]}] [$inst getLocation]]
+}
+
+# For each SRAM, the nearest tap whose arrival, with a wire allowance of 0.2 ps/um,
+# lands closest to the mean less sram_clock_lead
+foreach {pin old_net} $sram_clocks {
+  set box [$pin getBBox]
+  set best ""
+  set best_error 1e9
+  foreach tap $taps {
+    lassign $tap net arrival location
+    lassign $location x y
+    set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > $sram_tap_reach} {
+      continue
+    }
+    set error [expr {abs($arrival + 0.2 * $distance - ($mean - $sram_clock_lead))}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    fail "no clock tap within $sram_tap_reach um of [[$pin getInst] getName]"
+    set best $old_net
+  }
+  $pin connect $best
+  puts "[[$pin getInst] getName]/clk on [$best getName]"
+}
+estimate_parasitics -placement
