@@ -3,9 +3,11 @@ Runs
 
 Every run of the flow that decided something, with the commit it ran on.
 Timing is at the SS corner with 5% OCV, 30 ps setup uncertainty and
-placement parasitics, with ideal clocks. Hold, routing overflow and DRC are
-not measured before the clock tree and global routing, which are not built
-yet, so those columns stay empty. Area is standard-cell area with taps, over
+placement parasitics, with ideal clocks up to run 6. Run 7 is the sign-off run's own timing on
+extracted parasitics (setup at SS, hold at FF), and its area is the
+sign-off placement figure (cells, taps and macros over the core). Run 8
+stopped in hold repair, with placement parasitics. A commit of ``this``
+is the commit that lands these records. Area is standard-cell area with taps, over
 the placeable core.
 
 ==== ========= ========= =============== ======== ========== ==== ======== === ============== ==================
@@ -17,6 +19,8 @@ run  commit    level     stage reached   WNS (ps) TNS (ps)   hold overflow DRC a
 4    --        leery_dla placement       -96      -27,029                      4,478 (9.8%)   R003 top
 5    06ea7f8   leery_dla placement       -93      -23,634                      not kept       R003 top
 6    cd5fa2e   leery_dla placement       -5       -5                           4,739 (10.6%)  R003 top
+7    this      dla_lane  GDS, sign-off   -67      -4,989     +4.9 0        0   5,812 (64.3%)  R005 lane route
+8    this      leery_dla clock tree      --       --         -193                             R006 top tree
 ==== ========= ========= =============== ======== ========== ==== ======== === ============== ==================
 
 Run 1 synthesised the lane at ``MUL_BITS`` = 8, 12, 16, 20 and 24 (cell

@@ -8,6 +8,8 @@ of signed 128-bit values in and out over two 512-bit AXI4-Stream ports. The
 lanes add, subtract and compare one row per cycle each, and multiply,
 rescale by powers of ten and divide in a few tens of cycles per row.
 
+![Routed lane](runs/dla_lane_route.png)
+
 ![Placed top level](runs/leery_dla_place.png)
 
 ## Targets and results
@@ -44,6 +46,17 @@ RTL of both levels with `MUL_BITS` = 8, both testbenches, constraints by
 mode, the sign-off configuration, and the flow from synthesis to detailed
 placement with scan, for both levels on their planned floorplans. CI runs
 the checks listed below on every landing.
+
+The lane now runs to GDS (run 7, record R005): clock tree with the SRAMs
+tapped early, routing on M2 to M6 with no router violation, fill, GDS and
+views written one corner per session. Its whole `signoff` run ends SIGNOFF
+FAIL on three measured misses: setup -67 ps at SS on the write-data flops,
+a 304 ps clock slew on one gated leaf, and 153 signal pins over the 320 ps
+slew limit. Hold (+4.9 ps at FF), DRC, LVS, routing, IR (0.38%) and the
+rest pass. The top stopped in its clock tree stage (run 8, record R006),
+with the lane clock pins at 420 ps against a 300 ps share. The four-state
+simulation fails on both levels after reset, so the RTL is not frozen.
+`make signoff` (tests/run_signoff.sh) is written and was not run whole.
 
 Open, each listed in `signoff/pending` with its figure or reason:
 
