@@ -123,8 +123,18 @@ module dla_lane #(
       cmd_start_q <= cmd_take;
   end
 
+  // The held command has a reset: the controller decodes it every cycle, so
+  // an unknown operation after reset would reach the status outputs.
   always_ff @(posedge core_clk) begin
-    if (cmd_take) begin
+    if (!core_rst_n) begin
+      cmd_op_q      <= '0;
+      cmd_src_x_q   <= '0;
+      cmd_src_y_q   <= '0;
+      cmd_dst_q     <= '0;
+      cmd_k_q       <= '0;
+      cmd_entries_q <= '0;
+      cmd_last_en_q <= 1'b0;
+    end else if (cmd_take) begin
       cmd_op_q      <= cmd_op;
       cmd_src_x_q   <= cmd_src_x;
       cmd_src_y_q   <= cmd_src_y;

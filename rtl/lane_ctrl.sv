@@ -88,6 +88,8 @@ module lane_ctrl (
   logic       start_d;
   logic       start_q;
 
+  logic       wb_stream_q;
+  logic       wb_srt_q;
   logic       result_valid;
   logic       result_ovf;
   logic       result_dbz;
@@ -178,13 +180,27 @@ module lane_ctrl (
   assign srt_start   = start_q && is_srt;
 
   // Result write-back
+  // The write-back select is registered from the held command, one cycle
+  // behind it: no result arrives in the cycle a command starts, since the
+  // previous command has ended and the new one has only begun its reads.
+  // This keeps the operation decode off the 128-bit write-data path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_stream_q <= 1'b1;
+      wb_srt_q    <= 1'b0;
+    end else begin
+      wb_stream_q <= is_stream;
+      wb_srt_q    <= is_srt;
+    end
+  end
+
   always_comb begin
-    if (is_stream) begin
+    if (wb_stream_q) begin
       result_valid = addsub_done;
       eng_wr_data  = addsub_result;
       result_ovf   = addsub_ovf;
       result_dbz   = 1'b0;
-    end else if (is_srt) begin
+    end else if (wb_srt_q) begin
       result_valid = srt_done;
       eng_wr_data  = srt_result;
       result_ovf   = srt_ovf;
