@@ -109,32 +109,46 @@ module dla_cdc (
 
   assign fabric_fifo_reset = !fabric_rst_n || fabric_req || fabric_pend || core_req_sync;
 
-  // Handshake synchronisers follow their source through either reset
+  // Handshake synchronisers of the fabric half
+  // The fabric reset clears both, so the request rises by the second reset
+  // cycle even while the core's echo is still unknown after power-up. A
+  // request dropped before the reset stays low for at least two cycles and
+  // the core's echo falls within four core cycles, so no stale echo can end
+  // the new request.
   sync_2ff u_sync_core_req (
     .clk   (fabric_clk),
-    .rst_n (1'b1),
+    .rst_n (fabric_rst_n),
     .d     (core_req),
     .q     (core_req_sync)
   );
 
   sync_2ff u_sync_core_ack (
     .clk   (fabric_clk),
-    .rst_n (1'b1),
+    .rst_n (fabric_rst_n),
     .d     (core_ack),
     .q     (core_ack_sync)
   );
 
   // Write pointer
+  // The pushed or held value is kept as a net of its own, so that the reset
+  // stays the last gate before the flops. Otherwise synthesis folds it into
+  // the toggle of bit 3, which a gate-level simulation keeps unknown.
   assign push_take = push && !fabric_fifo_reset;
   assign write_ptr_next = write_ptr + 4'd1;
+
+  (* keep *) logic [3:0] write_ptr_held;
+  (* keep *) logic [3:0] write_gray_held;
+
+  assign write_ptr_held = push ? write_ptr_next : write_ptr;
+  assign write_gray_held = push ? write_ptr_next ^ (write_ptr_next >> 1) : write_gray;
 
   always_ff @(posedge fabric_clk) begin
     if (fabric_fifo_reset) begin
       write_ptr  <= '0;
       write_gray <= '0;
-    end else if (push_take) begin
-      write_ptr  <= write_ptr_next;
-      write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
+    end else begin
+      write_ptr  <= write_ptr_held;
+      write_gray <= write_gray_held;
     end
   end
 
