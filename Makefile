@@ -161,8 +161,9 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_2
 KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
 GDS_LEFS_dla_lane := $(KIT_LEFS)
 GDS_CELLS_dla_lane := $(KIT_GDS)
-GDS_LEFS_leery_dla := $(KIT_LEFS) build/dla_lane/dla_lane.lef
-GDS_CELLS_leery_dla := $(KIT_GDS) build/dla_lane/6_final.gds
+# The top's clock trunk is SLVT.
+GDS_LEFS_leery_dla := $(KIT_LEFS) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef build/dla_lane/dla_lane.lef
+GDS_CELLS_leery_dla := $(KIT_GDS) $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds build/dla_lane/6_final.gds
 
 # The top's tree matches its registers to the lanes' mean clock arrival, which the lane's
 # final timing writes.

@@ -21,7 +21,29 @@ estimate_parasitics -placement
 set mean [mean_clock_arrival core_clk SS]
 puts [format "mean register clock arrival %.1f ps (SS)" $mean]
 
-# Tree nets: every net driven by a buffer that the tree builder placed
+# Whether a buffer's clock comes through a clock gate, found by walking back to the root
+proc behind_gate {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Tree nets: every net driven by a buffer that the tree builder placed, ahead of any clock gate
 set taps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -30,6 +52,10 @@ foreach inst [$block getInsts] {
   }
   set output [$inst findITerm Y]
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  # A gated net would stop the SRAM's clock whenever its gate is closed.
+  if {[behind_gate $inst]} {
     continue
   }
   set pin [get_pins [$inst getName]/Y]

@@ -1,8 +1,11 @@
-# Top clock: our own trunk and H-tree from the southwest corner to the lane clock pins, and
-# a stock tree for the top's registers from a tap at the spine's centre, delayed there to
-# the lanes' mean register arrival
+# Top clock: our own trunk and H-tree from the southwest corner to the eight lane clock
+# pins, and two taps at the spine's centre for the top's own sinks, one for the registers
+# and one for the clock gates. Each tap is delayed to the lanes' mean register arrival.
 
 set dbu [$block getDbUnitsPerMicron]
+
+# The tree routes on M5 to M7, mostly on M6 and M7.
+set_wire_rc -clock -layer M6
 
 # Net that a clock port drives, through the port buffer if there is one
 proc clock_source_net {port} {
@@ -16,7 +19,7 @@ proc clock_source_net {port} {
   }
 }
 
-# A clock buffer placed by hand and kept from repair
+# A clock buffer placed by hand and kept from repair, whose output net routes wide
 proc clock_buffer {name master x y input} {
   global block dbu
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -29,29 +32,36 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
-# Sinks of the core clock: the eight lane clock pins and the top's own registers and gates
+# Sinks of the core clock: the eight lane clock pins, the top's registers and its clock gates
 set root_net [clock_source_net core_clk]
 set lane_pins {}
-set top_sinks {}
+set register_sinks {}
+set gate_sinks {}
 foreach iterm [$root_net getITerms] {
-  if {![$iterm isInputSignal]} {
+  if {[$iterm getIoType] ne "INPUT"} {
     continue
   }
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "dla_lane" && [regexp {u_lane(\d+)$} [$inst getName] -> lane]} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "dla_lane" && [regexp {u_lane(\d+)$} [$inst getName] -> lane]} {
     dict set lane_pins $lane $iterm
+  } elseif {[string match ICG* $master]} {
+    lappend gate_sinks $iterm
   } else {
-    lappend top_sinks $iterm
+    lappend register_sinks $iterm
   }
   $iterm disconnect
 }
 if {[dict size $lane_pins] != 8} {
   fail "found [dict size $lane_pins] lane clock pins on [$root_net getName], expected 8"
 }
+puts "core clock sinks: [dict size $lane_pins] lane pins, [llength $register_sinks] registers, [llength $gate_sinks] clock gates"
 
 # Trunk from the pin up the west channel to the spine's middle line, then east to the
 # point midway between the outer lane columns. The first buffer stands at the pin, so that
-# the port's driver sees a short net, and a repeater follows every trunk_step um.
+# the port's driver sees a short net, and a repeater follows every trunk_step um. The
+# trunk's nets route at twice the width and spacing.
+create_ndr -name clock_trunk -width $trunk_ndr -spacing $trunk_ndr
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
 set spine_y [expr {($spine_bottom + $spine_top) / 2}]
@@ -63,15 +73,18 @@ for {set column 0} {$column < 4} {incr column} {
 set pair_x [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
 set centre_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}]
 
+# Repeaters stand at equal steps along the L from the pin to the centre.
+set rise [expr {$spine_y - 1.0}]
+set length [expr {$rise + $centre_x - $pin_x}]
+set steps [expr {int(ceil($length / $trunk_step))}]
 set points [list [list $pin_x 1.0]]
-for {set y $trunk_step} {$y < $spine_y} {set y [expr {$y + $trunk_step}]} {
-  lappend points [list $pin_x $y]
-}
-lappend points [list $pin_x $spine_y]
-set run [expr {$centre_x - $pin_x}]
-set steps [expr {int(ceil($run / $trunk_step))}]
 for {set step 1} {$step <= $steps} {incr step} {
-  lappend points [list [expr {$pin_x + $run * $step / $steps}] $spine_y]
+  set distance [expr {$length * $step / $steps}]
+  if {$distance <= $rise} {
+    lappend points [list $pin_x [expr {1.0 + $distance}]]
+  } else {
+    lappend points [list [expr {$pin_x + $distance - $rise}] $spine_y]
+  }
 }
 
 set net $root_net
@@ -96,19 +109,89 @@ foreach side {0 1} {
   }
 }
 
-# The top's registers and clock gates hang on a tap at the centre, and the stock tree is
-# built below it and below every clock gate, for both clocks.
-set tap_net [clock_buffer clock_top_tap $leaf_buffer $centre_x [expr {$spine_y + 2.0}] $centre_net]
-foreach iterm $top_sinks {
-  $iterm connect $tap_net
+# Taps for the top's sinks. Most of the top's registers stand at the two ends of the spine,
+# at the stream ports, so each half of the die gets its own taps, on the H-tree's pair net
+# of that half. The tree builder puts clock gates on a tree of their own and does not
+# balance it with the registers', so the gates get taps of their own too. Each tap is later
+# delayed to the lanes' mean on its own. The pair nets come late enough that few delay
+# buffers are needed: a long chain of small buffers scales from SS to FF unlike the wires of
+# the trunk, and a tap fed early from the trunk missed hold at FF by 71 ps.
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_htree_pair_} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend feeds [list [[$inst findITerm Y] getNet] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
 }
+
+proc sink_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x / double($::dbu)}]
+    set y [expr {$y + $inst_y / double($::dbu)}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc nearest_feed {x y} {
+  set best ""
+  set best_distance 1e9
+  foreach feed $::feeds {
+    lassign $feed net feed_x feed_y
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set taps {}
+foreach {kind sinks} [list register $register_sinks gate $gate_sinks] {
+  set halves {west {} east {}}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend halves [expr {$x / double($dbu) < $centre_x ? "west" : "east"}] $iterm
+  }
+  dict for {half iterms} $halves {
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    lassign [sink_centre $iterms] x y
+    set feed [nearest_feed $x $y]
+    lassign [lsearch -exact -inline -index 0 $feeds $feed] - feed_x feed_y
+    set name clock_${half}_${kind}_tap
+    set tap [clock_buffer $name $leaf_buffer $feed_x [expr {$feed_y + 2.0}] $feed]
+    foreach iterm $iterms {
+      $iterm connect $tap
+    }
+    lappend taps $name
+    puts [format "%s: %d sinks about (%.0f, %.0f) um, fed from %s" $name [llength $iterms] $x $y [$feed getName]]
+  }
+}
+
+# Supplies are connected first, since a cell kept from repair takes no global connection.
+global_connect
+
+# The trunk and H-tree are kept from repair. The tree builder balances the taps by delay
+# buffers in front of them, so the nets that feed taps stay open until it has run.
+set feed_nets [lmap name $taps {[[[$block findInst $name] findITerm A] getNet] getName}]
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|htree)_} [$inst getName]]} {
     $inst setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    set net [[$inst findITerm Y] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    if {[$net getName] ni $feed_nets} {
+      $net setDoNotTouch 1
+    }
   }
 }
-set tree_nets [list [$tap_net getName] [[clock_source_net fabric_clk] getName]]
+
+set tree_nets [concat [lmap name $taps {[[[$block findInst $name] findITerm Y] getNet] getName}] \
+  [list [[clock_source_net fabric_clk] getName]]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -127,7 +210,11 @@ sta::worst_slack_cmd max
 # The net names go in as one string, because the tree builder splits it at spaces and
 # would keep the braces that a Tcl list puts round names with escaped brackets.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable
+  -sink_clustering_enable -balance_levels
+
+foreach name $feed_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
 
 # Lane mean register arrival: the clock pin's arrival plus the lane's own mean
 set_propagated_clock [all_clocks]
@@ -139,40 +226,103 @@ foreach {corner value} [read $fh] {
 }
 close $fh
 
+proc pin_arrival {pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals core_clk $corner]} {
+    error "no $corner clock arrival at [get_full_name $pin]: $arrivals"
+  }
+  return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
+}
+
 proc lane_pin_arrival {corner} {
   global lane_pins
-  # Arrivals are searched again after the netlist edits.
   sta::worst_slack_cmd max
   set sum 0.0
   dict for {lane iterm} $lane_pins {
-    set pin [get_pins [[$iterm getInst] getName]/core_clk]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $arrivals core_clk $corner]} {
-      error "no $corner clock arrival at [get_full_name $pin]: $arrivals"
-    }
-    set sum [expr {$sum + [sta::time_sta_ui [dict get $arrivals core_clk $corner]]}]
+    set sum [expr {$sum + [pin_arrival [get_pins [[$iterm getInst] getName]/core_clk] $corner]}]
   }
   return [expr {$sum / 8}]
 }
 
-# Delay buffers go in front of the tap until the top's registers are within half a
-# buffer of the lanes' mean.
-set target [expr {[lane_pin_arrival SS] + [dict get $lane_inside SS]}]
-set tap [$block findInst clock_top_tap]
-lassign [$tap getLocation] tap_x tap_y
-for {set count 0} {$count < $max_delay_buffers} {incr count} {
-  set top_mean [mean_clock_arrival core_clk SS]
-  puts [format "top registers %.1f ps, lane registers %.1f ps (SS)" $top_mean $target]
-  if {$top_mean + $delay_buffer_ps / 2 >= $target} {
-    break
+# Mean arrival at the core clock registers behind one tap, found by walking each
+# register's clock net back through buffers and gates to the tap
+proc tap_mean {tap_name corner} {
+  global block
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set root ""
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set driver_inst [$driver getInst]
+      if {[string match clock_*_tap [$driver_inst getName]]} {
+        set root [$driver_inst getName]
+        break
+      }
+      set input [$driver_inst findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$driver_inst findITerm A]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$root eq $tap_name} {
+      set sum [expr {$sum + [pin_arrival $pin $corner]}]
+      incr count
+    }
   }
-  # The centre net is kept from repair, so it is opened for the insertion alone.
-  $centre_net setDoNotTouch 0
-  insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$tap getName]/A] \
-    -buffer_name clock_delay_$count -net_name clock_delay_net_$count
-  set tap [[lindex [lmap iterm [[[$tap findITerm A] getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-  $tap setLocation $tap_x $tap_y
-  $centre_net setDoNotTouch 1
-  estimate_parasitics -placement
+  if {$count == 0} {
+    error "no register behind $tap_name"
+  }
+  return [expr {$sum / $count}]
 }
-puts [format "top share: lane clock pins at %.1f ps (SS), lane registers at %.1f ps" [lane_pin_arrival SS] $target]
+
+# Delay buffers go in front of each tap until its registers are within half a buffer of
+# the lanes' mean.
+set target [expr {[lane_pin_arrival SS] + [dict get $lane_inside SS]}]
+foreach tap_name $taps {
+  set tap [$block findInst $tap_name]
+  lassign [$tap getLocation] tap_x tap_y
+  for {set count 0} {$count < $max_delay_buffers} {incr count} {
+    set mean [tap_mean $tap_name SS]
+    puts [format "%s registers %.1f ps, lane registers %.1f ps (SS)" $tap_name $mean $target]
+    if {$mean + $delay_buffer_ps / 2 >= $target} {
+      break
+    }
+    # The feed net is kept from repair, so it is opened for the insertion alone.
+    set feed_net [[$tap findITerm A] getNet]
+    $feed_net setDoNotTouch 0
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$tap getName]/A] \
+      -buffer_name ${tap_name}_delay_$count -net_name ${tap_name}_delay_net_$count
+    $feed_net setDoNotTouch 1
+    set tap [[lindex [lmap iterm [[[$tap findITerm A] getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    $tap setLocation $tap_x $tap_y
+    estimate_parasitics -placement
+  }
+  if {$count == $max_delay_buffers} {
+    fail "$tap_name stays more than half a buffer ahead of the lanes after $count delay buffers"
+  }
+}
+puts [format "top share: lane clock pins at %.1f ps (SS), lane registers at %.1f ps, top registers at %.1f ps" \
+  [lane_pin_arrival SS] $target [mean_clock_arrival core_clk SS]]
+
+# Hold repair runs here as well, with a larger buffer allowance than the shared stage's.
+# Shift paths between the tap trees and the 512 stream inputs need tens of picoseconds each
+# at FF, and the default allowance of 20% of the instances ran out at 7,690 hold buffers.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose

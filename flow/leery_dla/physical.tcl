@@ -75,7 +75,7 @@ set async_inputs {core_rst_n}
 
 # Placement
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 set layer_adjustment 0.25
 set place_density 0.55
 
@@ -90,16 +90,22 @@ set port_register_regions [list \
   egress_ports [list [expr {$die_width - $margin_x - $stream_zone}] $spine_bottom [expr {$die_width - $margin_x}] $spine_top] {m_axis_*}]
 
 # Clock tree
-# The trunk and H-tree are LVT BUFx16f with a repeater every 100 um. The top's registers
-# get a stock tree whose root is delayed by BUFx4 stages to the lanes' mean arrival.
+# The trunk and H-tree carry the clock about 680 um from the southwest corner to the
+# farthest lane, so they are SLVT BUFx16f, the only SLVT cells, with a repeater every
+# 150 um at most on wires of twice the width and spacing. LVT took 420 ps to the lane pins.
+# The top's registers and clock gates each get a stock tree from a tap at the spine's
+# centre, delayed by BUFx4 stages to the lanes' mean arrival.
+lappend flavours SL
+lappend dont_use_cells *_ASAP7_75t_SL
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set leaf_buffer BUFx12f_ASAP7_75t_L
-set trunk_step 100.0
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set leaf_buffer BUFx12f_ASAP7_75t_SL
+set trunk_step 150.0
+set trunk_ndr {M5 0.048 M6 0.064 M7 0.064}
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_buffer_ps 20.0
-set max_delay_buffers 16
+set max_delay_buffers 24
 
 # Repair margins (ps)
 set setup_margin 10
