@@ -6,22 +6,31 @@ Timing is at the SS corner with 5% OCV, 30 ps setup uncertainty and
 placement parasitics, with ideal clocks up to run 6. Run 7 is the sign-off run's own timing on
 extracted parasitics (setup at SS, hold at FF), and its area is the
 sign-off placement figure (cells, taps and macros over the core). Run 8
-stopped in hold repair, with placement parasitics. A commit of ``this``
-is the commit that lands these records. Area is standard-cell area with taps, over
+stopped in hold repair, with placement parasitics. Runs 9 and 11 are again
+the sign-off run's own figures, and runs 10a to 10e are trials of the top's
+clock tree stage on a scratch copy, with placement parasitics. A commit of
+``this`` is the commit that lands these records. Area is standard-cell area with taps, over
 the placeable core.
 
-==== ========= ========= =============== ======== ========== ==== ======== === ============== ==================
-run  commit    level     stage reached   WNS (ps) TNS (ps)   hold overflow DRC area (um²)     record
-==== ========= ========= =============== ======== ========== ==== ======== === ============== ==================
-1    2b8fe32   dla_lane  synthesis x 5                                         see R001       R001 sizing
-2    --        dla_lane  placement       -216     not kept                                    R002 lane
-3    06ea7f8   dla_lane  placement       -2       -3                           5,481 (49.3%)  R002 lane
-4    --        leery_dla placement       -96      -27,029                      4,478 (9.8%)   R003 top
-5    06ea7f8   leery_dla placement       -93      -23,634                      not kept       R003 top
-6    cd5fa2e   leery_dla placement       -5       -5                           4,739 (10.6%)  R003 top
-7    this      dla_lane  GDS, sign-off   -67      -4,989     +4.9 0        0   5,812 (64.3%)  R005 lane route
-8    this      leery_dla clock tree      --       --         -193                             R006 top tree
-==== ========= ========= =============== ======== ========== ==== ======== === ============== ==================
+=== ======= ========= ============= ======== ======== ===== ======== === ============= ===============
+run commit  level     stage reached WNS (ps) TNS (ps) hold  overflow DRC area (um²)    record
+=== ======= ========= ============= ======== ======== ===== ======== === ============= ===============
+1   2b8fe32 dla_lane  synthesis x 5                                      see R001      R001 sizing
+2   --      dla_lane  placement     -216     not kept                                  R002 lane
+3   06ea7f8 dla_lane  placement     -2       -3                          5,481 (49.3%) R002 lane
+4   --      leery_dla placement     -96      -27,029                     4,478 (9.8%)  R003 top
+5   06ea7f8 leery_dla placement     -93      -23,634                     not kept      R003 top
+6   cd5fa2e leery_dla placement     -5       -5                          4,739 (10.6%) R003 top
+7   00b5231 dla_lane  GDS, sign-off -67      -4,989   +4.9  0        0   5,812 (64.3%) R005 lane route
+8   00b5231 leery_dla clock tree    --       --       -193                             R006 top tree
+9   23092f0 dla_lane  GDS, sign-off -117     -3,220   -11.5 0        0   5,855 (64.5%) R007 lane route
+10a --      leery_dla clock tree                                                       R008 top clock
+10b --      leery_dla clock tree                                                       R008 top clock
+10c --      leery_dla clock tree                                                       R008 top clock
+10d --      leery_dla clock tree                                                       R008 top clock
+10e --      leery_dla clock tree    -111              -1                               R008 top clock
+11  23092f0 leery_dla global route  -562     -18,013  +8.6  0            (10.5%)       R008 top clock
+=== ======= ========= ============= ======== ======== ===== ======== === ============= ===============
 
 Run 1 synthesised the lane at ``MUL_BITS`` = 8, 12, 16, 20 and 24 (cell
 area with the SRAMs). Runs 2 and 4 ran on work that was committed later in
