@@ -53,7 +53,18 @@ What the sign-off run found
   fail port_skew/func/SS/core_clk: 0.068853 ns (at most 0.05), u_srt.rem_carry_q[30]
   fail slew/func/SS: 108 pins over; worst _36817_/A1 0.6599 ns (at most 0.32)
 
-The clock slew miss of R005 is gone (35.6 ps against 60), and so is the
+The worst setup path, from the final stage's report (SS, extracted)::
+
+  Startpoint: u_booth.full_product[61]$_DFFE_PP_
+  Endpoint: u_booth.u_round.rem_corr_q[114]$_DFFE_PP_
+    74.4  273.5 ^ clkbuf_leaf_268_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+    92.6  476.7 v _53277_/Y (XNOR2x2_ASAP7_75t_R)
+    67.5  678.0 v wire11652/Y (BUFx10_ASAP7_75t_R)
+   141.6  819.5 v wire11651/Y (BUFx12f_ASAP7_75t_L)
+   111.4 1133.4 v _54283_/Y (AO221x2_ASAP7_75t_L)
+          -117.4   slack (VIOLATED)
+
+Two long-wire buffers take 209 ps between them. The clock slew miss of R005 is gone (35.6 ps against 60), and so is the
 write-data path. The worst setup path now runs through the rounding unit
 over nets that global routing detoured after repair. Every other check
 passed, DRC, LVS, IR drop and gate-level simulation among them.
