@@ -131,6 +131,12 @@ build/$(1)/stamps/6_2_detail_route: build/$(1)/6_1_global_route.odb flow/6_2_det
 build/$(1)/6_2_detail_route.odb: build/$(1)/stamps/6_2_detail_route
 	$$(call run_stage,$(1),6_2_detail_route,$(OPENROAD) flow/6_2_detail_route.tcl)
 
+# Post-route repair, outside the chain to GDS (see record R010)
+build/$(1)/stamps/6_3_eco: build/$(1)/6_2_detail_route.odb $(call SDC_FILES,$(1)) flow/6_3_eco.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+build/$(1)/6_3_eco.odb: build/$(1)/stamps/6_3_eco
+	$$(call run_stage,$(1),6_3_eco,$(OPENROAD) flow/6_3_eco.tcl)
+
 build/$(1)/stamps/6_final: build/$(1)/6_2_detail_route.odb $(call SDC_FILES,$(1)) flow/6_final.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef build/$(1)/reports/clock_arrival.txt &: build/$(1)/stamps/6_final
@@ -142,7 +148,7 @@ build/$(1)/6_final.gds: build/$(1)/stamps/gds
 	$$(call run_stage,$(1),gds,DEF=build/$(1)/6_final.def GDS_OUT=$$@ TOP=$(1) LEFS="$(GDS_LEFS_$(1))" \
 	  CELL_GDS="$(GDS_CELLS_$(1))" ALLOW_EMPTY='fakeram_.*' klayout -zz -r flow/stream.py)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-final $(1)-gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-scan: build/$(1)/3_scan.odb
@@ -151,6 +157,7 @@ $(1)-place: build/$(1)/4_place.odb
 $(1)-cts: build/$(1)/5_cts.odb
 $(1)-global_route: build/$(1)/6_1_global_route.odb
 $(1)-route: build/$(1)/6_2_detail_route.odb
+$(1)-eco: build/$(1)/6_3_eco.odb
 $(1)-final: build/$(1)/6_final.odb
 $(1)-gds: build/$(1)/6_final.gds
 endef

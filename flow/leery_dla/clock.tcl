@@ -57,11 +57,13 @@ if {[dict size $lane_pins] != 8} {
 }
 puts "core clock sinks: [dict size $lane_pins] lane pins, [llength $register_sinks] registers, [llength $gate_sinks] clock gates"
 
-# Trunk from the pin up the west channel to the spine's middle line, then east to the
-# point midway between the outer lane columns. The first buffer stands at the pin, so that
-# the port's driver sees a short net, and a repeater follows every trunk_step um. The
-# trunk's nets route at twice the width and spacing.
-create_ndr -name clock_trunk -width $trunk_ndr -spacing $trunk_ndr
+# Trunk from the pin east along the south channel, north up the channel between the second
+# and third lane columns, and along the spine's middle line to the point midway between the
+# outer lane columns. It keeps out of the ingress register zone at the spine's west end,
+# where global routing detoured a trunk net that ran through it (166 ps of wire). The first
+# buffer stands at the pin, so that the port's driver sees a short net, and a repeater
+# follows every trunk_step um. The trunk's nets route at twice the width and spacing.
+create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
 set spine_y [expr {($spine_bottom + $spine_top) / 2}]
@@ -72,18 +74,32 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set pair_x [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
 set centre_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}]
+set south_y [expr {$channel_y / 2}]
+set channel_centre_x [expr {2 * ($lane_width + $channel_x) + $channel_x / 2}]
+set corners [list [list $pin_x 1.0] [list $pin_x $south_y] [list $channel_centre_x $south_y] \
+  [list $channel_centre_x $spine_y] [list $centre_x $spine_y]]
 
-# Repeaters stand at equal steps along the L from the pin to the centre.
-set rise [expr {$spine_y - 1.0}]
-set length [expr {$rise + $centre_x - $pin_x}]
+# Repeaters stand at equal steps along that path.
+set legs {}
+set length 0.0
+foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+  set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  lappend legs [list $from $to $leg]
+  set length [expr {$length + $leg}]
+}
 set steps [expr {int(ceil($length / $trunk_step))}]
-set points [list [list $pin_x 1.0]]
+set points [list [lindex $corners 0]]
 for {set step 1} {$step <= $steps} {incr step} {
   set distance [expr {$length * $step / $steps}]
-  if {$distance <= $rise} {
-    lappend points [list $pin_x [expr {1.0 + $distance}]]
-  } else {
-    lappend points [list [expr {$pin_x + $distance - $rise}] $spine_y]
+  foreach leg $legs {
+    lassign $leg from to leg_length
+    if {$distance <= $leg_length || $leg eq [lindex $legs end]} {
+      set fraction [expr {$leg_length > 0 ? min(1.0, $distance / $leg_length) : 1.0}]
+      lappend points [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
+        [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
+      break
+    }
+    set distance [expr {$distance - $leg_length}]
   }
 }
 
@@ -289,16 +305,28 @@ proc tap_mean {tap_name corner} {
   return [expr {$sum / $count}]
 }
 
-# Delay buffers go in front of each tap until its registers are within half a buffer of
-# the lanes' mean.
-set target [expr {[lane_pin_arrival SS] + [dict get $lane_inside SS]}]
+# Delay buffers go in front of each tap until its registers, at either corner, are within
+# half a buffer of the lanes' mean. The taps' paths hold more small cells than the trunk and
+# the lanes' trees, so they shrink more from SS to FF: matched at SS alone, the ingress
+# registers came 58 ps after the mean at FF, and each stream input then took six hold buffers.
+set targets [dict create]
+foreach corner {SS FF} {
+  dict set targets $corner [expr {[lane_pin_arrival $corner] + [dict get $lane_inside $corner]}]
+}
 foreach tap_name $taps {
   set tap [$block findInst $tap_name]
   lassign [$tap getLocation] tap_x tap_y
   for {set count 0} {$count < $max_delay_buffers} {incr count} {
-    set mean [tap_mean $tap_name SS]
-    puts [format "%s registers %.1f ps, lane registers %.1f ps (SS)" $tap_name $mean $target]
-    if {$mean + $delay_buffer_ps / 2 >= $target} {
+    set reached 0
+    foreach corner {SS FF} {
+      set mean [tap_mean $tap_name $corner]
+      set target [dict get $targets $corner]
+      puts [format "%s registers %.1f ps, lane registers %.1f ps (%s)" $tap_name $mean $target $corner]
+      if {$mean + [dict get $delay_buffer_ps $corner] / 2 >= $target} {
+        set reached 1
+      }
+    }
+    if {$reached} {
       break
     }
     # The feed net is kept from repair, so it is opened for the insertion alone.
@@ -315,14 +343,21 @@ foreach tap_name $taps {
     fail "$tap_name stays more than half a buffer ahead of the lanes after $count delay buffers"
   }
 }
-puts [format "top share: lane clock pins at %.1f ps (SS), lane registers at %.1f ps, top registers at %.1f ps" \
-  [lane_pin_arrival SS] $target [mean_clock_arrival core_clk SS]]
+foreach corner {SS FF} {
+  puts [format "top share: lane clock pins at %.1f ps (%s), lane registers at %.1f ps, top registers at %.1f ps" \
+    [lane_pin_arrival $corner] $corner [dict get $targets $corner] [mean_clock_arrival core_clk $corner]]
+}
 
-# Hold repair runs here as well, with a larger buffer allowance than the shared stage's.
-# Shift paths between the tap trees and the 512 stream inputs need tens of picoseconds each
-# at FF, and the default allowance of 20% of the instances ran out at 7,690 hold buffers.
+# Hold repair runs here as well, with a larger buffer allowance than the shared stage's, and
+# with the kit's hold buffers (HB*xp67) free for it alone. An input's hold check at FF sets
+# the early arrival at the reference register against the late arrival at the ingress
+# register, with no common path to credit, so each of the 512 stream inputs needs 60 to
+# 70 ps. In BUFx2 that took six cells a bit, 8,892 in all, and the crowd about the ingress
+# zone made global routing detour those nets by hundreds of microns.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose
+set_dont_use $hold_delay_cells

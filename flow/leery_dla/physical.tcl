@@ -102,15 +102,22 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set leaf_buffer BUFx12f_ASAP7_75t_SL
 set trunk_step 150.0
-set trunk_ndr {M5 0.048 M6 0.064 M7 0.064}
+# M5 keeps its own width on the trunk, because the kit's vias fit only 24 nm M5 wires and M5
+# takes rectangles only. The trunk's are the only wide M5 wires, and at twice the width 39
+# rectangle-only markers on M5 stayed through 17 router passes.
+set trunk_ndr_width {M5 0.024 M6 0.064 M7 0.064}
+set trunk_ndr_spacing {M5 0.048 M6 0.064 M7 0.064}
 set delay_buffer BUFx4_ASAP7_75t_L
-set delay_buffer_ps 20.0
+set delay_buffer_ps {SS 20.0 FF 12.0}
 set max_delay_buffers 24
 
 # Repair margins (ps)
 set setup_margin 10
 set hold_margin 10
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
 set route_layers {M2 M7}
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The SLVT trunk buffers need SLVT fillers beside them.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

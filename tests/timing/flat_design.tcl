@@ -33,7 +33,8 @@ if {$corner ni {SS FF}} {
 if {$clocks ni {propagated ideal}} {
   stop "CLOCKS must be propagated or ideal, not '$clocks'"
 }
-set libraries [concat [kit_liberty $corner {L R}] [list $sram_lib]]
+# The top's clock trunk is SLVT.
+set libraries [concat [kit_liberty $corner {L R SL}] [list $sram_lib]]
 foreach file [concat $libraries [list $top_netlist $lane_netlist $top_spef $lane_spef $sdc /opt/signoff/sdc.tcl]] {
   if {![file isfile $file] || [file size $file] == 0} {
     stop "missing input $file"

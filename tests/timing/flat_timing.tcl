@@ -86,6 +86,12 @@ foreach line [split $setup_log \n] {
         incr chain_heads
         continue
       }
+      # core_rst_n may change at any time, so the func mode leaves the reset synchroniser's
+      # first stage untimed on purpose.
+      if {$starts eq {core_rst_n} && $object eq {u_reset_sync.meta$_DFF_P_/D}} {
+        puts "check_setup: $object samples core_rst_n asynchronously, not counted"
+        continue
+      }
     }
     puts "  $object"
     lappend problems "$section $object"
