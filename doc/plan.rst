@@ -181,12 +181,18 @@ reserve                                               45 ps
 
 An earlier split of 25 ps driver, 330 ps top and 230 ps lane, with the 5%
 derate, came to 614 ps, which is why the shares are set on derated figures.
-The top's tree is our own: an LVT trunk on M6 and M7 from the corner through
-the west channel to the centre of the spine, then an H-tree along the spine
-to the eight lane clock pins, which sit at the centre of each lane's spine
-edge. The top's registers are matched to the lanes' mean arrival. SRAM clock
-pins are tapped about 25 ps early, so that their 50 ps hold is met by skew
-rather than by hold buffers.
+The top's tree is our own. Its trunk of SLVT ``BUFx16f`` repeaters, at most
+150 um apart on wires of twice the spacing, runs from the corner
+east along the south channel, north up the channel between the second and
+third lane columns, and along the spine to its centre. It keeps out of the
+ingress register zone at the spine's west end, which is the most crowded
+area of the top. An H-tree along the spine carries the clock on to the eight
+lane clock pins, which sit at the centre of each lane's spine edge. The
+top's registers and clock gates hang on four taps, one each for registers
+and gates in each half of the spine, and each tap is delayed by ``BUFx4``
+stages to the lanes' mean arrival. Inside a lane, the SRAM clock pins are
+tapped about 25 ps early, so that their 50 ps hold is met by skew rather
+than by hold buffers.
 
 Scan
 ~~~~

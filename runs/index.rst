@@ -9,7 +9,11 @@ sign-off placement figure (cells, taps and macros over the core). Run 8
 stopped in hold repair, with placement parasitics. Runs 9 and 11 are again
 the sign-off run's own figures, and runs 10a to 10e are trials of the top's
 clock tree stage on a scratch copy, with placement parasitics. A commit of
-``this`` is the commit that lands these records. Area is standard-cell area with taps, over
+``this`` is the commit that lands these records. Run 12g is run 12's
+global-route stage, with its repair; runs 12a and 13a to 13c stopped or were
+lost and name no commit. Run 12's area is the sign-off placement figure,
+with the eight lanes' outlines counted as macros, and its DRC count is the
+sampled deck's. Area is standard-cell area with taps, over
 the placeable core.
 
 === ======= ========= ============= ======== ======== ===== ======== === ============= ===============
@@ -30,6 +34,13 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold  overflow DRC area (u
 10d --      leery_dla clock tree                                                       R008 top clock
 10e --      leery_dla clock tree    -111              -1                               R008 top clock
 11  23092f0 leery_dla global route  -562     -18,013  +8.6  0            (10.5%)       R008 top clock
+12g 197bfcb leery_dla global route  -31              +7.8  0                          R009 top route
+12a --      leery_dla detail route  -29      --       +7.8  0        41                R011 top sign-off
+12  197bfcb leery_dla GDS, sign-off -61      -453     +0.08 0        4   5,230 (76.1%) R011 top sign-off
+13a --      dla_lane  ECO           stopped                                            R010 lane ECO
+13b --      dla_lane  ECO           stopped                                            R010 lane ECO
+13c --      dla_lane  ECO           lost                                               R010 lane ECO
+13d 197bfcb dla_lane  ECO           -288     --       -10   0        0                 R010 lane ECO
 === ======= ========= ============= ======== ======== ===== ======== === ============= ===============
 
 Run 1 synthesised the lane at ``MUL_BITS`` = 8, 12, 16, 20 and 24 (cell

@@ -62,7 +62,7 @@ puts "core clock sinks: [dict size $lane_pins] lane pins, [llength $register_sin
 # outer lane columns. It keeps out of the ingress register zone at the spine's west end,
 # where global routing detoured a trunk net that ran through it (166 ps of wire). The first
 # buffer stands at the pin, so that the port's driver sees a short net, and a repeater
-# follows every trunk_step um. The trunk's nets route at twice the width and spacing.
+# follows every trunk_step um. The trunk's nets route at twice the spacing.
 create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [expr {[$pin_box xCenter] / double($dbu)}]

@@ -92,7 +92,7 @@ set port_register_regions [list \
 # Clock tree
 # The trunk and H-tree carry the clock about 680 um from the southwest corner to the
 # farthest lane, so they are SLVT BUFx16f, the only SLVT cells, with a repeater every
-# 150 um at most on wires of twice the width and spacing. LVT took 420 ps to the lane pins.
+# 150 um at most on wires of twice the spacing. LVT took 420 ps to the lane pins.
 # The top's registers and clock gates each get a stock tree from a tap at the spine's
 # centre, delayed by BUFx4 stages to the lanes' mean arrival.
 lappend flavours SL
@@ -102,10 +102,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set leaf_buffer BUFx12f_ASAP7_75t_SL
 set trunk_step 150.0
-# M5 keeps its own width on the trunk, because the kit's vias fit only 24 nm M5 wires and M5
-# takes rectangles only. The trunk's are the only wide M5 wires, and at twice the width 39
-# rectangle-only markers on M5 stayed through 17 router passes.
-set trunk_ndr_width {M5 0.024 M6 0.064 M7 0.064}
+# The trunk's wires keep the layers' own widths and get twice their spacing. The kit's vias
+# fit only 24 nm M5 wires and M5 takes rectangles only, so 48 nm M5 wires left 39
+# rectangle-only markers through 17 router passes; and the DRC deck bars line ends of an
+# even multiple of the minimum width on M5 to M7 (M6.W.3), which 64 nm M6 wires broke.
+# A wider wire gained little on this trunk, whose delay is mostly in its buffers.
+set trunk_ndr_width {M5 0.024 M6 0.032 M7 0.032}
 set trunk_ndr_spacing {M5 0.048 M6 0.064 M7 0.064}
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_buffer_ps {SS 20.0 FF 12.0}

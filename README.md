@@ -10,72 +10,83 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 ![Routed lane](runs/dla_lane_route.png)
 
-![Placed top level](runs/leery_dla_place.png)
+![Routed top level](runs/leery_dla_route.png)
 
 ## Targets and results
 
 Lane figures come from the sign-off run on commit `23092f0` (run 9 of
-`runs/index.rst`, record R007), top figures from run 11 (record R008), which
-reached global routing on the same commit, and function figures from `signoff --only bench,coverage,mutants`
-on it, unless the row names another source. Nothing is signed off: both
-levels end SIGNOFF OPEN on the rows listed in `signoff/pending`.
+`runs/index.rst`, record R007). Top figures come from run 12 (records R009
+and R011), which routed the top on commit `197bfcb`, on the lane views of
+run 9, and ran `signoff` on it, with the DRC deck in a run of its own. The
+trunk's wire rule changed after run 12 (R011), and the top has not been
+routed with the new rule yet. Flat timing and the project's own checks ran on the final
+netlists of both. Nothing is signed off: the lane ends SIGNOFF OPEN and the
+top SIGNOFF FAIL, on the rows listed in `signoff/pending` and on the top's
+gate-level simulation.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, extracted | 1.0 GHz | lane -117 ps (TNS -3.22 ns, 212 endpoints); top not run (the top is not routed); -22 ps at its tree stage with placement parasitics | sign-off, runs 9 and 11 |
-| hold at FF, extracted | no miss | lane -11.5 ps (one SRAM data pin); top not run; +2.6 ps at its tree stage | sign-off, runs 9 and 11 |
-| flat timing across both levels | no miss | not run: the top has no final netlist or SPEF | `tests/timing/run.sh all`, run 11 |
-| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | not measured over both levels; the top's tree stage puts the lane pins at 310 ps and the lane registers at 534 ps (placement estimate), and the lane alone has 223 ps mean insertion and 89 ps skew after extraction | `tests/timing/run.sh clock`, run 11 |
+| setup at SS, extracted | 1.0 GHz | lane -117 ps (TNS -3.22 ns, 212 endpoints); top -61 ps (TNS -0.45 ns, 53 endpoints, `m_axis_tready` paths) | sign-off, runs 9 and 12 |
+| hold at FF, extracted | no miss | lane -11.5 ps (one SRAM data pin); top +0.08 ps | sign-off, runs 9 and 12 |
+| flat timing across both levels | no miss | func SS setup -117.4 ps (the lane's path, in every lane), hold +21.2 ps; func FF hold -13.4 ps (the lane's SRAM pin); shift mode not decided, since OpenSTA passes no clock through gates held open (13,105 endpoints) | `tests/timing/run.sh all`, run 12 |
+| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 599.4 ps, skew 102.0 ps; lane pins 309 to 318 ps | `tests/timing/run.sh clock`, run 12 |
+| port skew | at most 50 ps | lane 69 ps (one register); top 20.6 ps | sign-off, runs 9 and 12 |
 | ADD throughput | at least 7.5 rows per cycle | 7.73 (`OP_CYCLES` 265 for 2,048 rows) | top bench, `test=workload` |
 | lane size | about 24,000 cells, `MUL_BITS` set to the value nearest | 38,291 cells at `MUL_BITS` = 8, 60% over | synthesis, run 9 |
-| top size | about 15,000 cells | 18,483 cells, 7,702 flops | synthesis, run 11 |
-| MULR | about 56 cycles at `MUL_BITS` = 16, scaling inversely | 75 cycles per entry at 8 | lane bench |
+| top size | about 15,000 cells | 18,483 cells, 7,702 flops | synthesis, run 12 |
+| MULR | about 56 cycles at `MUL_BITS` = 16, scaling inversely | 75 cycles per entry at 8 in the lane bench; 86 cycles per row at the top | lane and top benches |
 | ADD tile read to result write | at most 6 cycles | six pipeline stages; 7 cycles from command to done for one entry at the ports (limit 8) | lane bench |
-| scan chains | at most 400 flops | lane 12 chains, longest 295; top not yet on a final netlist | `tests/scan_shift`, final netlists |
-| four-state after reset | no control output unknown | lane PASS on its final netlist; top PASS on its synthesised netlist | `tests/four_state` |
-| SLVT | at most 25% of cells | lane 0%; top not yet on a final netlist (17 SLVT clock trunk cells by design) | final netlists |
-| static IR drop | at most 0.5% lane, 2.5% top | lane 0.37% (2.6 mV); top not run | sign-off |
-| DRC, LVS | clean | lane 0 and pass; top not run | sign-off |
-| power | (reported) | lane 36.9 mW, 27.3 mW of it SRAMs; top not run | sign-off |
+| scan chains | at most 400 flops | lane 12 chains, longest 295; top 116 chains, longest 386, PASS | `tests/scan_shift`, final netlists |
+| four-state after reset | no control output unknown | lane PASS on its final netlist; top PASS on its final netlist | `tests/four_state` |
+| SLVT | at most 25% of cells | lane 0%; top 17 of 30,623 placed cells (0.06%), the trunk alone | final netlists |
+| static IR drop | at most 0.5% lane, 2.5% top | lane 0.37% (2.6 mV); top 2.89% (20.2 mV) on VDD, 2.82% on VSS | sign-off, runs 9 and 12 |
+| DRC, LVS | clean | lane 0 and pass; top 4 M6.W.3 markers on the trunk's wide M6 wires (415 of 2,074 windows sampled), LVS pass | sign-off, runs 9 and 12 |
+| power | (reported) | lane 36.9 mW, 27.3 mW of it SRAMs; top 304.9 mW, 294.9 mW of it the eight lanes | sign-off, runs 9 and 12 |
 | lane outline | start at 46% utilisation | die 135.6 x 135.5 um (18,386 um²), core 134.8 x 132.8 um (17,905 um²), 64.5% at sign-off | sign-off, run 9 |
-| top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,482 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um; 10.5% placed utilisation | sign-off, run 11 |
+| top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,510 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um | sign-off, run 12 |
 | bench | every run passes | lane 14 of 14, top 15 of 15 | `signoff --only bench` |
 | coverage | 90% of lines and branches | lane 99.2% and 98.6%, top 99.4% and 98.5% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | lane 28 and 19, top 27 and 20 | `signoff --only mutants` |
 
 ## Status
 
-The RTL is frozen at commit `e0e95c3`: the changes that the four-state
-simulation called for are in, and it passes on the lane's final netlist and
-on the top's synthesised netlist. From here an RTL change needs a reason
-from a report, a review or a failing test, named in its commit message. The
-top's routed runs have not yet confirmed the freeze.
+The RTL is frozen at commit `e0e95c3`. The top's sign-off run has since
+found one RTL fault, which is not yet fixed (see below), so the freeze is
+not confirmed.
 
 The lane runs from RTL to GDS and through the whole `signoff` run (run 9,
 record R007), which ends SIGNOFF OPEN: 24 checks pass, DRC, LVS, IR drop,
-gate-level simulation and equivalence among them, and three are open with
-measured misses (setup -117 ps at SS, hold -11.5 ps at FF on one SRAM data
-pin, one port register 69 ps from the mean arrival against 50, and 108 pins
-over the 320 ps slew limit). The lane's views (LEF and one Liberty file per
-corner, each written in a session of its own) come from its routed database.
+gate-level simulation and equivalence among them, and its setup, hold, port
+skew and slew misses stay open. A post-route repair stage was built for
+them (record R010). Its repair works on the routed wires, but the reroute
+that follows lays new detours, and the lane ended at -288 ps, so the stage
+is not in the chain to GDS.
 
-The top has a new clock tree design (record R008): an SLVT trunk and H-tree
-on wide wires brings the clock from the southwest corner to the lane pins in
-about 310 ps at SS, and four taps carry the top's own registers and clock
-gates, each delayed to the lanes' mean. Run 11 placed the top on the routed
-lane's views and built that tree (setup -22 ps, hold +2.6 ps, placement
-parasitics), then spent the rest of the session in global routing, whose
-reroute after repair was still running. The top has no routed database,
-GDS or sign-off run yet, so the flat timing and the clock insertion and skew
-over both levels have not run either. `make signoff` (tests/run_signoff.sh)
-has not been run whole.
+The top now runs from RTL to GDS (run 12). Its trunk no longer crosses the
+ingress register zone and its tree-stage hold repair may use the kit's hold
+buffers, which took global routing from over 95 minutes and -562 ps to
+190 s and -29 ps (record R009). Detailed routing ended with no violation
+once the trunk's M5 wires kept their own width (record R011), and the DRC
+deck then found four line ends of twice the minimum width on its M6 wires,
+so the trunk now keeps every layer's own width and twice its spacing. In `signoff`
+the top passes clocks (port skew 20.6 ps, clock skew of its own registers
+51.5 ps), hold, equivalence, the RTL proof, crossings, LVS and the rest of
+the layout checks. It misses setup by 61 ps on `m_axis_tready` paths, slew
+on 30 pins and IR drop (2.89% against 2.5%), and its gate-level simulation
+stops at 0 ns.
 
 Open, each listed in `signoff/pending` with its figure or reason:
 
 - The lane's setup, hold, port skew and slew misses above.
-- The whole top from global routing on, every top `signoff` check that
-  needs it, and the project's flat timing, clock and final-netlist checks
-  at the top.
+- The top's gate-level simulation: the top simulates each lane as its RTL,
+  and from a random start the `unique case` that selects the lane's next
+  SRT digit (`lane_srt.sv`) finds several matches in `digit_q`, a register
+  without reset, and Verilator stops. The RTL needs a decode that allows any
+  value there, and both levels then need a rebuild.
+- The top's setup, slew and IR-drop misses. The drop peaks at the clock
+  leaves of the egress register zone, where the spine's M6 straps stop
+  short of the zone.
+- The top cannot pass `levels` until the lane passes.
 - The lane is 60% over its planned cell count at the smallest `MUL_BITS`,
   and the top 23% over its corrected estimate (R001, R003). The locked
   `cells` figures (48,000 for the lane and 24,000 for the top) are twice the
@@ -84,13 +95,16 @@ Open, each listed in `signoff/pending` with its figure or reason:
 
 Weaknesses found and not fixed:
 
-- A post-route repair stage (extraction, repair, legalisation and an
-  incremental reroute) was tried on the lane and withdrawn: the detailed
-  router then treated the whole block as unrouted and counted 936,067
-  violations at 40% of its first pass (R007). The lane's setup and slew
-  misses stay until the stage works.
-- Global routing of both levels detours the nets that repair touched when it
-  routes them again, which turned +10 ps into -116 ps on the lane (R007).
+- Run 12's placement stages ran under a settings file that later gained
+  the tree's hold cells, the trunk's wire widths and SLVT fillers. Those
+  settings are read only from the tree stage on, which reran, and the
+  stamps were then brought up to date by hand.
+- Global routing of the lane detours the nets that repair touched when it
+  routes them again, which turned +10 ps into -116 ps (R007), and the
+  post-route stage's full reroute does the same (R010).
+- The top's input hold checks set the reference register's early arrival
+  against the capturing register's late arrival with no common path
+  credited, so the stream inputs still carry hold cells.
 - The top's counters in `dla_seq` and its datapath registers have no reset.
   They are written before they are read, so no port shows them, but this
   does not meet the interface specification's literal rule that every flop
@@ -120,7 +134,8 @@ fetched.
 |---|---|
 | `make ci` | the test command (about 7 minutes): model self-check, bench vectors up to date, `signoff --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with every flow check fatal, the kept rounding flops, the floorplan and scan check, `signoff --early` at both levels |
 | `make place` | both levels through detailed placement, with the lane abstract for the top (about 20 minutes on 8 threads) |
-| `make route` | both levels to GDS, the lane's views written from its routed database (the lane alone took about 70 minutes, most of it in routing) |
+| `make route` | both levels to GDS, the lane's views written from its routed database (the lane took about 70 minutes and the top about 60, most of it in detailed routing) |
+| `make dla_lane-eco`, `make leery_dla-eco` | the post-route repair stage on one level, outside the chain to GDS |
 | `make signoff` | `make route`, then `signoff run` at each level and the project's own checks on the final netlists (`tests/run_signoff.sh`) |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make dla_lane-place`, `make leery_dla-synth`, ... | one level up to one stage |
