@@ -11,7 +11,7 @@ the sign-off run's own figures, and runs 10a to 10e are trials of the top's
 clock tree stage on a scratch copy, with placement parasitics. A commit of
 ``this`` is the commit that lands these records. Run 12g is run 12's
 global-route stage, with its repair; runs 12a and 13a to 13c stopped or were
-lost and name no commit. Run 12's area is the sign-off placement figure,
+lost and name no commit. Runs 12 and 14 give the sign-off placement area,
 with the eight lanes' outlines counted as macros, and its DRC count is the
 sampled deck's. Area is standard-cell area with taps, over
 the placeable core.
@@ -41,6 +41,7 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold  overflow DRC area (u
 13b --      dla_lane  ECO           stopped                                            R010 lane ECO
 13c --      dla_lane  ECO           lost                                               R010 lane ECO
 13d 197bfcb dla_lane  ECO           -288     --       -10   0        0                 R010 lane ECO
+14  112a3c2 leery_dla GDS, sign-off -44      -474     +2.6  0        0   5,232 (76.1%) R011 top sign-off
 === ======= ========= ============= ======== ======== ===== ======== === ============= ===============
 
 Run 1 synthesised the lane at ``MUL_BITS`` = 8, 12, 16, 20 and 24 (cell

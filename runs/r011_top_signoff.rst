@@ -92,3 +92,35 @@ objects). It now reads SLVT, and it no longer counts the reset
 synchroniser's first stage, which samples ``core_rst_n`` at any time by
 design. The SLVT count leaves out fillers and taps.
 
+
+Run 14
+------
+
+Run 14 repeated the tree and routing stages on commit ``112a3c2``, with
+the trunk's wires at every layer's own width and twice the spacing.
+Detailed routing again ended with no violation (33 minutes), and the DRC
+deck passed on its sampled windows.
+
+=============================== ================== ==================
+figure                          run 12             run 14
+=============================== ================== ==================
+setup WNS / TNS at SS           -61 / -453 ps      -44 / -474 ps
+setup endpoints missing         53                 49
+hold WNS, func mode at FF       +0.08 ps           +2.6 ps
+hold WNS, shift mode at SS      +3.9 ps            -0.41 ps (1 endpoint)
+pins over the slew limit (SS)   30                 34
+IR drop, VDD                    2.89%              2.88%
+DRC markers (sampled)           4 (M6.W.3)         0
+clock insertion, both levels    599.4 ps           595.3 ps
+clock skew, both levels         102.0 ps           99.8 ps
+port skew                       20.6 ps            20.1 ps
+=============================== ================== ==================
+
+The narrower trunk came out faster, since its repeaters now drive less
+capacitance. The scan shift (116 chains, longest 386 flops) and the
+four-state simulation (6 control outputs) pass on run 14's netlist, and
+flat timing in func mode reads as on run 12 (-117.4 ps setup at SS, -13.4
+ps hold at FF, both inside the lanes). Flat timing in shift mode was not
+repeated. Insertion is 0.3 ps over the specification's 595 ps, and the
+plan's shares read 313.6 ps for the top against 300 and 282.9 ps inside a
+lane against 250.

@@ -15,35 +15,35 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 ## Targets and results
 
 Lane figures come from the sign-off run on commit `23092f0` (run 9 of
-`runs/index.rst`, record R007). Top figures come from run 12 (records R009
-and R011), which routed the top on commit `197bfcb`, on the lane views of
-run 9, and ran `signoff` on it, with the DRC deck in a run of its own. The
-trunk's wire rule changed after run 12 (R011), and the top has not been
-routed with the new rule yet. Flat timing and the project's own checks ran on the final
-netlists of both. Nothing is signed off: the lane ends SIGNOFF OPEN and the
-top SIGNOFF FAIL, on the rows listed in `signoff/pending` and on the top's
-gate-level simulation.
+`runs/index.rst`, record R007). Top figures come from run 14 (records R009
+and R011), which routed the top on commit `112a3c2`, on the lane views of
+run 9, and ran `signoff` on it, with the DRC deck in a run of its own. Flat
+timing and the project's own checks ran on the final netlists of both
+levels, except flat timing in shift mode, which last ran on run 12.
+Nothing is signed off: the lane ends SIGNOFF OPEN, and the top's two parts
+end with 23 checks passed and DRC passed, and open on the rows listed in
+`signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, extracted | 1.0 GHz | lane -117 ps (TNS -3.22 ns, 212 endpoints); top -61 ps (TNS -0.45 ns, 53 endpoints, `m_axis_tready` paths) | sign-off, runs 9 and 12 |
-| hold at FF, extracted | no miss | lane -11.5 ps (one SRAM data pin); top +0.08 ps | sign-off, runs 9 and 12 |
-| flat timing across both levels | no miss | func SS setup -117.4 ps (the lane's path, in every lane), hold +21.2 ps; func FF hold -13.4 ps (the lane's SRAM pin); shift mode not decided, since OpenSTA passes no clock through gates held open (13,105 endpoints) | `tests/timing/run.sh all`, run 12 |
-| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 599.4 ps, skew 102.0 ps; lane pins 309 to 318 ps | `tests/timing/run.sh clock`, run 12 |
-| port skew | at most 50 ps | lane 69 ps (one register); top 20.6 ps | sign-off, runs 9 and 12 |
+| setup at SS, extracted | 1.0 GHz | lane -117 ps (TNS -3.22 ns, 212 endpoints); top -44 ps (TNS -0.47 ns, 49 endpoints, `m_axis_tready` paths) | sign-off, runs 9 and 14 |
+| hold at FF, extracted | no miss | lane -11.5 ps (one SRAM data pin); top +2.6 ps in func mode, -0.41 ps at SS in shift mode (one scan input) | sign-off, runs 9 and 14 |
+| flat timing across both levels | no miss | func SS setup -117.4 ps (the lane's path, in every lane), hold +22.2 ps; func FF hold -13.4 ps (the lane's SRAM pin); shift mode not decided on run 12, since OpenSTA passes no clock through gates held open (13,105 endpoints) | `tests/timing/run.sh`, runs 12 and 14 |
+| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 595.3 ps, skew 99.8 ps | `tests/timing/run.sh clock`, run 14 |
+| port skew | at most 50 ps | lane 69 ps (one register); top 20.1 ps | sign-off, runs 9 and 14 |
 | ADD throughput | at least 7.5 rows per cycle | 7.73 (`OP_CYCLES` 265 for 2,048 rows) | top bench, `test=workload` |
 | lane size | about 24,000 cells, `MUL_BITS` set to the value nearest | 38,291 cells at `MUL_BITS` = 8, 60% over | synthesis, run 9 |
-| top size | about 15,000 cells | 18,483 cells, 7,702 flops | synthesis, run 12 |
+| top size | about 15,000 cells | 18,483 cells, 7,702 flops | synthesis, run 14 |
 | MULR | about 56 cycles at `MUL_BITS` = 16, scaling inversely | 75 cycles per entry at 8 in the lane bench; 86 cycles per row at the top | lane and top benches |
 | ADD tile read to result write | at most 6 cycles | six pipeline stages; 7 cycles from command to done for one entry at the ports (limit 8) | lane bench |
-| scan chains | at most 400 flops | lane 12 chains, longest 295; top 116 chains, longest 386, PASS | `tests/scan_shift`, final netlists |
+| scan chains | at most 400 flops | lane 12 chains, longest 295; top 116 chains, longest 386, PASS on run 14 | `tests/scan_shift`, final netlists |
 | four-state after reset | no control output unknown | lane PASS on its final netlist; top PASS on its final netlist | `tests/four_state` |
-| SLVT | at most 25% of cells | lane 0%; top 17 of 30,623 placed cells (0.06%), the trunk alone | final netlists |
-| static IR drop | at most 0.5% lane, 2.5% top | lane 0.37% (2.6 mV); top 2.89% (20.2 mV) on VDD, 2.82% on VSS | sign-off, runs 9 and 12 |
-| DRC, LVS | clean | lane 0 and pass; top 4 M6.W.3 markers on the trunk's wide M6 wires (415 of 2,074 windows sampled), LVS pass | sign-off, runs 9 and 12 |
-| power | (reported) | lane 36.9 mW, 27.3 mW of it SRAMs; top 304.9 mW, 294.9 mW of it the eight lanes | sign-off, runs 9 and 12 |
+| SLVT | at most 25% of cells | lane 0%; top 17 of 30,634 placed cells (0.06%), the trunk alone | final netlists |
+| static IR drop | at most 0.5% lane, 2.5% top | lane 0.37% (2.6 mV); top 2.88% (20.2 mV) on VDD, 2.82% on VSS | sign-off, runs 9 and 14 |
+| DRC, LVS | clean | lane 0 and pass; top 0 in the 415 of 2,074 windows that the deck samples, and pass | sign-off, runs 9 and 14 |
+| power | (reported) | lane 36.9 mW, 27.3 mW of it SRAMs; top 304.9 mW, 294.9 mW of it the eight lanes | sign-off, runs 9 and 14 |
 | lane outline | start at 46% utilisation | die 135.6 x 135.5 um (18,386 um²), core 134.8 x 132.8 um (17,905 um²), 64.5% at sign-off | sign-off, run 9 |
-| top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,510 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um | sign-off, run 12 |
+| top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,510 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um | sign-off, run 14 |
 | bench | every run passes | lane 14 of 14, top 15 of 15 | `signoff --only bench` |
 | coverage | 90% of lines and branches | lane 99.2% and 98.6%, top 99.4% and 98.5% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | lane 28 and 19, top 27 and 20 | `signoff --only mutants` |
@@ -62,18 +62,19 @@ them (record R010). Its repair works on the routed wires, but the reroute
 that follows lays new detours, and the lane ended at -288 ps, so the stage
 is not in the chain to GDS.
 
-The top now runs from RTL to GDS (run 12). Its trunk no longer crosses the
-ingress register zone and its tree-stage hold repair may use the kit's hold
+The top now runs from RTL to GDS. Its trunk no longer crosses the ingress
+register zone and its tree-stage hold repair may use the kit's hold
 buffers, which took global routing from over 95 minutes and -562 ps to
-190 s and -29 ps (record R009). Detailed routing ended with no violation
-once the trunk's M5 wires kept their own width (record R011), and the DRC
-deck then found four line ends of twice the minimum width on its M6 wires,
-so the trunk now keeps every layer's own width and twice its spacing. In `signoff`
-the top passes clocks (port skew 20.6 ps, clock skew of its own registers
-51.5 ps), hold, equivalence, the RTL proof, crossings, LVS and the rest of
-the layout checks. It misses setup by 61 ps on `m_axis_tready` paths, slew
-on 30 pins and IR drop (2.89% against 2.5%), and its gate-level simulation
-stops at 0 ns.
+about 200 s and -31 ps (record R009). Detailed routing ended with no
+violation once the trunk's M5 wires kept their own width, and the DRC deck
+passed once the M6 and M7 wires did too (runs 12 and 14, record R011). In
+`signoff` the top passes clocks (port skew 20.1 ps, skew among its own
+registers 51.4 ps), equivalence, the RTL proof, crossings, DRC, LVS and the
+other layout checks. It misses setup by 44 ps on `m_axis_tready` paths,
+hold in shift mode by 0.41 ps on one scan input, slew on 34 pins and IR
+drop (2.88% against 2.5%), and its gate-level simulation stops at 0 ns.
+Over both levels the clock arrives at most 595.3 ps after the pin, 0.3 ps
+over the specification's 595 ps, with 99.8 ps of skew.
 
 Open, each listed in `signoff/pending` with its figure or reason:
 
@@ -95,7 +96,7 @@ Open, each listed in `signoff/pending` with its figure or reason:
 
 Weaknesses found and not fixed:
 
-- Run 12's placement stages ran under a settings file that later gained
+- The top's placement stages ran under a settings file that later gained
   the tree's hold cells, the trunk's wire widths and SLVT fillers. Those
   settings are read only from the tree stage on, which reran, and the
   stamps were then brought up to date by hand.
