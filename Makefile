@@ -201,9 +201,18 @@ route: build/dla_lane/6_final.gds $(LANE_VIEWS) build/leery_dla/6_final.gds
 power-sources: build/leery_dla/2_floorplan.odb
 	ODB=$< OUT=signoff/leery_dla.power.toml $(OPENROAD) flow/power_sources.tcl
 
-# Every level to GDS, the signoff command at each level and the project's own checks
-signoff: route
-	tests/run_signoff.sh
+# Every level to GDS, the signoff command at each level and the project's own checks.
+# With -j2 the lane's part runs beside the top's build.
+.PHONY: signoff-dla_lane signoff-leery_dla signoff-own
+signoff-dla_lane: build/dla_lane/6_final.gds $(LANE_VIEWS)
+	rm -rf build/signoff/verdicts
+	tests/run_signoff.sh dla_lane
+signoff-leery_dla: build/leery_dla/6_final.gds signoff-dla_lane
+	tests/run_signoff.sh leery_dla
+signoff-own: route signoff-leery_dla
+	tests/run_signoff.sh own
+signoff: signoff-own
+	tests/run_signoff.sh summary
 
 # The lane through global placement, with every check fatal
 ci-flow:

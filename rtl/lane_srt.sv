@@ -339,12 +339,14 @@ module lane_srt (
   end
 
   always_comb begin
-    unique case (1'b1)
-      digit_q.pos && digit_q.two: next_digit = candidate[0];
-      digit_q.pos && digit_q.one: next_digit = candidate[1];
-      digit_q.neg && digit_q.one: next_digit = candidate[3];
-      digit_q.neg && digit_q.two: next_digit = candidate[4];
-      default:                    next_digit = candidate[2];
+    // Whole-word patterns, because digit_q has no reset and may hold an
+    // invalid code before the first divide.
+    unique case ({digit_q.pos, digit_q.neg, digit_q.two, digit_q.one})
+      4'b1010: next_digit = candidate[0];
+      4'b1001: next_digit = candidate[1];
+      4'b0101: next_digit = candidate[3];
+      4'b0110: next_digit = candidate[4];
+      default: next_digit = candidate[2];
     endcase
   end
 

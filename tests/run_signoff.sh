@@ -1,25 +1,26 @@
 #!/usr/bin/env bash
 # Sign-off of every level: the signoff command, then the project's own checks on the
-# final netlists. Prints one line per check and a closing count.
+# final netlists. With a part (dla_lane, leery_dla or own) it runs that part alone and
+# keeps its verdicts, so that make can run the lane's part beside the top's build;
+# with no part, or with summary, it prints every kept verdict and a closing count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/signoff
-mkdir -p "$out"
-passed=0
-failed=0
+verdicts=$out/verdicts
+mkdir -p "$verdicts"
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee "$verdicts/$name"
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
-    tail -8 "$out/$name.log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+      tail -8 "$out/$name.log" | sed 's/^/      /'
+    } | tee "$verdicts/$name"
   fi
 }
 
@@ -34,19 +35,63 @@ slvt_share() {
   awk -v s="$slvt" -v t="$total" 'BEGIN { p = 100 * s / t; printf "slvt %d of %d cells, %.1f%%\n", s, t, p; exit (p > 25) }'
 }
 
-# The command, lane first, since the top's levels check reads the lane's run
-step signoff_dla_lane signoff run signoff/dla_lane.toml --out "$out/dla_lane"
-step signoff_leery_dla signoff run signoff/leery_dla.toml --out "$out/leery_dla"
+lane_part() {
+  rm -f "$verdicts"/*_lane "$verdicts"/signoff_dla_lane
+  step signoff_dla_lane signoff run signoff/dla_lane.toml --out "$out/dla_lane"
+  step scan_shift_lane tests/scan_shift/run.sh dla_lane build/dla_lane/6_final.v build/dla_lane/reports/scan_chains.txt
+  step four_state_lane tests/four_state/run.sh dla_lane build/dla_lane/6_final.v
+  step slvt_lane slvt_share build/dla_lane/6_final.v
+}
 
-# Our own checks
-step scan_shift_lane tests/scan_shift/run.sh dla_lane build/dla_lane/6_final.v build/dla_lane/reports/scan_chains.txt
-step scan_shift_top tests/scan_shift/run.sh leery_dla build/leery_dla/6_final.v build/dla_lane/6_final.v \
-  build/leery_dla/reports/scan_chains.txt build/dla_lane/reports/scan_chains.txt
-step four_state_lane tests/four_state/run.sh dla_lane build/dla_lane/6_final.v
-step four_state_top tests/four_state/run.sh leery_dla build/leery_dla/6_final.v build/dla_lane/6_final.v
-step flat_timing env OUT="$out/timing" tests/timing/run.sh all
-step slvt_lane slvt_share build/dla_lane/6_final.v
-step slvt_top slvt_share build/leery_dla/6_final.v
+# The top's levels check reads the lane's run, so the lane's part comes first.
+top_part() {
+  rm -f "$verdicts"/*_top "$verdicts"/signoff_leery_dla
+  step signoff_leery_dla signoff run signoff/leery_dla.toml --out "$out/leery_dla"
+  step scan_shift_top tests/scan_shift/run.sh leery_dla build/leery_dla/6_final.v build/dla_lane/6_final.v \
+    build/leery_dla/reports/scan_chains.txt build/dla_lane/reports/scan_chains.txt
+  step four_state_top tests/four_state/run.sh leery_dla build/leery_dla/6_final.v build/dla_lane/6_final.v
+  step slvt_top slvt_share build/leery_dla/6_final.v
+}
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+own_part() {
+  rm -f "$verdicts"/flat_timing
+  step flat_timing env OUT="$out/timing" tests/timing/run.sh all
+}
+
+summary() {
+  local expected="signoff_dla_lane scan_shift_lane four_state_lane slvt_lane signoff_leery_dla
+    scan_shift_top four_state_top slvt_top flat_timing"
+  local passed=0
+  local failed=0
+  echo "Sign-off verdicts"
+  for name in $expected; do
+    if [ ! -s "$verdicts/$name" ]; then
+      echo "FAIL  $name did not run"
+      failed=$((failed + 1))
+    elif head -1 "$verdicts/$name" | grep -q '^PASS'; then
+      head -1 "$verdicts/$name"
+      passed=$((passed + 1))
+    else
+      cat "$verdicts/$name"
+      failed=$((failed + 1))
+    fi
+  done
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
+
+case "${1:-all}" in
+  dla_lane) lane_part ;;
+  leery_dla) top_part ;;
+  own) own_part ;;
+  summary) summary ;;
+  all)
+    rm -rf "$verdicts"
+    mkdir -p "$verdicts"
+    lane_part
+    top_part
+    own_part
+    summary
+    ;;
+  *) echo "usage: $0 [dla_lane|leery_dla|own|summary]"; exit 2 ;;
+esac
