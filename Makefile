@@ -131,13 +131,13 @@ build/$(1)/stamps/6_2_detail_route: build/$(1)/6_1_global_route.odb flow/6_2_det
 build/$(1)/6_2_detail_route.odb: build/$(1)/stamps/6_2_detail_route
 	$$(call run_stage,$(1),6_2_detail_route,$(OPENROAD) flow/6_2_detail_route.tcl)
 
-# Post-route repair, outside the chain to GDS (see record R010)
+# Post-route repair by threshold-voltage swaps, which keeps every wire
 build/$(1)/stamps/6_3_eco: build/$(1)/6_2_detail_route.odb $(call SDC_FILES,$(1)) flow/6_3_eco.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_3_eco.odb: build/$(1)/stamps/6_3_eco
 	$$(call run_stage,$(1),6_3_eco,$(OPENROAD) flow/6_3_eco.tcl)
 
-build/$(1)/stamps/6_final: build/$(1)/6_2_detail_route.odb $(call SDC_FILES,$(1)) flow/6_final.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+build/$(1)/stamps/6_final: build/$(1)/6_3_eco.odb $(call SDC_FILES,$(1)) flow/6_final.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef build/$(1)/reports/clock_arrival.txt &: build/$(1)/stamps/6_final
 	$$(call run_stage,$(1),6_final,$(OPENROAD) flow/6_final.tcl)
@@ -166,11 +166,11 @@ endef
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef
 KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
-GDS_LEFS_dla_lane := $(KIT_LEFS)
-GDS_CELLS_dla_lane := $(KIT_GDS)
-# The top's clock trunk is SLVT.
-GDS_LEFS_leery_dla := $(KIT_LEFS) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef build/dla_lane/dla_lane.lef
-GDS_CELLS_leery_dla := $(KIT_GDS) $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds build/dla_lane/6_final.gds
+# Both levels hold SLVT cells from the repair stage, and the top's clock trunk is SLVT.
+GDS_LEFS_dla_lane := $(KIT_LEFS) $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GDS_CELLS_dla_lane := $(KIT_GDS) $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_LEFS_leery_dla := $(GDS_LEFS_dla_lane) build/dla_lane/dla_lane.lef
+GDS_CELLS_leery_dla := $(GDS_CELLS_dla_lane) build/dla_lane/6_final.gds
 
 # The top's tree matches its registers to the lanes' mean clock arrival, which the lane's
 # final timing writes.

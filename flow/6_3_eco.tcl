@@ -1,228 +1,288 @@
-# Repair on extracted parasitics after detailed routing, routed again by ECO
+# Repair after detailed routing by threshold-voltage swaps
+# Every kit cell has the same outline and pin shapes in its three flavours, so a swap leaves
+# each cell where it stands and each wire as routed. Repair that resizes or adds cells needs
+# new wires, and here the reroute laid new detours and undid the repair (-117 ps became
+# -288 ps on the lane), so this stage only swaps flavours: SLVT on late paths and weak
+# drivers, and slower flavours on short paths.
 source flow/common.tcl
 
 set ::clock_tree_built 1
 open_checkpoint $out/6_2_detail_route.odb {SS FF}
+set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $out/reports
-set_thread_count 12
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set_propagated_clock [all_clocks]
 
-proc read_extracted {} {
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $::out/6_3_eco.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $::out/6_3_eco.spef
+# A database routed before every stage read SLVT lacks its masters.
+if {[$db findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+  foreach lef [kit_cell_lefs SL] {
+    read_lef $lef
   }
 }
 
-read_extracted
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/6_3_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/6_3_eco.spef
+}
+
 set before_setup [format %.1f [worst_slack -max -corner SS]]
-set before_hold [format %.1f [worst_slack -min -corner FF]]
+set before_hold [format %.1f [expr {min([worst_slack -min -corner FF], [worst_slack -min -corner SS])}]]
 set before_slew [sta::max_slew_violation_count]
-puts "before: setup WNS $before_setup ps (SS), hold WNS $before_hold ps (FF), $before_slew slew violations"
+puts "before: setup WNS $before_setup ps (SS), hold WNS $before_hold ps, $before_slew slew violations"
 
-# Masters, places and net pins before repair
-set cells_before [dict create]
+# Flavours
+# Speed order is R, L, SL. The SLVT share stays well inside the specification's 25%.
+set flavour_order {R L SL}
+set slvt_cap [expr {int(0.20 * [llength [$block getInsts]])}]
+set slvt_count 0
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt_count
   }
+}
+set swaps [dict create]
+
+proc flavour_of {inst} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+
+proc swap_flavour {inst flavour} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $name -> base old] || $old eq $flavour} {
+    return 0
+  }
+  if {$flavour eq "SL" && $::slvt_count >= $::slvt_cap} {
+    return 0
+  }
+  set master [$::db findMaster ${base}_ASAP7_75t_$flavour]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  if {$flavour eq "SL"} {
+    incr ::slvt_count
+  }
+  if {$old eq "SL"} {
+    incr ::slvt_count -1
+  }
+  if {![dict exists $::swaps [$inst getName]]} {
+    dict set ::swaps [$inst getName] $name
+  }
+  return 1
+}
+
+proc faster {inst} {
+  set flavour [flavour_of $inst]
+  set next [lindex $::flavour_order [expr {[lsearch $::flavour_order $flavour] + 1}]]
+  if {$flavour eq "" || $next eq ""} {
+    return 0
+  }
+  return [swap_flavour $inst $next]
+}
+
+# Clock pin of a register or macro, and the buffers that drive it, from the leaf upwards
+proc clock_iterm {inst} {
+  foreach name {CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_path_buffers {inst} {
+  set buffers {}
+  set iterm [clock_iterm $inst]
+  if {$iterm eq "NULL"} {
+    return $buffers
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      break
+    }
+    lappend buffers $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $buffers
 }
 
 # Port registers far from the mean
-# The stock tree's clusters can leave a port register on a slow leaf, 69 ps after the mean
-# where the port skew limit is 50 ps. Such a register moves to the net of the nearby clock
-# pin of the same ungated tree, a leaf buffer's input or another register's, that is
-# closest to the mean at every corner. The leaves nearest that register all hung on one
-# long branch and were as late as its own.
+# Sign-off holds every register behind a port within 50 ps of the mean clock arrival. A late
+# one gets the buffers of its own clock path made faster, from its leaf upwards, until it
+# is within the target. The root buffer and the one below it feed every register and would
+# move the mean with them, so they stay.
 set port_skew_target 35.0
-set tap_reach 25.0
-set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
-set means [dict create]
-foreach corner {SS FF} {
-  dict set means $corner [sta::time_sta_ui [expr {[tcl::mathop::+ {*}[lmap {pin corners} $latencies {dict get $corners $corner}]] / [dict size $latencies]}]]
-}
-proc worst_offset {pin} {
+set mean [mean_clock_arrival core_clk SS]
+proc clock_offset {inst} {
+  set mean $::mean
+  set pin [sta::find_pin "[$inst getName]/[[[clock_iterm $inst] getMTerm] getName]"]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  set offset 0.0
   if {![dict exists $arrivals core_clk]} {
-    return $offset
+    return 0.0
   }
-  foreach corner {SS FF} {
-    set offset [expr {max($offset, abs([sta::time_sta_ui [dict get $arrivals core_clk $corner]] - [dict get $::means $corner]))}]
-  }
-  return $offset
+  return [expr {[sta::time_sta_ui [dict get $arrivals core_clk SS]] - $mean}]
 }
-
 set port_registers [dict create]
 foreach bterm [$block getBTerms] {
   if {[regexp {^(core_clk|scan_en|scan_mode)$} [$bterm getName]] || [$bterm getSigType] ne "SIGNAL"} {
     continue
   }
   foreach inst [registers_near_port $bterm 8] {
-    dict set port_registers $inst 1
-  }
-}
-set tree_pins {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_\S+_core_clk_regs$} [$inst getName]]} {
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        lappend tree_pins $iterm
-      }
+    if {[clock_iterm $inst] ne "NULL"} {
+      dict set port_registers $inst 1
     }
   }
 }
-set moved_clocks 0
 foreach inst [dict keys $port_registers] {
-  set name [$inst getName]
-  if {[$inst findITerm CLK] eq "NULL"} {
-    continue
-  }
-  set clock_iterm [$inst findITerm CLK]
-  set offset [worst_offset [sta::find_pin "$name/CLK"]]
+  set offset [clock_offset $inst]
   if {$offset <= $port_skew_target} {
     continue
   }
-  set driver [[$clock_iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {_core_clk_regs$} [[$driver getInst] getName]]} {
-    puts "port register $name: [format %.1f $offset] ps from the mean, not on the ungated tree, left"
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_offset $offset
-  foreach iterm $tree_pins {
-    set other [$iterm getInst]
-    lassign [$other getLocation] other_x other_y
-    if {abs($other_x - $x) + abs($other_y - $y) > $tap_reach * [$block getDbUnitsPerMicron] || $other eq $inst} {
-      continue
+  set changed {}
+  foreach buffer [lrange [clock_path_buffers $inst] 0 end-2] {
+    if {[swap_flavour $buffer SL]} {
+      lappend changed [$buffer getName]
+      set mean [mean_clock_arrival core_clk SS]
     }
-    set other_offset [worst_offset [sta::find_pin "[$other getName]/[[$iterm getMTerm] getName]"]]
-    if {$other_offset < $best_offset} {
-      set best $iterm
-      set best_offset $other_offset
+    if {[clock_offset $inst] <= $port_skew_target} {
+      break
     }
   }
-  if {$best eq ""} {
-    puts "port register $name: [format %.1f $offset] ps from the mean, no better clock pin within $tap_reach um"
-    continue
-  }
-  $clock_iterm disconnect
-  set net [$best getNet]
-  $clock_iterm connect $net
-  incr moved_clocks
-  puts "port register $name: [format %.1f $offset] ps from the mean, moved to [$net getName] beside [[$best getInst] getName] ([format %.1f $best_offset] ps)"
-}
-puts "port registers: [dict size $port_registers], $moved_clocks moved to another clock net"
-
-# A level that meets timing and slew after routing keeps its wires.
-if {$moved_clocks == 0 && $before_setup >= 0 && $before_hold >= 0 && $before_slew == 0} {
-  write_db $out/6_3_eco.odb
-  stage_summary eco "setup WNS $before_setup ps (SS), hold WNS $before_hold ps (FF), no repair needed, routing kept"
-  exit
+  puts "port register [$inst getName]: [format %.1f $offset] ps after the mean, now\
+    [format %.1f [clock_offset $inst]] ps, clock buffers made SLVT: $changed"
 }
 
-# Repair
-# Slew and capacitance keep a margin, because rerouted nets come out longer than estimated.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-# Only new and resized cells move in legalisation.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# Changed nets
-# Nets whose pins changed or whose cells moved lose their wires and get new global routes.
-# Every other signal wire comes off after that, and the router lays all of them again along
-# the guides. With only the changed nets stripped, the router drew every net a second time
-# over its old wires (936,067 violations at half of its first pass). With every wire
-# stripped before the incremental global route, that route took each net as changed and
-# ran for over half an hour.
-proc changed_cells {} {
-  set moved [dict create]
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      dict set moved $name 1
+# Cells of a path, from the capturing register through the gates to the launching register
+proc data_path_insts {path_end} {
+  set insts {}
+  set pins [[$path_end path] pins]
+  foreach pin $pins {
+    set inst [$::block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+    if {[sta::is_clock $pin]} {
+      break
     }
   }
-  return $moved
+  return $insts
 }
-set moved [changed_cells]
+
+# Setup at SS
+# Each pass speeds up every cell of every path under the margin by one flavour. The paths
+# are let go before any swap, because a swap under a held path crashed the next search.
+proc path_insts {args} {
+  set ends [find_timing_paths {*}$args]
+  set paths {}
+  foreach path_end $ends {
+    lappend paths [data_path_insts $path_end]
+  }
+  return $paths
+}
+for {set pass 1} {$pass <= 12} {incr pass} {
+  set paths [path_insts -path_delay max -corner SS -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set changed 0
+  foreach inst [lsort -unique [concat {*}$paths]] {
+    incr changed [faster $inst]
+  }
+  puts "setup pass $pass: [llength $paths] endpoints under $setup_margin ps, $changed cells faster,\
+    WNS [format %.1f [worst_slack -max -corner SS]] ps, SLVT $slvt_count"
+  if {$changed == 0} {
+    break
+  }
+}
+
+# Slew at SS
+# The driver of every net with a pin over the limit becomes SLVT.
+tee -quiet -variable slew_report {report_check_types -max_slew -violators -corner SS}
 set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [$driver instance]]]
+    if {$inst ne "NULL"} {
+      incr changed [swap_flavour $inst SL]
+    }
   }
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set touched 1
-        break
+}
+puts "slew: $changed drivers made SLVT, [sta::max_slew_violation_count] violations left"
+
+# Hold at FF and SS
+# A cell on a short path or a buffer of its launching clock goes one flavour slower, and a
+# buffer of its capturing clock one flavour faster, wherever setup keeps its margin and no
+# hold path gets worse. The two buffers nearest the root feed every register and stay.
+proc slower {inst} {
+  set flavour [flavour_of $inst]
+  set position [lsearch $::flavour_order $flavour]
+  if {$flavour eq "" || $position == 0} {
+    return 0
+  }
+  return [swap_flavour $inst [lindex $::flavour_order [expr {$position - 1}]]]
+}
+set hold_target 5.0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set paths {}
+  foreach corner {FF SS} {
+    lappend paths {*}[path_insts -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $hold_target]
+  }
+  if {[llength $paths] == 0} {
+    break
+  }
+  set changed 0
+  set candidates {}
+  foreach inst [lsort -unique [concat {*}$paths]] {
+    lappend candidates [list $inst slower]
+  }
+  foreach path $paths {
+    foreach buffer [lrange [clock_path_buffers [lindex $path end]] 0 end-2] {
+      lappend candidates [list $buffer slower]
+    }
+    foreach buffer [lrange [clock_path_buffers [lindex $path 0]] 0 end-2] {
+      lappend candidates [list $buffer faster]
+    }
+  }
+  foreach candidate [lsort -unique $candidates] {
+    lassign $candidate inst direction
+    set master [$inst getMaster]
+    set setup_before [worst_slack -max -corner SS]
+    set hold_before [expr {min([worst_slack -min -corner FF], [worst_slack -min -corner SS])}]
+    if {[$direction $inst]} {
+      if {[worst_slack -max -corner SS] < min($setup_before, $setup_margin)
+          || min([worst_slack -min -corner FF], [worst_slack -min -corner SS]) < $hold_before} {
+        swap_flavour $inst [regsub {^.*_ASAP7_75t_} [$master getName] {}]
+      } else {
+        incr changed
       }
     }
   }
-  if {$touched} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+  puts "hold pass $pass: [llength $paths] endpoints under $hold_target ps, $changed cells swapped,\
+    WNS [format %.1f [worst_slack -min -corner FF]] ps (FF), [format %.1f [worst_slack -min -corner SS]] ps (SS)"
+  if {$changed == 0} {
+    break
   }
 }
-puts "ECO: [dict size $moved] cells new, resized or moved, $changed nets changed"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set markers [detailed_route_num_drvs]
-
-# The database is written straight after routing, and any router violation stays in it for
-# sign-off's DRC to report. The final stage writes the path reports.
 write_db $out/6_3_eco.odb
 
-set violations [check_placement -verbose]
-if {$violations > 0} {
-  fail "$violations placement violations"
-}
-check_supplies
-
-read_extracted
 set fh [open $reports/eco_timing.txt w]
 puts $fh "Extracted parasitics, propagated clocks"
-puts $fh "before repair: setup WNS $before_setup ps (SS), hold WNS $before_hold ps (FF), $before_slew slew violations"
-puts $fh "[dict size $moved] cells new, resized or moved, $changed nets changed, $markers router violations"
+puts $fh "before swaps: setup WNS $before_setup ps (SS), hold WNS $before_hold ps, $before_slew slew violations"
+puts $fh "[dict size $swaps] cells swapped, $slvt_count SLVT"
 foreach corner {SS FF} {
   puts $fh "$corner setup WNS [format %.1f [worst_slack -max -corner $corner]] ps"
   puts $fh "$corner hold WNS [format %.1f [worst_slack -min -corner $corner]] ps"
@@ -230,7 +290,8 @@ foreach corner {SS FF} {
 set after_slew [sta::max_slew_violation_count]
 puts $fh "slew violations $after_slew"
 close $fh
+report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock_expanded -digits 1 >> $reports/eco_timing.txt
 
 set setup_ss [format %.0f [worst_slack -max -corner SS]]
 set hold_ff [format %.0f [worst_slack -min -corner FF]]
-stage_summary eco "setup WNS $setup_ss ps (SS), hold WNS $hold_ff ps (FF), $after_slew slew violations, $changed nets changed, $markers router violations"
+stage_summary eco "setup WNS $setup_ss ps (SS), hold WNS $hold_ff ps (FF), $after_slew slew violations, [dict size $swaps] cells swapped, $slvt_count SLVT"

@@ -2,7 +2,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_checkpoint $out/6_2_detail_route.odb {SS FF}
+open_checkpoint $out/6_3_eco.odb {SS FF}
 set block [ord::get_db_block]
 set reports $out/reports
 

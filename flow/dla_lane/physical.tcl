@@ -94,6 +94,10 @@ set sram_master fakeram_256x128
 set sram_clock_lead 25.0
 set sram_tap_reach 40.0
 
+# SLVT is read at every stage but left to the post-route repair, which swaps flavours only.
+lappend flavours SL
+lappend dont_use_cells *_ASAP7_75t_SL
+
 # Repair margins (ps). Hold inside a block reads 4 to 6 ps worse in flat timing than alone,
 # so the lane keeps 15 ps of hold margin.
 set setup_margin 10
@@ -101,5 +105,5 @@ set hold_margin 15
 
 # Routing
 set route_layers {M2 M6}
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
