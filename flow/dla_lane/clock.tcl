@@ -16,6 +16,41 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels
 
+# Leaf buffers beside their registers
+# The tree builder puts some leaf buffers over an SRAM, and legalisation then pushes them
+# to the SRAM's far side. One such leaf in the A|B channel took a 400 um detour in global
+# routing, since leaf nets route on the signal layers, and its registers came 274 ps late.
+# A leaf buffer more than leaf_reach from its registers' centroid moves to the centroid,
+# and the final legalisation finds it a site there.
+set dbu [$block getDbUnitsPerMicron]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {[llength $sinks] == 0 || [llength [lsearch -all -inline -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] BUF*]] > 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + [$box xCenter]}]
+    set sum_y [expr {$sum_y + [$box yCenter]}]
+  }
+  set centre_x [expr {round($sum_x / [llength $sinks])}]
+  set centre_y [expr {round($sum_y / [llength $sinks])}]
+  set box [$inst getBBox]
+  if {abs([$box xCenter] - $centre_x) + abs([$box yCenter] - $centre_y) > $leaf_reach * $dbu} {
+    $inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+    incr moved_leaves
+  }
+}
+puts "$moved_leaves leaf buffers moved to their registers"
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [mean_clock_arrival core_clk SS]

@@ -93,6 +93,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_master fakeram_256x128
 set sram_clock_lead 25.0
 set sram_tap_reach 40.0
+set leaf_reach 15.0
 
 # SLVT is read at every stage but left to the post-route repair, which swaps flavours only.
 lappend flavours SL
