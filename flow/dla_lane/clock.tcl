@@ -37,13 +37,15 @@ foreach inst [$block getInsts] {
   set sum_y 0.0
   foreach iterm $sinks {
     set box [[$iterm getInst] getBBox]
-    set sum_x [expr {$sum_x + [$box xCenter]}]
-    set sum_y [expr {$sum_y + [$box yCenter]}]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
   set centre_x [expr {round($sum_x / [llength $sinks])}]
   set centre_y [expr {round($sum_y / [llength $sinks])}]
   set box [$inst getBBox]
-  if {abs([$box xCenter] - $centre_x) + abs([$box yCenter] - $centre_y) > $leaf_reach * $dbu} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($x - $centre_x) + abs($y - $centre_y) > $leaf_reach * $dbu} {
     $inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
     incr moved_leaves
   }
