@@ -100,6 +100,14 @@ proc read_flat_constraints {} {
     set ::clock_tree_built 1
   }
   quiet_read "$mode SDC" [list read_sdc $sdc]
+
+  # With scan_en held at 1, OpenSTA times each clock gate on the kit's arcs for the
+  # condition ENA+(!ENA*SE), which have a falling edge only, so no rising clock passed a
+  # gate and 13,105 endpoints went untimed. The shift check lets scan_en toggle instead,
+  # which times every gate on its unconditional arcs and each flop's D path beside its SI.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
   }
