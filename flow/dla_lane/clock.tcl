@@ -16,41 +16,61 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels
 
-# Leaf buffers beside their registers
-# The tree builder puts some leaf buffers over an SRAM, and legalisation then pushes them
-# to the SRAM's far side. One such leaf in the A|B channel took a 400 um detour in global
-# routing, since leaf nets route on the signal layers, and its registers came 274 ps late.
-# A leaf buffer more than leaf_reach from its registers' centroid moves to the centroid,
-# and the final legalisation finds it a site there.
+# Tree buffers beside their loads
+# The tree builder puts some buffers over an SRAM, and legalisation then pushes them to the
+# SRAM's far side. Leaf nets route on the signal layers, and two leaves on the east side of
+# SRAM B, with their registers in the A|B channel, took detours of up to 400 um in global
+# routing and came 274 and 388 ps late. A tree buffer more than leaf_reach from the centroid
+# of its loads moves to that centroid, with the tree builder's dummy loads (clkload*) on its
+# net, and the final legalisation finds each a site there. The root buffer stays at the
+# clock pin. The second pass follows the moves of the first.
 set dbu [$block getDbUnitsPerMicron]
-set moved_leaves 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  set sinks [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-  if {[llength $sinks] == 0 || [llength [lsearch -all -inline -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] BUF*]] > 0} {
-    continue
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $sinks {
-    set box [[$iterm getInst] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set centre_x [expr {round($sum_x / [llength $sinks])}]
-  set centre_y [expr {round($sum_y / [llength $sinks])}]
+set moved_buffers {}
+proc box_centre {inst} {
   set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {abs($x - $centre_x) + abs($y - $centre_y) > $leaf_reach * $dbu} {
-    $inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
-    incr moved_leaves
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach pass {1 2} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [llength [[[$inst findITerm A] getNet] getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    set dummies {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [box_centre $load] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {round($sum_x / [llength $loads])}]
+    set centre_y [expr {round($sum_y / [llength $loads])}]
+    lassign [box_centre $inst] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $leaf_reach * $dbu} {
+      continue
+    }
+    foreach cell [concat [list $inst] $dummies] {
+      set box [$cell getBBox]
+      $cell setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+    }
+    lappend moved_buffers [$inst getName]
   }
 }
-puts "$moved_leaves leaf buffers moved to their registers"
+puts "[llength [lsort -unique $moved_buffers]] tree buffers moved to their loads"
 detailed_placement
 
 set_propagated_clock [all_clocks]
