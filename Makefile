@@ -134,10 +134,10 @@ build/$(1)/6_2_detail_route.odb: build/$(1)/stamps/6_2_detail_route
 # Post-route repair by threshold-voltage swaps, which keeps every wire
 build/$(1)/stamps/6_3_eco: build/$(1)/6_2_detail_route.odb $(call SDC_FILES,$(1)) flow/6_3_eco.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
-build/$(1)/6_3_eco.odb: build/$(1)/stamps/6_3_eco
+build/$(1)/6_3_eco_swaps.txt: build/$(1)/stamps/6_3_eco
 	$$(call run_stage,$(1),6_3_eco,$(OPENROAD) flow/6_3_eco.tcl)
 
-build/$(1)/stamps/6_final: build/$(1)/6_3_eco.odb $(call SDC_FILES,$(1)) flow/6_final.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+build/$(1)/stamps/6_final: build/$(1)/6_2_detail_route.odb build/$(1)/6_3_eco_swaps.txt $(call SDC_FILES,$(1)) flow/6_final.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef build/$(1)/reports/clock_arrival.txt &: build/$(1)/stamps/6_final
 	$$(call run_stage,$(1),6_final,$(OPENROAD) flow/6_final.tcl)
@@ -157,7 +157,7 @@ $(1)-place: build/$(1)/4_place.odb
 $(1)-cts: build/$(1)/5_cts.odb
 $(1)-global_route: build/$(1)/6_1_global_route.odb
 $(1)-route: build/$(1)/6_2_detail_route.odb
-$(1)-eco: build/$(1)/6_3_eco.odb
+$(1)-eco: build/$(1)/6_3_eco_swaps.txt
 $(1)-final: build/$(1)/6_final.odb
 $(1)-gds: build/$(1)/6_final.gds
 endef

@@ -168,8 +168,11 @@ proc data_path_insts {path_end} {
   set insts {}
   set pins [[$path_end path] pins]
   foreach pin $pins {
-    set inst [$::block findInst [get_full_name [$pin instance]]]
-    if {$inst ne "NULL" && [lsearch -exact $insts $inst] < 0} {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[lsearch -exact $insts $inst] < 0} {
       lappend insts $inst
     }
     if {[sta::is_clock $pin]} {
@@ -211,12 +214,9 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 tee -quiet -variable slew_report {report_check_types -max_slew -violators -corner SS}
 set changed 0
 foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
-  set net [get_nets -of_objects [get_pins $pin]]
+  set net [get_nets -of_objects [sta::find_pin $pin]]
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [$driver instance]]]
-    if {$inst ne "NULL"} {
-      incr changed [swap_flavour $inst SL]
-    }
+    incr changed [swap_flavour [sta::sta_to_db_inst [$driver instance]] SL]
   }
 }
 puts "slew: $changed drivers made SLVT, [sta::max_slew_violation_count] violations left"
@@ -277,7 +277,17 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
 }
 
-write_db $out/6_3_eco.odb
+# The swaps go to a list that the final stage applies to the routed database, because
+# extraction drops the detailed router's patches from the database it works on, and a
+# database written here failed DRC and LVS on them.
+set fh [open $out/6_3_eco_swaps.txt w]
+foreach inst [lsort -dictionary [dict keys $swaps]] {
+  set master [[[$block findInst $inst] getMaster] getName]
+  if {$master ne [dict get $swaps $inst]} {
+    puts $fh "$inst $master"
+  }
+}
+close $fh
 
 set fh [open $reports/eco_timing.txt w]
 puts $fh "Extracted parasitics, propagated clocks"

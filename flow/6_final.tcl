@@ -2,8 +2,30 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_checkpoint $out/6_3_eco.odb {SS FF}
+open_checkpoint $out/6_2_detail_route.odb {SS FF}
 set block [ord::get_db_block]
+
+# Flavour swaps of the post-route repair
+set db [ord::get_db]
+set fh [open $out/6_3_eco_swaps.txt]
+set swapped 0
+foreach line [split [string trim [read $fh]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  # Plain split, since instance names hold escaped brackets that list parsing would undo
+  lassign [split $line " "] name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    fail "repair swap '$line' names no instance or master"
+    continue
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+close $fh
+puts "$swapped flavour swaps applied"
 set reports $out/reports
 
 # Every gap in the rows gets a filler, which carries the rails across it.
