@@ -34,6 +34,8 @@ SETTINGS = flow/$(1)/synthesis.tcl flow/$(1)/physical.tcl
 
 LANE_FLOW_VIEWS := build/dla_lane/dla_lane.lef build/dla_lane/dla_lane_SS.lib build/dla_lane/dla_lane_FF.lib
 LANE_VIEWS := $(LANE_FLOW_VIEWS) build/dla_lane/dla_lane_TT.lib
+# Every top stage reads the lane's views, so each reruns when they change.
+LANE_DEPS = $(if $(filter leery_dla,$(1)),$(LANE_FLOW_VIEWS))
 
 .PHONY: all synth place route ci ci-flow check-floorplan check-floorplan-ci check-vectors power-sources signoff clean FORCE
 all: place
@@ -97,47 +99,47 @@ build/$(1)/stamps/2_floorplan: build/$(1)/1_synth.v $(call SDC_FILES,$(1)) flow/
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/2_floorplan
 	$$(call run_stage,$(1),2_floorplan,$(OPENROAD) flow/2_floorplan.tcl)
 
-build/$(1)/stamps/3_scan: build/$(1)/2_floorplan.odb $(call SDC_FILES,$(1)) flow/3_scan.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+build/$(1)/stamps/3_scan: build/$(1)/2_floorplan.odb $(call SDC_FILES,$(1)) flow/3_scan.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/3_scan.odb: build/$(1)/stamps/3_scan
 	$$(call run_stage,$(1),3_scan,$(OPENROAD) flow/3_scan.tcl)
 
 build/$(1)/stamps/4_1_global_place: build/$(1)/3_scan.odb $(call SDC_FILES,$(1)) flow/4_1_global_place.tcl flow/scan_stitch.tcl \
-  flow/port_regions.tcl flow/$(1)/pins.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+  flow/port_regions.tcl flow/$(1)/pins.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/4_1_global_place.odb: build/$(1)/stamps/4_1_global_place
 	$$(call run_stage,$(1),4_1_global_place,$(OPENROAD) flow/4_1_global_place.tcl)
 
 build/$(1)/stamps/4_place: build/$(1)/4_1_global_place.odb $(call SDC_FILES,$(1)) flow/4_place.tcl flow/port_registers.tcl \
-  $(COMMON) $(call SETTINGS,$(1)) FORCE
+  $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/4_place.odb: build/$(1)/stamps/4_place
 	$$(call run_stage,$(1),4_place,$(OPENROAD) flow/4_place.tcl)
 
 build/$(1)/stamps/5_cts: build/$(1)/4_place.odb $(call SDC_FILES,$(1)) flow/5_cts.tcl flow/$(1)/clock.tcl \
-  $(COMMON) $(call SETTINGS,$(1)) $(if $(filter leery_dla,$(1)),$(LANE_CLOCK)) FORCE
+  $(COMMON) $(call SETTINGS,$(1)) $(if $(filter leery_dla,$(1)),$(LANE_CLOCK)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/5_cts.odb: build/$(1)/stamps/5_cts
 	$$(call run_stage,$(1),5_cts,$(OPENROAD) flow/5_cts.tcl)
 
 build/$(1)/stamps/6_1_global_route: build/$(1)/5_cts.odb $(call SDC_FILES,$(1)) flow/6_1_global_route.tcl \
-  $(COMMON) $(call SETTINGS,$(1)) FORCE
+  $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_1_global_route.odb: build/$(1)/stamps/6_1_global_route
 	$$(call run_stage,$(1),6_1_global_route,$(OPENROAD) flow/6_1_global_route.tcl)
 
-build/$(1)/stamps/6_2_detail_route: build/$(1)/6_1_global_route.odb flow/6_2_detail_route.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+build/$(1)/stamps/6_2_detail_route: build/$(1)/6_1_global_route.odb flow/6_2_detail_route.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_2_detail_route.odb: build/$(1)/stamps/6_2_detail_route
 	$$(call run_stage,$(1),6_2_detail_route,$(OPENROAD) flow/6_2_detail_route.tcl)
 
 # Post-route repair by threshold-voltage swaps, which keeps every wire
-build/$(1)/stamps/6_3_eco: build/$(1)/6_2_detail_route.odb $(call SDC_FILES,$(1)) flow/6_3_eco.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+build/$(1)/stamps/6_3_eco: build/$(1)/6_2_detail_route.odb $(call SDC_FILES,$(1)) flow/6_3_eco.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_3_eco_swaps.txt: build/$(1)/stamps/6_3_eco
 	$$(call run_stage,$(1),6_3_eco,$(OPENROAD) flow/6_3_eco.tcl)
 
-build/$(1)/stamps/6_final: build/$(1)/6_2_detail_route.odb build/$(1)/6_3_eco_swaps.txt $(call SDC_FILES,$(1)) flow/6_final.tcl $(COMMON) $(call SETTINGS,$(1)) FORCE
+build/$(1)/stamps/6_final: build/$(1)/6_2_detail_route.odb build/$(1)/6_3_eco_swaps.txt $(call SDC_FILES,$(1)) flow/6_final.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef build/$(1)/reports/clock_arrival.txt &: build/$(1)/stamps/6_final
 	$$(call run_stage,$(1),6_final,$(OPENROAD) flow/6_final.tcl)

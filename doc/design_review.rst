@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each worked concrete
 cases through it and reported only faults that could be shown with a failing
-case. A second reading of the plan raised five more cases (R1 to R5). Every
-fault below was fixed in the plan before the RTL was written, and the
-interface document states the resulting behaviour. The last column names the
+case. A second reading of the plan raised five more cases (R1 to R5), and a
+sign-off run of the top raised R6, which was not given to a reviewer. Every
+fault up to R5 was fixed in the plan before the RTL was written, and the
+interface document states the resulting behaviour. R6 is open. The last column names the
 bench run (top bench ``leery_dla_tb``, lane bench ``dla_lane_tb``) or flow
 check that covers the case.
 
@@ -129,3 +130,8 @@ check that covers the case.
      - medium
      - ``tie`` and ``above`` are registered in two separate kept flops ahead of the increment.
      - CI check that both flops are registers of the lane's synthesised netlist
+   * - R6
+     - with the spine's straps kept out of the whole 16 um egress register zone, its rails are fed from the zone's west side only, and sign-off read 2.88% static drop on VDD at the east edge against the top's 2.5% (run 14)
+     - medium
+     - None yet. Straps across the zones, stopping 4 um short of the pins, left 409 overflow in global routing at the ingress zone (run 22) and were withdrawn. The miss is listed in ``signoff/pending``.
+     - ``signoff`` ir at the top
