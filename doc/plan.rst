@@ -262,8 +262,9 @@ The lanes stand in two rows of four about a horizontal spine 40 um tall. The
 lower row is R0 and the upper row MX, so that all pins face the spine.
 Channels between lanes and at the die edge are 12 um at most. ``s_axis_*``
 pins are at the west end of the spine and ``m_axis_*`` at the east end, each
-on M4 and M6 and registered within 20 um of its pins, with the spine's M6
-straps kept out of that zone. 515 stream pins at one end need the two layers
+on M4 and M6 and registered within 20 um of its pins. The spine's M5 and M6
+straps stop 4 um short of those pin edges, so that the pins keep their
+tracks while the register zone is still fed from above. 515 stream pins at one end need the two layers
 and the 40 um spine: M4 alone offers about 375 slots there. ``ahb_*``, both
 clocks, both resets and ``scan_*`` are on the south edge near the southwest
 corner, on M5 and M7, and reach the spine on M7 over lane 0. The spine holds

@@ -6,17 +6,23 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Blockages over the stream register zones keep the spine's M5 and M6 straps out of them,
-# and the rails there are fed from the straps beside the zone. The blockages stop short of
-# the rows beside the lane halos, which are cut off from the rest of the spine and need
-# their own straps. They are removed once the grid is built, so that the pins and signal
-# routing may use the zones.
+# Blockages over a strip along each stream pin edge keep the spine's M5 and M6 straps off
+# the pins. When they covered the whole 16 um register zone, its rails were fed from the
+# zone's inner side only and the egress zone dropped 2.9% at the east edge. The blockages
+# stop short of the rows beside the lane halos, which are cut off from the rest of the
+# spine and need their own straps. They are removed once the grid is built, so that the
+# pins and signal routing may use the strips.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set zone_blockages {}
 set halo_rows [expr {ceil($macro_halo / $row_height) * $row_height}]
 foreach {name box patterns} $port_register_regions {
   lassign $box x0 y0 x1 y1
+  if {$x0 < $die_width / 2} {
+    set x1 [expr {$x0 + $pin_strip}]
+  } else {
+    set x0 [expr {$x1 - $pin_strip}]
+  }
   set y0 [expr {$y0 + $halo_rows}]
   set y1 [expr {$y1 - $halo_rows}]
   lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1

@@ -52,8 +52,8 @@ set pin_groups [list \
 
 # Power grid
 # M1 and M2 rails, M5 and M6 straps where the top has cells, M7 straps over everything that
-# land on the lanes' M6 pins, and M8 and M9, which carry power only. The spine's M6 straps
-# stay out of the stream register zones.
+# land on the lanes' M6 pins, and M8 and M9, which carry power only. The spine's M5 and M6
+# straps stop pin_strip short of the stream pin edges.
 set pdn_rail_width 0.018
 set pdn_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0}
 set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
@@ -85,6 +85,7 @@ set port_register_distance 20.0
 set port_path_limit 8
 set registered_ports {s_axis_* m_axis_*}
 set stream_zone 16.0
+set pin_strip 4.0
 set port_register_regions [list \
   ingress_ports [list $margin_x $spine_bottom [expr {$margin_x + $stream_zone}] $spine_top] {s_axis_*} \
   egress_ports [list [expr {$die_width - $margin_x - $stream_zone}] $spine_bottom [expr {$die_width - $margin_x}] $spine_top] {m_axis_*}]
