@@ -2,6 +2,9 @@ Runs
 ====
 
 Every run of the flow that decided something, with the commit it ran on.
+The RTL is frozen at ``0ee17af``, which changed the SRT unit's next-digit
+select for the top's gate-level simulation report (R011); it was first
+frozen at ``e0e95c3``.
 Timing is at the SS corner with 5% OCV, 30 ps setup uncertainty and
 placement parasitics, with ideal clocks up to run 6. Run 7 is the sign-off run's own timing on
 extracted parasitics (setup at SS, hold at FF), and its area is the
@@ -16,33 +19,59 @@ with the eight lanes' outlines counted as macros, and its DRC count is the
 sampled deck's. Area is standard-cell area with taps, over
 the placeable core.
 
-=== ======= ========= ============= ======== ======== ===== ======== === ============= ===============
-run commit  level     stage reached WNS (ps) TNS (ps) hold  overflow DRC area (um²)    record
-=== ======= ========= ============= ======== ======== ===== ======== === ============= ===============
-1   2b8fe32 dla_lane  synthesis x 5                                      see R001      R001 sizing
-2   --      dla_lane  placement     -216     not kept                                  R002 lane
-3   06ea7f8 dla_lane  placement     -2       -3                          5,481 (49.3%) R002 lane
-4   --      leery_dla placement     -96      -27,029                     4,478 (9.8%)  R003 top
-5   06ea7f8 leery_dla placement     -93      -23,634                     not kept      R003 top
-6   cd5fa2e leery_dla placement     -5       -5                          4,739 (10.6%) R003 top
-7   00b5231 dla_lane  GDS, sign-off -67      -4,989   +4.9  0        0   5,812 (64.3%) R005 lane route
-8   00b5231 leery_dla clock tree    --       --       -193                             R006 top tree
-9   23092f0 dla_lane  GDS, sign-off -117     -3,220   -11.5 0        0   5,855 (64.5%) R007 lane route
-10a --      leery_dla clock tree                                                       R008 top clock
-10b --      leery_dla clock tree                                                       R008 top clock
-10c --      leery_dla clock tree                                                       R008 top clock
-10d --      leery_dla clock tree                                                       R008 top clock
-10e --      leery_dla clock tree    -111              -1                               R008 top clock
-11  23092f0 leery_dla global route  -562     -18,013  +8.6  0            (10.5%)       R008 top clock
-12g 197bfcb leery_dla global route  -31              +7.8  0                          R009 top route
-12a --      leery_dla detail route  -29      --       +7.8  0        41                R011 top sign-off
-12  197bfcb leery_dla GDS, sign-off -61      -453     +0.08 0        4   5,230 (76.1%) R011 top sign-off
-13a --      dla_lane  ECO           stopped                                            R010 lane ECO
-13b --      dla_lane  ECO           stopped                                            R010 lane ECO
-13c --      dla_lane  ECO           lost                                               R010 lane ECO
-13d 197bfcb dla_lane  ECO           -288     --       -10   0        0                 R010 lane ECO
-14  112a3c2 leery_dla GDS, sign-off -44      -474     +2.6  0        0   5,232 (76.1%) R011 top sign-off
-=== ======= ========= ============= ======== ======== ===== ======== === ============= ===============
+=== ======= ========= ============= ======== ======== ====== ======== === ============= ===============
+run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (um²)    record
+=== ======= ========= ============= ======== ======== ====== ======== === ============= ===============
+1   2b8fe32 dla_lane  synthesis x 5                                       see R001      R001 sizing
+2   --      dla_lane  placement     -216     not kept                                   R002 lane
+3   06ea7f8 dla_lane  placement     -2       -3                           5,481 (49.3%) R002 lane
+4   --      leery_dla placement     -96      -27,029                      4,478 (9.8%)  R003 top
+5   06ea7f8 leery_dla placement     -93      -23,634                      not kept      R003 top
+6   cd5fa2e leery_dla placement     -5       -5                           4,739 (10.6%) R003 top
+7   00b5231 dla_lane  GDS, sign-off -67      -4,989   +4.9   0        0   5,812 (64.3%) R005 lane route
+8   00b5231 leery_dla clock tree    --       --       -193                              R006 top tree
+9   23092f0 dla_lane  GDS, sign-off -117     -3,220   -11.5  0        0   5,855 (64.5%) R007 lane route
+10a --      leery_dla clock tree                                                        R008 top clock
+10b --      leery_dla clock tree                                                        R008 top clock
+10c --      leery_dla clock tree                                                        R008 top clock
+10d --      leery_dla clock tree                                                        R008 top clock
+10e --      leery_dla clock tree    -111              -1                                R008 top clock
+11  23092f0 leery_dla global route  -562     -18,013  +8.6   0            (10.5%)       R008 top clock
+12g 197bfcb leery_dla global route  -31               +7.8   0                          R009 top route
+12a --      leery_dla detail route  -29      --       +7.8   0        41                R011 top sign-off
+12  197bfcb leery_dla GDS, sign-off -61      -453     +0.08  0        4   5,230 (76.1%) R011 top sign-off
+13a --      dla_lane  ECO           stopped                                             R010 lane ECO
+13b --      dla_lane  ECO           stopped                                             R010 lane ECO
+13c --      dla_lane  ECO           lost                                                R010 lane ECO
+13d 197bfcb dla_lane  ECO           -288     --       -10    0        0                 R010 lane ECO
+14  112a3c2 leery_dla GDS, sign-off -44      -474     +2.6   0        0   5,232 (76.1%) R011 top sign-off
+15  a7e99c9 dla_lane  ECO           +10.1    --       -5.4   0        0                 R012 swap repair
+15b --      dla_lane  ECO           +10.1    --       +7.4   0        0                 R012 swap repair
+16  a7e99c9 leery_dla ECO           +32.2    --       -8.4   0        0                 R012 swap repair
+17  0ee17af dla_lane  global route  -19.7    --       -224.7 0                          R012 swap repair
+18  23531d5 dla_lane  global route  -47.9    --       -344.1 0                          R012 swap repair
+19  f665146 dla_lane  global route  -21.7    --       +12.6  0                          R012 swap repair
+20  --      leery_dla detail route  -19      --       +8     0        0                 R013 release
+21  04b2986 dla_lane  GDS, sign-off +13.6    --       +12.0  0        see R012          R013 release
+22  57bee28 dla_lane  GDS, sign-off +10.0    0        +9.2   0        0   5,827 (64.4%) R013 release
+22t 57bee28 leery_dla global route  failed                   409                        R013 release
+22u cdb6272 leery_dla global route  failed                   282                        R013 release
+23  --      leery_dla global route  -1,017   -32,236         282                        R013 release
+24  dd5b0af both      flat timing   -30.9    -102.5   -8.3                              R013 release
+=== ======= ========= ============= ======== ======== ====== ======== === ============= ===============
+
+Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
+databases of runs 9 and 14, and their figures are the flow's own on
+OpenROAD's extraction (run 15b on the scripts of ``57bee28`` before that
+commit). Runs 17 to 22 are ``make -j2 signoff`` from a clean checkout:
+17 and 18 were stopped after the lane's global routing, 21 after the lane's
+sign-off run, and 22 resumed 21's build folder, in which make reran every
+stage whose inputs had changed; its top rows are 22t, on the grid that
+``04b2986`` brought in, and 22u, resumed on ``cdb6272``. Run 23 repeated 22u's global
+routing by hand with congestion allowed, and was stopped in repair. Run 24
+is the flat timing and clock script on run 14's top and run 22's lanes. Runs 19 and 20 repeated stages by hand on a
+copy, 20 on the top's grid of ``04b2986`` before that commit, with the lane
+views of run 9 and global-route figures.
 
 Run 1 synthesised the lane at ``MUL_BITS`` = 8, 12, 16, 20 and 24 (cell
 area with the SRAMs). Runs 2 and 4 ran on work that was committed later in

@@ -14,81 +14,82 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 ## Targets and results
 
-Lane figures come from the sign-off run on commit `23092f0` (run 9 of
-`runs/index.rst`, record R007). Top figures come from run 14 (records R009
-and R011), which routed the top on commit `112a3c2`, on the lane views of
-run 9, and ran `signoff` on it, with the DRC deck in a run of its own. Flat
-timing and the project's own checks ran on the final netlists of both
-levels, except flat timing in shift mode, which last ran on run 12.
-Nothing is signed off: the lane ends SIGNOFF OPEN, and the top's two parts
-end with 23 checks passed and DRC passed, and open on the rows listed in
+Lane figures come from run 22 of `runs/index.rst` (record R013), the
+first whole `make -j2 signoff` run from a clean checkout, on commit
+`57bee28`, and its own checks ran on the lane's final netlist in that run.
+In the same run the top failed global routing with 282 overflowed edges at
+the ingress register zone, so the top figures below still come from run 14
+(records R009 and R011), which routed the top on commit `112a3c2` on run
+9's lane views and ran `signoff` on it. Flat timing and the clock script
+name their own run. Nothing is signed off: the lane ends SIGNOFF OPEN on
+its slew misses alone, and every miss of both levels is listed in
 `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, extracted | 1.0 GHz | lane -117 ps (TNS -3.22 ns, 212 endpoints); top -44 ps (TNS -0.47 ns, 49 endpoints, `m_axis_tready` paths) | sign-off, runs 9 and 14 |
-| hold at FF, extracted | no miss | lane -11.5 ps (one SRAM data pin); top +2.6 ps in func mode, -0.41 ps at SS in shift mode (one scan input) | sign-off, runs 9 and 14 |
-| flat timing across both levels | no miss | func SS setup -117.4 ps (the lane's path, in every lane), hold +22.2 ps; func FF hold -13.4 ps (the lane's SRAM pin); shift mode not decided on run 12, since OpenSTA passes no clock through gates held open (13,105 endpoints) | `tests/timing/run.sh`, runs 12 and 14 |
-| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 595.3 ps, skew 99.8 ps | `tests/timing/run.sh clock`, run 14 |
-| port skew | at most 50 ps | lane 69 ps (one register); top 20.1 ps | sign-off, runs 9 and 14 |
+| setup at SS, extracted | 1.0 GHz | lane +10.0 ps (TT +140 ps, FF +181 ps); top -44 ps (TNS -0.47 ns, 49 endpoints, `m_axis_tready` paths), run 14 | sign-off |
+| hold at FF, extracted | no miss | lane +9.2 ps (+15.8 ps at SS); top +2.6 ps in func mode and -0.41 ps at SS in shift mode (one scan input), run 14 | sign-off |
+| flat timing across both levels | no miss | run 24, on run 14's top and run 22's lanes: func SS setup -30.9 ps (`m_axis_tready`, the top's path), hold +14.2 ps; func FF setup +112.4 ps, hold +2.6 ps; shift SS hold -8.3 ps (`scan_in[96]`), setup +720.7 ps; shift FF hold +2.6 ps | `tests/timing/run.sh` |
+| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 567.4 ps, skew 68.6 ps; the plan's shares read 313.9 ps for the top (300) and 246.4 ps inside a lane (250), run 24 | `tests/timing/run.sh clock` |
+| port skew | at most 50 ps | lane 25.1 ps; top 20.1 ps, run 14 | sign-off |
 | ADD throughput | at least 7.5 rows per cycle | 7.73 (`OP_CYCLES` 265 for 2,048 rows) | top bench, `test=workload` |
-| lane size | about 24,000 cells, `MUL_BITS` set to the value nearest | 38,291 cells at `MUL_BITS` = 8, 60% over | synthesis, run 9 |
-| top size | about 15,000 cells | 18,483 cells, 7,702 flops | synthesis, run 14 |
+| lane size | about 24,000 cells, `MUL_BITS` set to the value nearest | 37,884 cells at `MUL_BITS` = 8, 58% over | synthesis |
+| top size | about 15,000 cells | 18,483 cells, 7,702 flops | synthesis |
 | MULR | about 56 cycles at `MUL_BITS` = 16, scaling inversely | 75 cycles per entry at 8 in the lane bench; 86 cycles per row at the top | lane and top benches |
 | ADD tile read to result write | at most 6 cycles | six pipeline stages; 7 cycles from command to done for one entry at the ports (limit 8) | lane bench |
-| scan chains | at most 400 flops | lane 12 chains, longest 295; top 116 chains, longest 386, PASS on run 14 | `tests/scan_shift`, final netlists |
-| four-state after reset | no control output unknown | lane PASS on its final netlist; top PASS on its final netlist | `tests/four_state` |
-| SLVT | at most 25% of cells | lane 0%; top 17 of 30,634 placed cells (0.06%), the trunk alone | final netlists |
-| static IR drop | at most 0.5% lane, 2.5% top | lane 0.37% (2.6 mV); top 2.88% (20.2 mV) on VDD, 2.82% on VSS | sign-off, runs 9 and 14 |
-| DRC, LVS | clean | lane 0 and pass; top 0 in the 415 of 2,074 windows that the deck samples, and pass | sign-off, runs 9 and 14 |
-| power | (reported) | lane 36.9 mW, 27.3 mW of it SRAMs; top 304.9 mW, 294.9 mW of it the eight lanes | sign-off, runs 9 and 14 |
-| lane outline | start at 46% utilisation | die 135.6 x 135.5 um (18,386 um²), core 134.8 x 132.8 um (17,905 um²), 64.5% at sign-off | sign-off, run 9 |
-| top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,510 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um | sign-off, run 14 |
+| scan chains | at most 400 flops | lane 12 chains, longest 295; top 116 chains, longest 386, run 14 | `tests/scan_shift`, final netlists |
+| four-state after reset | no control output unknown | lane PASS; top PASS, run 14 | `tests/four_state`, final netlists |
+| SLVT | at most 25% of cells | lane 771 logic cells from the post-route repair (3,110 of 234,606 netlist cells with fillers and taps, 1.3%); top 17 of 30,634 placed cells (0.06%), the trunk alone, run 14 | final netlists |
+| static IR drop | at most 0.5% lane, 2.5% top | lane 0.40% (2.79 mV); top 2.88% (20.2 mV) on VDD and 2.82% on VSS, run 14 | sign-off |
+| DRC, LVS | clean | lane 0 and pass; top 0 in the 415 of 2,074 windows that the deck samples, and pass, run 14 | sign-off |
+| power | (reported) | lane 36.9 mW, 27.4 mW of it SRAMs; top 304.9 mW, 294.9 mW of it the eight lanes, run 14 | sign-off |
+| lane outline | start at 46% utilisation | die 135.6 x 135.5 um (18,386 um²), core 134.8 x 132.8 um (17,905 um²), 64.4% at sign-off | sign-off |
+| top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,510 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um | sign-off |
 | bench | every run passes | lane 14 of 14, top 15 of 15 | `signoff --only bench` |
 | coverage | 90% of lines and branches | lane 99.2% and 98.6%, top 99.4% and 98.5% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | lane 28 and 19, top 27 and 20 | `signoff --only mutants` |
 
 ## Status
 
-The RTL is frozen at commit `e0e95c3`. The top's sign-off run has since
-found one RTL fault, which is not yet fixed (see below), so the freeze is
-not confirmed.
+The RTL is frozen at commit `0ee17af`. It was first frozen at `e0e95c3`;
+the one change since is the SRT unit's next-digit select, which the top's
+gate-level simulation report called for (R011, R013).
 
-The lane runs from RTL to GDS and through the whole `signoff` run (run 9,
-record R007), which ends SIGNOFF OPEN: 24 checks pass, DRC, LVS, IR drop,
-gate-level simulation and equivalence among them, and its setup, hold, port
-skew and slew misses stay open. A post-route repair stage was built for
-them (record R010). Its repair works on the routed wires, but the reroute
-that follows lays new detours, and the lane ended at -288 ps, so the stage
-is not in the chain to GDS.
+Both levels run from RTL to GDS in one `make -j2 signoff`, and the
+command and the project's own checks run on both. A post-route repair
+stage now stands between detailed routing and the final stage at both
+levels. It only swaps threshold flavours, which keeps every cell in place
+and every wire as routed, because a repair that resized or added cells
+needed new wires that undid it (R010, R012). A tree-stage step moves
+clock buffers that legalisation had pushed to the far side of an SRAM,
+whose leaf nets had detoured up to 400 um (R012).
 
-The top now runs from RTL to GDS. Its trunk no longer crosses the ingress
-register zone and its tree-stage hold repair may use the kit's hold
-buffers, which took global routing from over 95 minutes and -562 ps to
-about 200 s and -31 ps (record R009). Detailed routing ended with no
-violation once the trunk's M5 wires kept their own width, and the DRC deck
-passed once the M6 and M7 wires did too (runs 12 and 14, record R011). In
-`signoff` the top passes clocks (port skew 20.1 ps, skew among its own
-registers 51.4 ps), equivalence, the RTL proof, crossings, DRC, LVS and the
-other layout checks. It misses setup by 44 ps on `m_axis_tready` paths,
-hold in shift mode by 0.41 ps on one scan input, slew on 34 pins and IR
-drop (2.88% against 2.5%), and its gate-level simulation stops at 0 ns.
-Over both levels the clock arrives at most 595.3 ps after the pin, 0.3 ps
-over the specification's 595 ps, with 99.8 ps of skew.
+The lane passes every sign-off check but slew: setup, hold, port skew,
+clocks, DRC, LVS, IR drop, gate-level simulation and equivalence among
+them. The top did not route in this pass: on the lane views of run 22 its global
+routing ended with 282 overflowed edges at the ingress register zone's
+bottom edge, on both power grids that were tried, and repair then read
+-1.87 ns on detoured ingress nets (R013). Its figures therefore stay those
+of run 14, on run 9's lanes: in `signoff` the top passed clocks,
+equivalence, the RTL proof, crossings, DRC, LVS and the other layout checks,
+and missed setup by 44 ps on `m_axis_tready` paths, hold in shift mode by
+0.41 ps, slew on 34 pins and IR drop (2.88% against 2.5%). The spine's
+straps now cross the stream register zones for that drop, which no
+sign-off run has measured yet. The top's gate-level simulation stopped at
+0 ns in run 14, and with the SRT decode fix it passed on run 14's netlist
+(22 of 22 items).
 
 Open, each listed in `signoff/pending` with its figure or reason:
 
-- The lane's setup, hold, port skew and slew misses above.
-- The top's gate-level simulation: the top simulates each lane as its RTL,
-  and from a random start the `unique case` that selects the lane's next
-  SRT digit (`lane_srt.sv`) finds several matches in `digit_q`, a register
-  without reset, and Verilator stops. The RTL needs a decode that allows any
-  value there, and both levels then need a rebuild.
-- The top's setup, slew and IR-drop misses. The drop peaks at the clock
-  leaves of the egress register zone, where the spine's M6 straps stop
-  short of the zone.
+- The lane's slew misses (62 pins at SS): their drivers are SLVT already,
+  and a larger cell needs new wires, which the repair stage does not lay.
+- The top's route on the lane views of run 22 (global-routing overflow at
+  the ingress zone), and with it a top sign-off run in this pass.
+- The top's setup, slew, shift-mode hold and IR-drop misses of run 14.
+  The setup miss is `m_axis_tready`, a control input that fans out through
+  six gates inside its 500 ps budget.
 - The top cannot pass `levels` until the lane passes.
-- The lane is 60% over its planned cell count at the smallest `MUL_BITS`,
+- The lane is 58% over its planned cell count at the smallest `MUL_BITS`,
   and the top 23% over its corrected estimate (R001, R003). The locked
   `cells` figures (48,000 for the lane and 24,000 for the top) are twice the
   requirements' estimates of 24,000 and 12,000. The size check passes
@@ -96,13 +97,16 @@ Open, each listed in `signoff/pending` with its figure or reason:
 
 Weaknesses found and not fixed:
 
-- The top's placement stages ran under a settings file that later gained
-  the tree's hold cells, the trunk's wire widths and SLVT fillers. Those
-  settings are read only from the tree stage on, which reran, and the
-  stamps were then brought up to date by hand.
-- Global routing of the lane detours the nets that repair touched when it
-  routes them again, which turned +10 ps into -116 ps (R007), and the
-  post-route stage's full reroute does the same (R010).
+- Run 22 resumed run 21's build folder, where make reran only the stages
+  whose inputs had changed. In it the top's global placement of run 21,
+  which had read the older lane Liberty, was kept, because the top's later
+  stages then depended on the lane's views only through the floorplan. The
+  top was rebuilt from its floorplan once more on `cdb6272` for its grid, so
+  the figures above rest on one consistent set of views, and every top
+  stage now depends on the lane's views.
+- Global routing detours nets when it routes them again after repair, and
+  the lane needs about 40 extra congestion iterations; the routed slews come
+  out above the estimates that repair worked to.
 - The top's input hold checks set the reference register's early arrival
   against the capturing register's late arrival with no common path
   credited, so the stream inputs still carry hold cells.
@@ -120,6 +124,7 @@ Weaknesses found and not fixed:
   the clock of a clock gate, which a zero-delay simulation cannot see, and
   two change a divider and a rounding register in states where no port
   shows them; for those two this was reasoned from the RTL, not proved.
+- The SLVT share counts fillers and taps among the cells.
 - Every SRAM figure rests on its typical-only model, derated by 10%, so it
   is an estimate.
 
@@ -135,9 +140,8 @@ fetched.
 |---|---|
 | `make ci` | the test command (about 7 minutes): model self-check, bench vectors up to date, `signoff --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with every flow check fatal, the kept rounding flops, the floorplan and scan check, `signoff --early` at both levels |
 | `make place` | both levels through detailed placement, with the lane abstract for the top (about 20 minutes on 8 threads) |
-| `make route` | both levels to GDS, the lane's views written from its routed database (the lane took about 70 minutes and the top about 60, most of it in detailed routing) |
-| `make dla_lane-eco`, `make leery_dla-eco` | the post-route repair stage on one level, outside the chain to GDS |
-| `make signoff` | `make route`, then `signoff run` at each level and the project's own checks on the final netlists (`tests/run_signoff.sh`) |
+| `make route` | both levels to GDS, each through the post-route repair stage, the lane's views written from its final database (the lane took about 70 minutes and the top about 60, most of it in detailed routing) |
+| `make -j2 signoff` | `make route`, then `signoff run` at each level and the project's own checks on the final netlists (`tests/run_signoff.sh`); with `-j2` the lane's sign-off runs beside the top's build |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make dla_lane-place`, `make leery_dla-synth`, ... | one level up to one stage |
 
