@@ -1,5 +1,5 @@
 R012: post-route repair by flavour swaps, and late clock leaves in the lane
-==========================================================================
+===========================================================================
 
 Repair after detailed routing
 -----------------------------
