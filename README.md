@@ -55,8 +55,8 @@ The RTL is frozen at commit `0ee17af`. It was first frozen at `e0e95c3`;
 the one change since is the SRT unit's next-digit select, which the top's
 gate-level simulation report called for (R011, R013).
 
-Both levels run from RTL to GDS in one `make -j2 signoff`, and the
-command and the project's own checks run on both. A post-route repair
+`make -j2 signoff` now runs from a clean checkout through the lane's GDS
+and sign-off, and stops at the top's global routing (below). A post-route repair
 stage now stands between detailed routing and the final stage at both
 levels. It only swaps threshold flavours, which keeps every cell in place
 and every wire as routed, because a repair that resized or added cells
