@@ -27,6 +27,29 @@ foreach module $synth_blackboxes {
   }
 }
 
+# Registers copied on purpose
+# The generic optimisation merges flops of equal data and clock, and the memory passes
+# merge equal words of an array, so a register that the RTL copies once per group of
+# loads would come out as one flop driving loads across the die. A level's settings name
+# such registers. Their arrays are mapped to flops here, before any merge, and their flops
+# are marked keep, which the merge leaves alone.
+if {[info exists keep_registers] && [llength $keep_registers]} {
+  yosys proc
+  flatten
+  foreach register $keep_registers {
+    memory_collect m:*$register*
+    memory_map t:\$mem_v2 n:*$register* %i
+  }
+  foreach register $keep_registers {
+    # A name that matches no flop stops synthesis.
+    select -assert-min 1 t:*dff* n:*$register* %i
+    setattr -set keep 1 t:*dff* n:*$register* %i
+  }
+  # One cell a bit, since the width reduction would otherwise fold equal bits of a word.
+  simplemap t:*dff* a:keep %i
+  select -count t:*DFF* a:keep %i
+}
+
 # Generic synthesis
 # The fine stage maps adders to Kogge-Stone carry trees. The kit's full-adder map
 # and the generic ABC pass are left out, because both give slow arithmetic here.

@@ -16,3 +16,8 @@ set slvt_limit_pct 25
 # ABC delay target in ps. It sits below the 1,000 ps period to leave room for wires,
 # setup, uncertainty and derates.
 set abc_delay 800
+
+# Spine registers that the RTL copies once per lane column, so that each copy drives only
+# the two lanes of its column. Left to the generic optimisation, each set merged into one
+# flop that drove all eight lanes across the die (flat timing of run 26).
+set keep_registers {column_rst_n column_cmd_ column_wr_valid_ column_rd_valid_ column_wr_tile column_wr_addr column_rd_tile column_rd_addr}
