@@ -31,5 +31,23 @@ foreach {name box patterns} $port_register_regions {
       }
     }
   }
+  # Registers that the settings add to a region by name, beyond the port paths
+  if {[info exists port_region_registers] && [dict exists $port_region_registers $name]} {
+    foreach pattern [dict get $port_region_registers $name] {
+      set found 0
+      foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+          incr found
+          if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr members
+          }
+        }
+      }
+      if {$found == 0} {
+        fail "no instance matches $pattern, named for region $name"
+      }
+    }
+  }
   puts "region $name: $members port registers and gates in ([join $box {, }])"
 }

@@ -232,6 +232,62 @@ foreach name $feed_nets {
   [$block findNet $name] setDoNotTouch 1
 }
 
+# Stray sinks
+# The tree builder's clustering can leave a register far from the leaf buffer that clocks
+# it: in run 26 column_last_en_high[1] stood 84 um east of its leaf buffer, whose other
+# loads were within 14 um, and its clock pin saw 83 ps of slew at TT against 60. A sink
+# more than stray_reach from its leaf buffer moves to the nearest leaf buffer of the same
+# tap, whose names the tree builder ends with the tap's net, so that it stays at the same
+# depth of the same tree.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set strays 0
+foreach leaf $leaves {
+  regexp {^clkbuf_leaf_\d+_(.*)$} [$leaf getName] - tap_net
+  lassign [inst_centre $leaf] leaf_x leaf_y
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [inst_centre [$iterm getInst]] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance <= $stray_reach} {
+      continue
+    }
+    set best ""
+    set best_distance $distance
+    foreach other $leaves {
+      if {$other eq $leaf || ![string match "clkbuf_leaf_*_$tap_net" [$other getName]]} {
+        continue
+      }
+      lassign [inst_centre $other] other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_distance < $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "stray sink %s: %.1f um from %s, no nearer leaf of its tap" [[$iterm getInst] getName] $distance [$leaf getName]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr strays
+    puts [format "stray sink %s: %.1f um from %s, moved to %s at %.1f um" [[$iterm getInst] getName] $distance \
+      [$leaf getName] [$best getName] $best_distance]
+  }
+}
+puts "$strays stray sinks moved to a nearer leaf buffer"
+
 # Lane mean register arrival: the clock pin's arrival plus the lane's own mean
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

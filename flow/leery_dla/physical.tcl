@@ -86,6 +86,11 @@ set port_path_limit 8
 set registered_ports {s_axis_* m_axis_*}
 set stream_zone 16.0
 set pin_strip 4.0
+# m_axis_tready fans out to the whole output stage, so its ports are past the path limit.
+# Its one-gate-deep loads in the packet tracking were placed beside the CDC, 470 um from
+# the pin, and m_axis_tready to egress_hold missed setup by 24 ps at SS in run 26 through
+# 420 ps of repeated wire. Those registers join the egress zone by name.
+set port_region_registers {egress_ports {egress_hold$* u_egress.packet_open$*}}
 set port_register_regions [list \
   ingress_ports [list $margin_x $spine_bottom [expr {$margin_x + $stream_zone}] $spine_top] {s_axis_*} \
   egress_ports [list [expr {$die_width - $margin_x - $stream_zone}] $spine_bottom [expr {$die_width - $margin_x}] $spine_top] {m_axis_*}]
@@ -113,6 +118,9 @@ set trunk_ndr_spacing {M5 0.048 M6 0.064 M7 0.064}
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_buffer_ps {SS 20.0 FF 12.0}
 set max_delay_buffers 24
+# A register further than this from its leaf buffer moves to a nearer leaf of the same
+# tap (um). The leaves' loads stood within 14 um of them in run 26, the one stray at 84 um.
+set stray_reach 40.0
 
 # Repair margins (ps)
 set setup_margin 10
