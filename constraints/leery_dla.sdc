@@ -4,10 +4,16 @@ source [file join [file dirname [info script]] leery_dla_common.sdc]
 
 # Asynchronous core reset
 # core_rst_n may change at any time. The input delay only gives it a clock, which the flow's
-# set-up check asks of every endpoint, and the bound of one core period replaces the check that
-# the clock would bring. With scan_mode free the bound covers the test bypass as well.
+# set-up check asks of every endpoint, and a bound replaces the check that the clock would
+# bring. In functional mode the synchroniser's first flop is its only load, and one core
+# period bounds that wire, as in the functional mode's constraints. Every other load is
+# reached through the test bypass alone, which shift mode times at its 10 ns period, so
+# those get four core cycles, as the scan ports do below. With one core period on the
+# bypass as well, the four column reset registers, which stand up to 500 um from the pin,
+# missed that bound by up to 92 ps at the tree stage of run 27a.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 4000 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n] -to [get_pins {u_reset_sync.meta$_DFF_P_/D}]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Scan controls and chains
