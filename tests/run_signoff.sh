@@ -24,6 +24,28 @@ step() {
   fi
 }
 
+# The signoff command exits 0 on SIGNOFF OPEN as on SIGNOFF PASS, so its verdict is read
+# from the last line of its log: only PASS passes, OPEN is counted apart, anything else fails.
+signoff_verdict() {
+  local name=$1
+  local last
+  last=$(grep -E '^SIGNOFF ' "$out/$name.log" 2>/dev/null | tail -1)
+  case "$last" in
+    "SIGNOFF PASS"*) echo "PASS  $name: $last" ;;
+    "SIGNOFF OPEN"*) echo "OPEN  $name: $last" ;;
+    "") echo "FAIL  $name: no verdict line in $out/$name.log" ;;
+    *) echo "FAIL  $name: $last" ;;
+  esac
+}
+
+signoff_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  signoff run "$@" > "$out/$name.log" 2>&1
+  echo "$(signoff_verdict "$name") ($((SECONDS - start)) s)" | tee "$verdicts/$name"
+}
+
 # SLVT share of the cells in a final netlist, against the specification's 25%
 slvt_share() {
   local netlist=$1
@@ -37,7 +59,7 @@ slvt_share() {
 
 lane_part() {
   rm -f "$verdicts"/*_lane "$verdicts"/signoff_dla_lane
-  step signoff_dla_lane signoff run signoff/dla_lane.toml --out "$out/dla_lane"
+  signoff_step signoff_dla_lane signoff/dla_lane.toml --out "$out/dla_lane"
   step scan_shift_lane tests/scan_shift/run.sh dla_lane build/dla_lane/6_final.v build/dla_lane/reports/scan_chains.txt
   step four_state_lane tests/four_state/run.sh dla_lane build/dla_lane/6_final.v
   step slvt_lane slvt_share build/dla_lane/6_final.v
@@ -46,7 +68,7 @@ lane_part() {
 # The top's levels check reads the lane's run, so the lane's part comes first.
 top_part() {
   rm -f "$verdicts"/*_top "$verdicts"/signoff_leery_dla
-  step signoff_leery_dla signoff run signoff/leery_dla.toml --out "$out/leery_dla"
+  signoff_step signoff_leery_dla signoff/leery_dla.toml --out "$out/leery_dla"
   step scan_shift_top tests/scan_shift/run.sh leery_dla build/leery_dla/6_final.v build/dla_lane/6_final.v \
     build/leery_dla/reports/scan_chains.txt build/dla_lane/reports/scan_chains.txt
   step four_state_top tests/four_state/run.sh leery_dla build/leery_dla/6_final.v build/dla_lane/6_final.v
@@ -62,22 +84,28 @@ summary() {
   local expected="signoff_dla_lane scan_shift_lane four_state_lane slvt_lane signoff_leery_dla
     scan_shift_top four_state_top slvt_top flat_timing"
   local passed=0
+  local open=0
   local failed=0
+  local line
   echo "Sign-off verdicts"
   for name in $expected; do
     if [ ! -s "$verdicts/$name" ]; then
-      echo "FAIL  $name did not run"
-      failed=$((failed + 1))
-    elif head -1 "$verdicts/$name" | grep -q '^PASS'; then
-      head -1 "$verdicts/$name"
-      passed=$((passed + 1))
+      line="FAIL  $name did not run"
+    elif [[ $name == signoff_* ]]; then
+      # Read again from the log, whatever the verdict file of an earlier script says
+      line=$(signoff_verdict "$name")
     else
-      cat "$verdicts/$name"
-      failed=$((failed + 1))
+      line=$(cat "$verdicts/$name")
     fi
+    echo "$line"
+    case "$line" in
+      PASS*) passed=$((passed + 1)) ;;
+      OPEN*) open=$((open + 1)) ;;
+      *) failed=$((failed + 1)) ;;
+    esac
   done
-  echo "$passed passed, $failed failed"
-  [ "$failed" -eq 0 ]
+  echo "$passed passed, $open open (signoff command, misses on the pending list), $failed failed"
+  [ "$failed" -eq 0 ] && [ "$open" -eq 0 ]
 }
 
 case "${1:-all}" in
