@@ -65,6 +65,12 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 26  0c618ef leery_dla GDS, sign-off -24.2    -37      -0.7   0        0   5,276 (76.2%) R014 top pins
 26l 57bee28 dla_lane  sign-off      +10.0    0        +9.2   0        0   5,827 (64.4%) R014 top pins
 26f 0c618ef both      flat timing   -100.1   -4,599   -22.1                             R014 top pins
+27a --      leery_dla clock tree    -92      --       -7                                R015 clean release
+27b --      leery_dla clock tree    -34      --       -7                                R015 clean release
+28l f6bc5a5 dla_lane  GDS, sign-off +10.0    0        +9.2   0        0   5,827 (64.4%) R015 clean release
+28g 0d0b4c5 leery_dla global route  -632     --       +5     0                          R015 clean release
+28  0d0b4c5 leery_dla GDS, sign-off -55.5    -451     +5.7   0        0   5,507 (76.3%) R015 clean release
+28f 0d0b4c5 both      flat timing   -38.1    -98      +5.7                              R015 clean release
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
@@ -99,3 +105,14 @@ area with the SRAMs). Runs 2 and 4 ran on work that was committed later in
 changed form, so they name no commit: run 2 is the lane at ``MUL_BITS`` = 16
 with the stock mapping, and run 4 the top before its port regions held the
 gates beside the stream registers.
+
+Runs 27a and 27b took the top to the tree stage on a scratch copy with run
+22's lane views, on the changes of ``02e3aca`` and ``3bec74f`` (27a) and
+those with ``d1a5280``'s constraints (27b), each before its commit; their
+figures use placement parasitics. Run 28 is ``make -j2 signoff`` in a new
+clone with an empty build folder: its lane (28l) ran on ``f6bc5a5`` and came
+out byte for byte as run 22, then the clone moved to ``0d0b4c5`` and make
+built the top (28g is its global-route stage) and ran the rest; the top's
+``signoff`` part ran a second time on ``921ba31`` once the pending file held
+run 28's figures. Row 28f is flat timing on run 28's netlists.
+

@@ -14,40 +14,41 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 ## Targets and results
 
-Figures come from run 26 of `runs/index.rst` (records R013 and R014), a
-`make -j2 signoff` run that resumed the build folder of run 22. The lane's
-database, views and GDS are run 22's (commit `57bee28`, whose lane scripts
-are unchanged since), and its sign-off and own checks ran again in run 26.
-The top was rebuilt from its floorplan with the pin placement of `fb904e6`,
-taken from its repair stage on with `0c618ef`, and then through GDS,
-`signoff` and the project's checks. Nothing is signed off:
-the lane ends SIGNOFF OPEN on slew alone, the top on setup, hold in shift
-mode, slew and one clock pin's slew, and every miss of both levels is
-listed in `signoff/pending`.
+Figures come from run 28 of `runs/index.rst` (record R015), the first
+`make -j2 signoff` in which both levels were built from an empty build
+folder, in a fresh clone. Its lane part ran on `f6bc5a5`; the clone then
+moved to `0d0b4c5`, whose changes to shared scripts act at the top alone,
+and make built the top and ran the rest. The top's `signoff` part was run once more on `921ba31`, after
+the pending file had taken run 28's figures (its first run read FAIL on a
+VSS drop that had no row). The lane came out byte for byte as run 22's.
+Flat timing and the clock script ran on run 28's netlists and parasitics.
+Nothing is signed off: the lane ends SIGNOFF OPEN on slew alone, the top on
+setup, slew, clock-pin slew and its VSS drop, and every miss of both levels
+is listed in `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, extracted | 1.0 GHz | lane +10.0 ps (TT +140 ps, FF +181 ps); top -24.2 ps (TNS -37 ps, 4 of 16,826 endpoints, `m_axis_tready` paths) | sign-off |
-| hold at FF, extracted | no miss | lane +9.2 ps (+15.8 ps at SS); top -0.7 ps in shift mode on one scan input, and no miss in func mode | sign-off |
-| flat timing across both levels | no miss | func SS setup -100.1 ps (TNS -4.6 ns), the spine's command register to lane 3, which synthesis merged across columns; input hold func SS -14.7 ps and FF -3.4 ps (`m_axis_tready`), shift SS -22.1 ps and FF -10.4 ps (`scan_in[96]`); func FF setup +98.4 ps, shift setup +715.2 ps (SS) | `tests/timing/run.sh` |
-| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 651.7 ps and skew 151.5 ps, both set by one top register 84 um from its leaf buffer; the plan's shares read 314.5 ps for the top (300) and 245.6 ps inside a lane (250) | `tests/timing/run.sh clock` |
-| port skew | at most 50 ps | lane 25.1 ps; top 35.5 ps | sign-off |
+| setup at SS, extracted | 1.0 GHz | lane +10.0 ps (TT +140 ps, FF +181 ps); top -55.5 ps (TNS -451 ps, 49 of 17,138 endpoints: stream inputs, one detoured net to column 3, `m_axis_tready`), TT +12.7 ps, FF +52.6 ps | sign-off |
+| hold at FF, extracted | no miss | lane +9.2 ps (+15.8 ps at SS); top +5.7 ps at FF and +22.8 ps at SS, in both modes | sign-off |
+| flat timing across both levels | no miss | func SS setup -38.1 ps (TNS -98.1 ps): a stream input, the detoured net to column 3 and `m_axis_tready`; func FF setup +49.1 ps; shift setup +282.2 ps (SS); hold +14.7 ps (SS) and +5.7 ps (FF) in both modes | `tests/timing/run.sh` |
+| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 585.4 ps and skew 78.3 ps; the plan's shares read 320.9 ps for the top (300), which misses, and 245.8 ps inside a lane (250) | `tests/timing/run.sh clock` |
+| port skew | at most 50 ps | lane 25.1 ps; top 26.3 ps on `core_clk` (37.6 ps on `fabric_clk`, limit 125 ps) | sign-off |
 | ADD throughput | at least 7.5 rows per cycle | 7.73 (`OP_CYCLES` 265 for 2,048 rows) | top bench, `test=workload` |
 | lane size | about 24,000 cells, `MUL_BITS` set to the value nearest | 37,884 cells at `MUL_BITS` = 8, 58% over | synthesis |
-| top size | about 15,000 cells | 18,483 cells, 7,702 flops | synthesis |
+| top size | about 15,000 cells | 18,798 cells, 7,858 flops (156 more than run 26, the spine registers kept one set per column) | synthesis |
 | MULR | about 56 cycles at `MUL_BITS` = 16, scaling inversely | 75 cycles per entry at 8 in the lane bench; 86 cycles per row at the top | lane and top benches |
 | ADD tile read to result write | at most 6 cycles | six pipeline stages; 7 cycles from command to done for one entry at the ports (limit 8) | lane bench |
-| scan chains | at most 400 flops | lane 12 chains, longest 295; top 116 chains, longest 386 | `tests/scan_shift`, final netlists |
+| scan chains | at most 400 flops | lane 12 chains, longest 295; top 116 chains, longest 394 | `tests/scan_shift`, final netlists |
 | four-state after reset | no control output unknown | lane PASS; top PASS | `tests/four_state`, final netlists |
-| SLVT | at most 25% of cells | lane 771 logic cells from the post-route repair (3,110 of 234,606 netlist cells with fillers and taps, 1.3%); top 332 cells, the trunk and the repair's swaps (4,679 of 1,371,364 netlist cells with fillers and taps, 0.3%) | final netlists |
-| static IR drop | at most 0.5% lane, 2.5% top | lane 0.40% (2.79 mV); top 2.19% on VDD and 2.41% (16.9 mV) on VSS | sign-off |
+| SLVT | at most 25% of cells | lane 771 logic cells from the post-route repair (3,110 of 234,606 netlist cells with fillers and taps, 1.3%); top 1,977 logic and trunk cells after the repair's swaps (20,521 of 1,364,824 netlist cells with fillers and taps, 1.5%) | final netlists |
+| static IR drop | at most 0.5% lane, 2.5% top | lane 0.40% (2.79 mV); top 2.23% on VDD and 2.68% (18.8 mV) on VSS, which misses | sign-off |
 | DRC, LVS | clean | lane 0 and pass; top 0 in the 415 of 2,074 windows that the deck samples, and pass | sign-off |
-| power | (reported) | lane 36.9 mW, 27.4 mW of it SRAMs; top 305.4 mW with the eight lanes | sign-off |
+| power | (reported) | lane 36.9 mW, 27.4 mW of it SRAMs; top 306.1 mW with the eight lanes | sign-off |
 | lane outline | start at 46% utilisation | die 135.6 x 135.5 um (18,386 um²), core 134.8 x 132.8 um (17,905 um²), 64.4% at sign-off | sign-off |
 | top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,510 um²), core 600.0 x 334.3 um (200,570 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um | sign-off |
 | bench | every run passes | lane 14 of 14, top 15 of 15 | `signoff --only bench` |
 | coverage | 90% of lines and branches | lane 99.2% and 98.6%, top 99.4% and 98.5% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | lane 28 and 19, top 27 and 20 | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (one more proved equivalent), top 28 and 20 | `signoff --only mutants` |
 
 ## Status
 
@@ -55,47 +56,56 @@ The RTL is frozen at commit `0ee17af`. It was first frozen at `e0e95c3`;
 the one change since is the SRT unit's next-digit select, which the top's
 gate-level simulation report called for (R011, R013).
 
-`make -j2 signoff` now runs through both levels' GDS, both `signoff` runs
-and the project's checks. Run 22 stopped at the top's global routing. The
-cause was the pin placer, which packed the 330 control and test pins into
-the last 15 um of lane 0's south edge, so that their nets and 765 registers
-crowded the channel between lanes 0 and 1; the top now spreads those pins
-evenly along the edge, and its global routing has no overflow (R014). A
-post-route repair stage stands between detailed routing and the final
-stage at both levels. It only swaps threshold flavours, which keeps every
-cell in place and every wire as routed, because a repair that resized or
-added cells needed new wires that undid it (R010, R012).
+`make -j2 signoff` runs through both levels' GDS, both `signoff` runs and
+the project's checks, and run 28 ran it once from an empty build folder
+(R015). A post-route repair stage stands between detailed routing and the
+final stage at both levels. It only swaps threshold flavours, which keeps
+every cell in place and every wire as routed, because a repair that resized
+or added cells needed new wires that undid it (R010, R012).
+
+Since run 26 the top's synthesis keeps the spine's registers one set per
+lane column, as the plan draws them; they had been merged into one flop that
+drove all eight lanes (R014). The top's tree moves a register that stands
+far from its leaf buffer to a nearer leaf of the same tap; `egress_hold` and
+the packet tracking stand in the egress zone by their pin; and the flow's
+constraints bound `core_rst_n` by one core period to the synchroniser and by
+four through the test bypass (R015).
 
 The lane passes every sign-off check but slew: setup, hold, port skew,
 clocks, DRC, LVS, IR drop, gate-level simulation and equivalence among
-them. In run 26 the top passed equivalence, the RTL proof, gate-level
-simulation, crossings, DRC, LVS, routing, the power grid and IR drop (with the
-spine's straps across the stream zones, 2.19% on VDD and 2.41% on VSS,
-against 2.88% and 2.82% in run 14),
-and missed setup by 24 ps on `m_axis_tready`, shift-mode hold by 0.7 ps,
-slew on 15 pins and clock-pin slew on one register at TT. Its first
-`signoff` run in run 26 read FAIL, on that clock pin and on a pending row
-for IR drop that no longer failed; the pending file was then brought up to
-date and the top's part run again.
+them. In run 28 the top passed equivalence, the RTL proof, gate-level
+simulation, crossings, DRC, LVS, routing, the power grid, hold in both
+modes and port skew, and missed setup at SS by 55.5 ps, slew on 23 pins,
+clock-pin slew at TT on 28 pins and its VSS drop (2.68% against 2.5%).
 
 Open, each listed in `signoff/pending` with its figure or reason:
 
 - The lane's slew misses (62 pins at SS): their drivers are SLVT already,
   and a larger cell needs new wires, which the repair stage does not lay.
-- The top's setup miss on `m_axis_tready`: its input delay launches at the
-  reference register's late clock arrival and `egress_hold` captures at its
-  early one, 60 ps apart by the derates alone, and the 420 ps path is SLVT
-  already (R014).
-- The top's command registers for the four lane columns were merged by
-  synthesis into column 0's, so one flop drives all eight lanes' command
-  inputs over about 400 um of wire. The top's `signoff` times the lanes through
-  their Liberty views and passes these paths; flat timing reads -100 ps.
-  The column registers need to be kept, which rebuilds the top.
-- One top register (`column_last_en_high[1]`) stands 84 um from its leaf
-  buffer, which sets the flat insertion (651.7 ps) and skew (151.5 ps) and
-  fails clock-pin slew at TT.
-- Input hold in flat timing at the stream and scan ports, and the top's
-  slew on 15 pins and shift-mode hold.
+- The top's global routing: its first route times as run 26's did
+  (-99 ps), but the 40 congestion iterations that clear its overflow
+  detour some nets hundreds of microns round lane 0, and the stage ends at
+  -632 ps before detailed routing (R015). The detours set the top's worst
+  slews (1,433 ps) and one of its three setup groups. The ingress zone pushes the buffers and hold cells of its
+  inputs into the strip between the die's west edge and lane 0 (773 cells
+  against 522 in run 26), from which their nets climb back into a crowded
+  corner. A fix needs trials from placement on.
+- The top's setup at SS (-55.5 ps): stream inputs whose paths carry their
+  hold cells, the detoured net to column 3, and `m_axis_tready` to the
+  output registers; each input path loses about 60 ps to the derates
+  between the reference register's late arrival and the capturing
+  register's early one.
+- Clock-pin slew at TT on 28 top registers: a `fabric_clk` leaf buffer in
+  the channel between lanes 0 and 1 clocks registers along the strip south
+  of lane 0, up to 60 um away.
+- The top's VSS drop at the egress zone's clock leaves (2.68%, 18.8 mV).
+  It rose from run 26's 2.41% while the repair's SLVT cells rose from 332
+  to 1,977; whether the one caused the other was not measured.
+- Flat timing at SS (-38.1 ps) on the same paths as the top's setup, and
+  the top's share of the clock insertion (320.9 ps against 300): the lane
+  clock pins are reached 33 to 37 ps after their H-tree column buffers.
+  Flat insertion (585.4 ps) and skew (78.3 ps) now pass; in run 26 one
+  stray register set them at 651.7 and 151.5 ps.
 - The top cannot pass `levels` until the lane passes.
 - The lane is 58% over its planned cell count at the smallest `MUL_BITS`,
   and the top 23% over its corrected estimate (R001, R003). The locked
@@ -105,14 +115,20 @@ Open, each listed in `signoff/pending` with its figure or reason:
 
 Weaknesses found and not fixed:
 
-- Run 26 resumed run 22's build folder, in which make reran only the stages
-  whose inputs had changed: the lane's database and views are run 22's, and
-  no single run has yet built both levels from a clean checkout.
+- Run 28 built both levels from an empty build folder, but in two make
+  invocations on two commits (the lane part on `f6bc5a5`, the rest on
+  `0d0b4c5`), and its top `signoff` part ran a second time after the
+  pending file was brought up to date. In the clone, which has no lock
+  folder beside it, `signoff` reported its lock check as not applicable;
+  the lock check passes in the working checkout and in CI.
+- The flow's constraints and the sign-off modes differ on `core_rst_n`:
+  the flow bounds the test bypass of the reset synchroniser by four core
+  cycles, where shift mode times it at 10 ns and functional mode not at all.
 - The flow reads the SDC, and so picks the reference register of the port
   budgets, before a stage has parasitics; sign-off picks it on extracted
   wires.
-- Global routing detours nets when it routes them again after repair, and
-  the lane needs about 40 extra congestion iterations; the routed slews come
+- Global routing detours nets in the congestion iterations that clear its
+  overflow, at both levels (about 40 iterations each); the routed slews come
   out above the estimates that repair worked to.
 - The top's input hold checks set the reference register's early arrival
   against the capturing register's late arrival with no common path
@@ -125,17 +141,16 @@ Weaknesses found and not fixed:
   on the minimum reset lengths and the clock ratio, not on the handshake
   alone. The four-state cases always start both resets together, so a core
   reset that ends well before a fabric reset starts was not simulated.
-- Three mutants survive at each level. At the top, one is an unreachable
-  booth state and two are SRT digit-selection changes that a bit-level model
-  shows to give the same quotient for every input. In the lane, one inverts
-  the clock of a clock gate, which a zero-delay simulation cannot see, and
-  two change a divider and a rounding register in states where no port
-  shows them; for those two this was reasoned from the RTL, not proved.
+- Mutants survive at each level: in run 28 two at the top and one in the
+  lane (with one more proved equivalent); those of run 28 were not read one
+  by one. In earlier runs three survived at each level. At the top, one was
+  an unreachable booth state and two were SRT digit-selection changes that
+  a bit-level model shows to give the same quotient for every input. In the
+  lane, one inverted the clock of a clock gate, which a zero-delay
+  simulation cannot see, and two changed a divider and a rounding register
+  in states where no port shows them; for those two this was reasoned from
+  the RTL, not proved.
 - The SLVT share counts fillers and taps among the cells.
-- `tests/run_signoff.sh` prints PASS for a `signoff run` that exits
-  without a failure, and that includes SIGNOFF OPEN. Each level's verdict
-  is the SIGNOFF line at the end of its log (`build/signoff/signoff_LEVEL.log`),
-  which is what this README quotes.
 - Every SRAM figure rests on its typical-only model, derated by 10%, so it
   is an estimate.
 
@@ -151,8 +166,8 @@ fetched.
 |---|---|
 | `make ci` | the test command (about 7 minutes): model self-check, bench vectors up to date, `signoff --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with every flow check fatal, the kept rounding flops, the floorplan and scan check, `signoff --early` at both levels |
 | `make place` | both levels through detailed placement, with the lane abstract for the top (about 20 minutes on 8 threads) |
-| `make route` | both levels to GDS, each through the post-route repair stage, the lane's views written from its final database (the lane took about 70 minutes; the top took about 70 in run 26, 27 of them in detailed routing) |
-| `make -j2 signoff` | `make route`, then `signoff run` at each level and the project's own checks on the final netlists (`tests/run_signoff.sh`); with `-j2` the lane's sign-off runs beside the top's build |
+| `make route` | both levels to GDS, each through the post-route repair stage, the lane's views written from its final database (the lane took about 70 minutes; the top took about 100 in run 28, 37 of them in detailed routing, beside other work) |
+| `make -j2 signoff` | `make route`, then `signoff run` at each level and the project's own checks on the final netlists (`tests/run_signoff.sh`); with `-j2` the lane's sign-off runs beside the top's build. Its summary counts SIGNOFF OPEN apart from a pass and fails unless every verdict passes |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make dla_lane-place`, `make leery_dla-synth`, ... | one level up to one stage |
 
