@@ -23,6 +23,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_connect
+if {[info exists claim_at_global_route] && $claim_at_global_route} {
+  claim_port_paths
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 write_guides $out/route.guide

@@ -125,6 +125,10 @@ set stray_reach 40.0
 # Repair margins (ps)
 set setup_margin 10
 set hold_margin 10
+# Cells that global routing's repair adds between a stream port and its register join the
+# port zone, as those of the earlier stages do. Left out, they were legalised outside the
+# zone, in the strip between the die's west edge and lane 0.
+set claim_at_global_route 1
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
