@@ -182,6 +182,13 @@ proc port_paths {bterm depth} {
       }
     }
     if {[llength $found] > 0} {
+      if {[info exists ::claim_port_buffers] && $::claim_port_buffers} {
+        foreach inst $level_cells {
+          if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend path $inst
+          }
+        }
+      }
       break
     }
     lappend path {*}$level_cells
@@ -198,7 +205,11 @@ proc registers_near_port {bterm depth} {
 # fans out through many gates to many registers. Those stay where their logic is.
 proc plain_port_paths {bterm} {
   lassign [port_paths $bterm 3] registers path
-  if {[llength $registers] + [llength $path] > $::port_path_limit} {
+  set counted $path
+  if {[info exists ::claim_port_buffers] && $::claim_port_buffers} {
+    set counted [lmap inst $path {expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? [continue] : $inst}}]
+  }
+  if {[llength $registers] + [llength $counted] > $::port_path_limit} {
     return {{} {}}
   }
   return [list $registers $path]

@@ -58,8 +58,11 @@ set pdn_rail_width 0.018
 set pdn_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0}
 set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set pdn_m7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
-set pdn_m8 {-width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0}
-set pdn_m9 {-width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0}
+# M8 and M9 pairs stand every 12.5 um, so that each 16 um bump pad lies over two straps of
+# its rail. At a 25 um pitch a pad covered one, and the VSS drop at the east edge, 50 um
+# from the nearest VSS pads, read 2.68% against 2.5% (run 28).
+set pdn_m8 {-width 1.6 -spacing 0.4 -pitch 12.5 -offset 5.0}
+set pdn_m9 {-width 1.6 -spacing 0.4 -pitch 12.5 -offset 5.0}
 set pdn_pin_layer M9
 
 # Scan
@@ -83,6 +86,11 @@ set place_density 0.55
 set port_register_distance 20.0
 # Ports whose path holds more registers and gates than this are left out of the regions.
 set port_path_limit 8
+# The port buffers and hold buffers just before a stream register join its zone, and count
+# against no limit. Left out, 207 input buffers stood below the ingress zone at placement
+# and 773 cells in the strip west of lane 0 after routing, whose nets global routing
+# detoured round lane 0 (run 28).
+set claim_port_buffers 1
 set registered_ports {s_axis_* m_axis_*}
 set stream_zone 16.0
 set pin_strip 4.0
