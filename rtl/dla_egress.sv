@@ -123,9 +123,14 @@ module dla_egress (
   // The port register and a spare form a two-entry buffer. A beat leaves
   // the skid only while the spare is empty, and the spare copies every beat
   // that leaves, so m_axis_tready drives only the port register's load and
-  // the spare's valid flag.
+  // the spare's valid flag. The data register loads through a clock gate,
+  // so that m_axis_tready reaches one gate enable rather than 512 data
+  // selects, which missed setup at SS through their buffer tree. The gate
+  // also opens during reset, so that the synchronous reset reaches it.
   logic         pop;
   logic         take;
+  logic         data_en;
+  logic         data_clk;
   logic         spare_valid;
   logic [511:0] spare_data;
   logic         spare_last;
@@ -134,16 +139,30 @@ module dla_egress (
   assign take = !m_axis_tvalid || m_axis_tready;
   assign transfer = m_axis_tvalid && m_axis_tready;
   assign last_transfer = transfer && m_axis_tlast;
+  assign data_en = take || !core_rst_n;
+
+  clock_gate u_data_gate (
+    .clk     (core_clk),
+    .en      (data_en),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast  <= 1'b0;
-      m_axis_tdata  <= '0;
     end else if (take) begin
       m_axis_tvalid <= spare_valid || pop;
       m_axis_tlast  <= spare_valid ? spare_last : head_last;
-      m_axis_tdata  <= spare_valid ? spare_data : skid_head;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (!core_rst_n) begin
+      m_axis_tdata <= '0;
+    end else begin
+      m_axis_tdata <= spare_valid ? spare_data : skid_head;
     end
   end
 
