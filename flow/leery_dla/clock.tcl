@@ -111,13 +111,14 @@ foreach point $points {
 }
 set centre_net $net
 
-# H-tree along the spine: the centre feeds a repeater halfway to each column pair, which
-# feeds a buffer between the pair's columns, which feeds one buffer per column on the
-# spine's middle line, which drives the lower lane and the mirrored upper lane.
+# H-tree along the spine: the centre's buffer drives a buffer midway between each pair of
+# lane columns, about 147 um away, which drives one buffer per column on the spine's middle
+# line, which drives the lower lane and the mirrored upper lane. The column buffers stay
+# because each lane clock pin loads its net with 18 fF: a pair buffer that drove its four
+# lane pins over 94 um of wire reached them 54 ps later than with them. A half-way
+# repeater between the centre and each pair is left out, which gained 5 ps.
 foreach side {0 1} {
-  set half_x [expr {($centre_x + [lindex $pair_x $side]) / 2}]
-  set net_half [clock_buffer clock_htree_half_$side $trunk_buffer $half_x $spine_y $centre_net]
-  set net_pair [clock_buffer clock_htree_pair_$side $trunk_buffer [lindex $pair_x $side] $spine_y $net_half]
+  set net_pair [clock_buffer clock_htree_pair_$side $trunk_buffer [lindex $pair_x $side] $spine_y $centre_net]
   foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
     set net_column [clock_buffer clock_htree_column_$column $leaf_buffer [lindex $columns $column] $spine_y $net_pair]
     [dict get $lane_pins $column] connect $net_column
@@ -231,6 +232,76 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffe
 foreach name $feed_nets {
   [$block findNet $name] setDoNotTouch 1
 }
+
+# Leaf buffers beside their registers
+# The tree builder places a buffer at the middle of its loads' span, which for the fabric_clk
+# registers along the south channel and in the spine lies over lane 0, and legalisation
+# then pushed those buffers into the channel east of lane 0: in run 28 a leaf at (149.5,
+# 50.5) um clocked registers up to 60 um west of it, with 132 ps of clock-pin slew at TT.
+# A buffer that drives registers and stands more than leaf_reach from their centroid
+# moves there, with the tree builder's dummy loads, unless the centroid lies on a lane.
+proc box_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set lane_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  set dummies {}
+  set registers 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+      continue
+    }
+    lappend loads $load
+    if {[[$load getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [box_centre $load] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {round($sum_x / [llength $loads])}]
+  set centre_y [expr {round($sum_y / [llength $loads])}]
+  lassign [box_centre $inst] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) <= $leaf_reach * $dbu} {
+    continue
+  }
+  set on_lane 0
+  foreach box $lane_boxes {
+    if {$centre_x > [$box xMin] && $centre_x < [$box xMax] && $centre_y > [$box yMin] && $centre_y < [$box yMax]} {
+      set on_lane 1
+    }
+  }
+  if {$on_lane} {
+    continue
+  }
+  foreach cell [concat [list $inst] $dummies] {
+    set box [$cell getBBox]
+    $cell setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+  }
+  incr moved_buffers
+  puts [format "leaf %s moved %.1f um to its %d loads" [$inst getName] \
+    [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}] [llength $loads]]
+}
+puts "$moved_buffers leaf buffers moved to their registers"
+detailed_placement
 
 # Stray sinks
 # The tree builder's clustering can leave a register far from the leaf buffer that clocks

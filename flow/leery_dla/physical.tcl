@@ -129,6 +129,8 @@ set max_delay_buffers 24
 # A register further than this from its leaf buffer moves to a nearer leaf of the same
 # tap (um). The leaves' loads stood within 14 um of them in run 26, the one stray at 84 um.
 set stray_reach 40.0
+# A leaf buffer further than this from its registers' centroid moves to it (um).
+set leaf_reach 20.0
 
 # Repair margins (ps)
 set setup_margin 10
