@@ -233,6 +233,84 @@ foreach name $feed_nets {
   [$block findNet $name] setDoNotTouch 1
 }
 
+# Stray sinks
+# The tree builder's clustering can leave a register far from the buffer that clocks it:
+# in run 26 column_last_en_high[1] stood 84 um east of its leaf buffer, whose other loads
+# were within 14 um, and in run 30 ahb_hreadyout stood 205 um from a fabric_clk buffer whose
+# other registers were in the spine, with 312 ps of clock-pin slew at TT. A sink more than
+# stray_reach from its buffer moves to the nearest buffer of the same level of the same
+# tree, which the tree builder's names give (clkbuf_leaf_N_NET, or clkbuf_L_N__f_NET for
+# the last level of a small tree), so that it keeps its depth. This runs before the leaf
+# buffers move to their registers, and again after.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc last_level_key {name} {
+  if {[regexp {^clkbuf_leaf_\d+_(.*)$} $name -> tree]} {
+    return "leaf $tree"
+  }
+  if {[regexp {^clkbuf_(\d+)_\d+__f_(.*)$} $name -> depth tree]} {
+    return "$depth $tree"
+  }
+  return ""
+}
+
+proc move_strays {} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    set key [last_level_key [$inst getName]]
+    if {$key ne ""} {
+      lappend leaves [list $inst $key]
+    }
+  }
+  set strays 0
+  foreach entry $leaves {
+    lassign $entry leaf key
+    lassign [inst_centre $leaf] leaf_x leaf_y
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      if {![[[$iterm getInst] getMaster] isSequential]} {
+        continue
+      }
+      lassign [inst_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= $::stray_reach} {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach other_entry $leaves {
+        lassign $other_entry other other_key
+        if {$other eq $leaf || $other_key ne $key} {
+          continue
+        }
+        lassign [inst_centre $other] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} {
+        puts [format "stray sink %s: %.1f um from %s, no nearer buffer of its level" [[$iterm getInst] getName] $distance [$leaf getName]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr strays
+      puts [format "stray sink %s: %.1f um from %s, moved to %s at %.1f um" [[$iterm getInst] getName] $distance \
+        [$leaf getName] [$best getName] $best_distance]
+    }
+  }
+  puts "$strays stray sinks moved to a nearer buffer"
+}
+
+move_strays
+
 # Leaf buffers beside their registers
 # The tree builder places a buffer at the middle of its loads' span, which for the fabric_clk
 # registers along the south channel and in the spine lies over lane 0, and legalisation
@@ -302,62 +380,7 @@ foreach inst [$block getInsts] {
 }
 puts "$moved_buffers leaf buffers moved to their registers"
 detailed_placement
-
-# Stray sinks
-# The tree builder's clustering can leave a register far from the leaf buffer that clocks
-# it: in run 26 column_last_en_high[1] stood 84 um east of its leaf buffer, whose other
-# loads were within 14 um, and its clock pin saw 83 ps of slew at TT against 60. A sink
-# more than stray_reach from its leaf buffer moves to the nearest leaf buffer of the same
-# tap, whose names the tree builder ends with the tap's net, so that it stays at the same
-# depth of the same tree.
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName]]} {
-    lappend leaves $inst
-  }
-}
-set strays 0
-foreach leaf $leaves {
-  regexp {^clkbuf_leaf_\d+_(.*)$} [$leaf getName] - tap_net
-  lassign [inst_centre $leaf] leaf_x leaf_y
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || [string match clkload* [[$iterm getInst] getName]]} {
-      continue
-    }
-    lassign [inst_centre [$iterm getInst]] x y
-    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-    if {$distance <= $stray_reach} {
-      continue
-    }
-    set best ""
-    set best_distance $distance
-    foreach other $leaves {
-      if {$other eq $leaf || ![string match "clkbuf_leaf_*_$tap_net" [$other getName]]} {
-        continue
-      }
-      lassign [inst_centre $other] other_x other_y
-      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-      if {$other_distance < $best_distance} {
-        set best $other
-        set best_distance $other_distance
-      }
-    }
-    if {$best eq ""} {
-      puts [format "stray sink %s: %.1f um from %s, no nearer leaf of its tap" [[$iterm getInst] getName] $distance [$leaf getName]]
-      continue
-    }
-    $iterm disconnect
-    $iterm connect [[$best findITerm Y] getNet]
-    incr strays
-    puts [format "stray sink %s: %.1f um from %s, moved to %s at %.1f um" [[$iterm getInst] getName] $distance \
-      [$leaf getName] [$best getName] $best_distance]
-  }
-}
-puts "$strays stray sinks moved to a nearer leaf buffer"
+move_strays
 
 # Lane mean register arrival: the clock pin's arrival plus the lane's own mean
 set_propagated_clock [all_clocks]
@@ -485,6 +508,19 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Scan inputs
+# The first register of a chain can stand behind a gated tree, whose clock came later on
+# extracted wires than on this stage's estimate: in run 30 scan_in[96] to its first
+# register in the ingress zone missed hold at FF in shift mode by 2.2 ps. The core_clk scan
+# inputs are padded here for 20 ps more than the margin. The later stages read the SDC
+# again and keep the cells.
+set scan_reference [at_mean_arrival core_clk]
+set core_scan_inputs {}
+for {set chain 0} {$chain < 115} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+}
+set_input_delay {*}$scan_reference -min -20 [get_ports $core_scan_inputs]
+
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose
 set_dont_use $hold_delay_cells
