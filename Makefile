@@ -86,6 +86,11 @@ define run_stage
 	@grep -h "^SUMMARY" build/$(1)/logs/$(2).log
 endef
 
+# A level whose physical settings hold 'set resize_after_route 1' sizes and buffers its nets
+# over the slew limit after detailed routing, and the later stages read the database that
+# routes them again.
+ROUTED = $(if $(shell grep -sx 'set resize_after_route 1' flow/$(1)/physical.tcl),6_3_reroute,6_2_detail_route)
+
 # Stages of one level
 define level_rules
 build/$(1)/stamps/1_synth: $(RTL_$(1)) flow/1_synth.tcl flow/kit.tcl flow/$(1)/synthesis.tcl build/kit/stamp FORCE
@@ -133,16 +138,27 @@ build/$(1)/stamps/6_2_detail_route: build/$(1)/6_1_global_route.odb flow/6_2_det
 build/$(1)/6_2_detail_route.odb: build/$(1)/stamps/6_2_detail_route
 	$$(call run_stage,$(1),6_2_detail_route,$(OPENROAD) flow/6_2_detail_route.tcl)
 
+# Post-route sizing and buffering of the nets over the slew limit, and new wires for them
+build/$(1)/stamps/6_3_resize: build/$(1)/6_2_detail_route.odb $(call SDC_FILES,$(1)) flow/6_3_resize.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
+	$$(stamp)
+build/$(1)/6_3_resize.txt: build/$(1)/stamps/6_3_resize
+	$$(call run_stage,$(1),6_3_resize,$(OPENROAD) flow/6_3_resize.tcl)
+
+build/$(1)/stamps/6_3_reroute: build/$(1)/6_2_detail_route.odb build/$(1)/6_3_resize.txt flow/6_3_reroute.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
+	$$(stamp)
+build/$(1)/6_3_reroute.odb: build/$(1)/stamps/6_3_reroute
+	$$(call run_stage,$(1),6_3_reroute,$(OPENROAD) flow/6_3_reroute.tcl)
+
 # Post-route repair by threshold-voltage swaps, which keeps every wire
-build/$(1)/stamps/6_3_eco: build/$(1)/6_2_detail_route.odb $(call SDC_FILES,$(1)) flow/6_3_eco.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
+build/$(1)/stamps/6_3_eco: build/$(1)/$(call ROUTED,$(1)).odb $(call SDC_FILES,$(1)) flow/6_3_eco.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_3_eco_swaps.txt: build/$(1)/stamps/6_3_eco
-	$$(call run_stage,$(1),6_3_eco,$(OPENROAD) flow/6_3_eco.tcl)
+	$$(call run_stage,$(1),6_3_eco,ROUTED=$(call ROUTED,$(1)) $(OPENROAD) flow/6_3_eco.tcl)
 
-build/$(1)/stamps/6_final: build/$(1)/6_2_detail_route.odb build/$(1)/6_3_eco_swaps.txt $(call SDC_FILES,$(1)) flow/6_final.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
+build/$(1)/stamps/6_final: build/$(1)/$(call ROUTED,$(1)).odb build/$(1)/6_3_eco_swaps.txt $(call SDC_FILES,$(1)) flow/6_final.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef build/$(1)/reports/clock_arrival.txt &: build/$(1)/stamps/6_final
-	$$(call run_stage,$(1),6_final,$(OPENROAD) flow/6_final.tcl)
+	$$(call run_stage,$(1),6_final,ROUTED=$(call ROUTED,$(1)) $(OPENROAD) flow/6_final.tcl)
 
 build/$(1)/stamps/gds: build/$(1)/6_final.def flow/stream.py $(if $(filter leery_dla,$(1)),build/dla_lane/6_final.gds $(LANE_VIEWS)) FORCE
 	$$(stamp)
@@ -150,7 +166,7 @@ build/$(1)/6_final.gds: build/$(1)/stamps/gds
 	$$(call run_stage,$(1),gds,DEF=build/$(1)/6_final.def GDS_OUT=$$@ TOP=$(1) LEFS="$(GDS_LEFS_$(1))" \
 	  CELL_GDS="$(GDS_CELLS_$(1))" ALLOW_EMPTY='fakeram_.*' klayout -zz -r flow/stream.py)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final $(1)-gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global_place $(1)-place $(1)-cts $(1)-global_route $(1)-route $(1)-resize $(1)-reroute $(1)-eco $(1)-final $(1)-gds
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-scan: build/$(1)/3_scan.odb
@@ -159,6 +175,8 @@ $(1)-place: build/$(1)/4_place.odb
 $(1)-cts: build/$(1)/5_cts.odb
 $(1)-global_route: build/$(1)/6_1_global_route.odb
 $(1)-route: build/$(1)/6_2_detail_route.odb
+$(1)-resize: build/$(1)/6_3_resize.txt
+$(1)-reroute: build/$(1)/6_3_reroute.odb
 $(1)-eco: build/$(1)/6_3_eco_swaps.txt
 $(1)-final: build/$(1)/6_final.odb
 $(1)-gds: build/$(1)/6_final.gds

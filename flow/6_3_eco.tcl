@@ -1,13 +1,14 @@
 # Repair after detailed routing by threshold-voltage swaps
 # Every kit cell has the same outline and pin shapes in its three flavours, so a swap leaves
 # each cell where it stands and each wire as routed. Repair that resizes or adds cells needs
-# new wires, and here the reroute laid new detours and undid the repair (-117 ps became
-# -288 ps on the lane), so this stage only swaps flavours: SLVT on late paths and weak
-# drivers, and slower flavours on short paths.
+# new wires, and a reroute after a whole repair laid new detours and undid it (-117 ps
+# became -288 ps on the lane). So only a level that asks for it sizes or buffers its few
+# nets over the slew limit and routes them again, before this stage, and this stage only
+# swaps flavours: SLVT on late paths and weak drivers, and slower flavours on short paths.
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_checkpoint $out/6_2_detail_route.odb {SS FF}
+open_checkpoint $out/$::env(ROUTED).odb {SS FF}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $out/reports

@@ -2,7 +2,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_checkpoint $out/6_2_detail_route.odb {SS FF}
+open_checkpoint $out/$::env(ROUTED).odb {SS FF}
 set block [ord::get_db_block]
 
 # Flavour swaps of the post-route repair

@@ -108,3 +108,8 @@ set hold_margin 15
 set route_layers {M2 M6}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+
+# Post-route repair
+# Nets over the slew limit after detailed routing get a larger driver, or buffers that cut
+# their wires, and only those nets are routed again. Flavour swaps follow on the new wires.
+set resize_after_route 1
