@@ -24,6 +24,10 @@ foreach corner {SS FF} {
 }
 
 # Nets over the limit, by their worst pin at SS or FF
+# Nets within slew_margin of the kit's 320 ps limit count too, because sign-off's own
+# extraction reads some pins a few picoseconds slower than this one.
+set slew_margin 30.0
+set_max_transition [expr {320.0 - $slew_margin}] [current_design]
 set slew_nets [dict create]
 foreach corner {SS FF} {
   tee -quiet -variable slew_report [list report_check_types -max_slew -violators -corner $corner]
@@ -35,7 +39,7 @@ foreach corner {SS FF} {
   }
 }
 set before_setup [worst_slack -max -corner SS]
-puts "[dict size $slew_nets] nets over the slew limit at SS or FF, setup WNS [format %.1f $before_setup] ps (SS)"
+puts "[dict size $slew_nets] nets within $slew_margin ps of the slew limit at SS or FF, setup WNS [format %.1f $before_setup] ps (SS)"
 
 proc worst_slew {net} {
   set worst 0.0
@@ -233,5 +237,5 @@ foreach edit $edits {
 close $fh
 
 set after_setup [format %.1f [worst_slack -max -corner SS]]
-stage_summary resize "[dict size $slew_nets] nets over the slew limit, $resized drivers resized,\
+stage_summary resize "[dict size $slew_nets] nets near or over the slew limit, $resized drivers resized,\
   $buffers buffers to add, setup WNS $after_setup ps (SS) with the sizes on the old wires"
