@@ -71,6 +71,12 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 28g 0d0b4c5 leery_dla global route  -632     --       +5     0                          R015 clean release
 28  0d0b4c5 leery_dla GDS, sign-off -55.5    -451     +5.7   0        0   5,507 (76.3%) R015 clean release
 28f 0d0b4c5 both      flat timing   -38.1    -98      +5.7                              R015 clean release
+29  688d97a dla_lane  GDS, sign-off +10.0    0        +9.2   0        0   5,827 (64.4%) R016 top zones
+29a --      leery_dla clock tree    -27.8    --       -3.4                              R016 top zones
+29b --      leery_dla global route  -26.4    --       +3.0   0                          R016 top zones
+30  6da8f84 leery_dla GDS, sign-off +12.9    0        -2.2   0        0   5,327 (76.2%) R016 top zones
+30f de47475 both      flat timing   +10.0    0        -8.3                              R016 top zones
+32l 0e047db dla_lane  GDS, sign-off +10.3    0        +9.1   0        0   5,835 (64.4%) R017 lane slew
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
@@ -115,4 +121,25 @@ out byte for byte as run 22, then the clone moved to ``0d0b4c5`` and make
 built the top (28g is its global-route stage) and ran the rest; the top's
 ``signoff`` part ran a second time on ``921ba31`` once the pending file held
 run 28's figures. Row 28f is flat timing on run 28's netlists.
+
+Run 29 rebuilt the lane with make in an empty build folder, which held
+nothing at the start of that work; it started on ``688d97a``, and the
+commits that came in while it ran (``520104d``, ``797339f``) change shared
+scripts only where a top setting asks, so its stage summaries and sign-off
+figures came out as run 28's (its files were not compared, since run 28's
+were gone). Runs 29a and 29b took the top to the
+tree stage and to global routing on a scratch copy, on lane views written
+from run 29's tree-stage database: 29a on ``688d97a``'s scripts, 29b on
+``797339f``'s with a trial H-tree and the leaf step of ``6da8f84``; both
+name no commit. Run 30 built the top in run 29's build folder on
+``6da8f84``, with make told to keep the lane's files, and its ``signoff``
+part and flat timing ran on ``de47475``. Its hold figure is the shift-mode
+one at FF; functional hold passes at +5.9 ps.
+
+Run 32l ran the lane's new resize and reroute stages, and the stages after
+them, on run 29's routed lane in a copy of its build folder; its sign-off
+ran on ``0e047db``, first with ``--record``, which wrote
+``runs/signoff.csv``, then through ``tests/run_signoff.sh``. Run 31 is
+missing from this table until its figures are written; it rebuilt the top
+from the tree stage on ``52fda25``.
 

@@ -14,113 +14,110 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 ## Targets and results
 
-Figures come from run 28 of `runs/index.rst` (record R015), the first
-`make -j2 signoff` in which both levels were built from an empty build
-folder, in a fresh clone. Its lane part ran on `f6bc5a5`; the clone then
-moved to `0d0b4c5`, whose changes to shared scripts act at the top alone,
-and make built the top and ran the rest. The top's `signoff` part was run once more on `921ba31`, after
-the pending file had taken run 28's figures (its first run read FAIL on a
-VSS drop that had no row). The lane came out byte for byte as run 22's.
-Flat timing and the clock script ran on run 28's netlists and parasitics.
-Nothing is signed off: the lane ends SIGNOFF OPEN on slew alone, the top on
-setup, slew, clock-pin slew and its VSS drop, and every miss of both levels
-is listed in `signoff/pending`.
+The lane is signed off: run 32l of `runs/index.rst` (record R017) read
+SIGNOFF PASS, with the post-route slew repair of `1139f42` and `0e047db`
+run on the routed lane of run 29 (`688d97a`). Top figures come from run 30
+(record R016), built on `6da8f84` on run 29's lane views, before that
+repair; its `signoff` part, flat timing and the clock script ran on
+`de47475`, whose only change is the top's regenerated IR feed points. The
+top is not signed off. Its run read SIGNOFF FAIL because its IR drop, now
+within its limit, still had a pending row; with that row removed its
+misses are one hold path in shift mode, slew on 11 pins and clock-pin slew
+at TT on 6 registers, each listed in `signoff/pending`, and `levels`, which
+needs a lane run on the GDS that the top was built with.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, extracted | 1.0 GHz | lane +10.0 ps (TT +140 ps, FF +181 ps); top -55.5 ps (TNS -451 ps, 49 of 17,138 endpoints: stream inputs, one detoured net to column 3, `m_axis_tready`), TT +12.7 ps, FF +52.6 ps | sign-off |
-| hold at FF, extracted | no miss | lane +9.2 ps (+15.8 ps at SS); top +5.7 ps at FF and +22.8 ps at SS, in both modes | sign-off |
-| flat timing across both levels | no miss | func SS setup -38.1 ps (TNS -98.1 ps): a stream input, the detoured net to column 3 and `m_axis_tready`; func FF setup +49.1 ps; shift setup +282.2 ps (SS); hold +14.7 ps (SS) and +5.7 ps (FF) in both modes | `tests/timing/run.sh` |
-| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 585.4 ps and skew 78.3 ps; the plan's shares read 320.9 ps for the top (300), which misses, and 245.8 ps inside a lane (250) | `tests/timing/run.sh clock` |
-| port skew | at most 50 ps | lane 25.1 ps; top 26.3 ps on `core_clk` (37.6 ps on `fabric_clk`, limit 125 ps) | sign-off |
+| setup at SS, extracted | 1.0 GHz | lane +10.3 ps (TT +140.3 ps, FF +181.3 ps); top +12.9 ps (TT +151.6 ps, FF +215.6 ps) | sign-off |
+| hold at FF, extracted | no miss | lane +9.1 ps (+15.7 ps at SS); top +5.9 ps at FF and +20.5 ps at SS in functional mode, -2.2 ps at FF in shift mode on one endpoint (`scan_in[96]`) | sign-off |
+| flat timing across both levels | no miss | func SS setup +10.0 ps and hold +14.6 ps; func FF setup +214.2 ps and hold +5.9 ps; shift setup +242.9 ps (SS); shift hold -8.3 ps at SS on `scan_in[96]` and +0.3 ps at FF | `tests/timing/run.sh` |
+| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 585.2 ps and skew 96.5 ps; the plan's shares read 309.8 ps for the top (300), which misses, and 246.0 ps inside a lane (250) | `tests/timing/run.sh clock` |
+| port skew | at most 50 ps | lane 25.1 ps; top 39.3 ps on `core_clk` (85.6 ps on `fabric_clk`, limit 125 ps) | sign-off |
 | ADD throughput | at least 7.5 rows per cycle | 7.73 (`OP_CYCLES` 265 for 2,048 rows) | top bench, `test=workload` |
 | lane size | about 24,000 cells, `MUL_BITS` set to the value nearest | 37,884 cells at `MUL_BITS` = 8, 58% over | synthesis |
-| top size | about 15,000 cells | 18,798 cells, 7,858 flops (156 more than run 26, the spine registers kept one set per column) | synthesis |
+| top size | about 15,000 cells | 18,147 cells, 7,858 flops (the egress data register behind its own clock gate since `f4797ea`; 18,798 before) | synthesis |
 | MULR | about 56 cycles at `MUL_BITS` = 16, scaling inversely | 75 cycles per entry at 8 in the lane bench; 86 cycles per row at the top | lane and top benches |
 | ADD tile read to result write | at most 6 cycles | six pipeline stages; 7 cycles from command to done for one entry at the ports (limit 8) | lane bench |
 | scan chains | at most 400 flops | lane 12 chains, longest 295; top 116 chains, longest 394 | `tests/scan_shift`, final netlists |
 | four-state after reset | no control output unknown | lane PASS; top PASS | `tests/four_state`, final netlists |
-| SLVT | at most 25% of cells | lane 771 logic cells from the post-route repair (3,110 of 234,606 netlist cells with fillers and taps, 1.3%); top 1,977 logic and trunk cells after the repair's swaps (20,521 of 1,364,824 netlist cells with fillers and taps, 1.5%) | final netlists |
-| static IR drop | at most 0.5% lane, 2.5% top | lane 0.40% (2.79 mV); top 2.23% on VDD and 2.68% (18.8 mV) on VSS, which misses | sign-off |
+| SLVT | at most 25% of cells | lane 667 logic cells from the post-route repair (2,656 of 234,354 netlist cells with fillers and taps, 1.1%); top 64 logic cells from the repair's swaps and the trunk (2,331 of 1,369,777 netlist cells with fillers and taps, 0.2%) | final netlists |
+| static IR drop | at most 0.5% lane, 2.5% top | lane 0.40% (2.79 mV); top 2.31% (16.2 mV) on VDD and 2.27% on VSS | sign-off |
 | DRC, LVS | clean | lane 0 and pass; top 0 in the 415 of 2,074 windows that the deck samples, and pass | sign-off |
-| power | (reported) | lane 36.9 mW, 27.4 mW of it SRAMs; top 306.1 mW with the eight lanes | sign-off |
+| power | (reported) | lane 36.9 mW, 27.4 mW of it SRAMs; top 305.7 mW with the eight lanes | sign-off |
 | lane outline | start at 46% utilisation | die 135.6 x 135.5 um (18,386 um²), core 134.8 x 132.8 um (17,905 um²), 64.4% at sign-off | sign-off |
-| top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,510 um²), core 600.0 x 334.3 um (200,570 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um | sign-off |
+| top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,510 um²), core 600.0 x 334.3 um (200,570 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um, 76.2% at sign-off with the lanes counted as macros | sign-off |
 | bench | every run passes | lane 14 of 14, top 15 of 15 | `signoff --only bench` |
 | coverage | 90% of lines and branches | lane 99.2% and 98.6%, top 99.4% and 98.5% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (one more proved equivalent), top 28 and 20 | `signoff --only mutants` |
 
 ## Status
 
-The RTL is frozen at commit `0ee17af`. It was first frozen at `e0e95c3`;
-the one change since is the SRT unit's next-digit select, which the top's
-gate-level simulation report called for (R011, R013).
+The RTL is frozen at commit `f4797ea`. It was first frozen at `e0e95c3`.
+Two changes have come since, each for a report: the SRT unit's next-digit
+select, for the top's gate-level simulation (R011, R013), and the egress
+data register's own clock gate, for the setup miss from `m_axis_tready`
+(R016).
 
 `make -j2 signoff` runs through both levels' GDS, both `signoff` runs and
-the project's checks, and run 28 ran it once from an empty build folder
-(R015). A post-route repair stage stands between detailed routing and the
-final stage at both levels. It only swaps threshold flavours, which keeps
-every cell in place and every wire as routed, because a repair that resized
-or added cells needed new wires that undid it (R010, R012).
+the project's checks. Run 28 ran it once from an empty build folder (R015);
+runs 29 and 30 were built stage by stage with make in an empty folder, and
+have not been repeated as one `make -j2 signoff` from a clean checkout. A
+post-route repair stage stands between detailed routing and the final stage
+at both levels. It only swaps threshold flavours, which keeps every cell in
+place and every wire as routed, because a repair that resized or added
+cells needed new wires that undid it (R010, R012).
 
-Since run 26 the top's synthesis keeps the spine's registers one set per
-lane column, as the plan draws them; they had been merged into one flop that
-drove all eight lanes (R014). The top's tree moves a register that stands
-far from its leaf buffer to a nearer leaf of the same tap; `egress_hold` and
-the packet tracking stand in the egress zone by their pin; and the flow's
-constraints bound `core_rst_n` by one core period to the synchroniser and by
-four through the test bypass (R015).
+The top's stream zones now hold the buffers in front of their registers,
+including those that each stage's repair adds, and the egress data register
+loads through its own clock gate, so `m_axis_tready` drives one gate enable.
+Together they took the top's global routing from -632 ps to +13.7 ps and its
+setup at sign-off from -55.5 ps to +12.9 ps (R016). The top's M8 and M9
+straps stand every 12.5 um, which brought its IR drop within 2.5% on both
+rails, and its `fabric_clk` leaf buffers move to their registers.
 
-The lane passes every sign-off check but slew: setup, hold, port skew,
-clocks, DRC, LVS, IR drop, gate-level simulation and equivalence among
-them. In run 28 the top passed equivalence, the RTL proof, gate-level
-simulation, crossings, DRC, LVS, routing, the power grid, hold in both
-modes and port skew, and missed setup at SS by 55.5 ps, slew on 23 pins,
-clock-pin slew at TT on 28 pins and its VSS drop (2.68% against 2.5%).
+The lane passes every sign-off check (run 32l). Its post-route stages now
+size or buffer the nets over the slew limit and route only those again,
+before the flavour swaps (R017). In run 30 the top passed setup in both modes at every corner, hold in
+functional mode, equivalence, the RTL proof, gate-level simulation,
+crossings, DRC, LVS, routing, the power grid, IR drop and port skew.
 
 Open, each listed in `signoff/pending` with its figure or reason:
 
-- The lane's slew misses (62 pins at SS): their drivers are SLVT already,
-  and a larger cell needs new wires, which the repair stage does not lay.
-- The top's global routing: its first route times as run 26's did
-  (-99 ps), but the 40 congestion iterations that clear its overflow
-  detour some nets hundreds of microns round lane 0, and the stage ends at
-  -632 ps before detailed routing (R015). The detours set the top's worst
-  slews (1,433 ps) and one of its three setup groups. The ingress zone pushes the buffers and hold cells of its
-  inputs into the strip between the die's west edge and lane 0 (773 cells
-  against 522 in run 26), from which their nets climb back into a crowded
-  corner. A fix needs trials from placement on.
-- The top's setup at SS (-55.5 ps): stream inputs whose paths carry their
-  hold cells, the detoured net to column 3, and `m_axis_tready` to the
-  output registers; each input path loses about 60 ps to the derates
-  between the reference register's late arrival and the capturing
-  register's early one.
-- Clock-pin slew at TT on 28 top registers: a `fabric_clk` leaf buffer in
-  the channel between lanes 0 and 1 clocks registers along the strip south
-  of lane 0, up to 60 um away.
-- The top's VSS drop at the egress zone's clock leaves (2.68%, 18.8 mV).
-  It rose from run 26's 2.41% while the repair's SLVT cells rose from 332
-  to 1,977; whether the one caused the other was not measured.
-- Flat timing at SS (-38.1 ps) on the same paths as the top's setup, and
-  the top's share of the clock insertion (320.9 ps against 300): the lane
-  clock pins are reached 33 to 37 ps after their H-tree column buffers.
-  Flat insertion (585.4 ps) and skew (78.3 ps) now pass; in run 26 one
-  stray register set them at 651.7 and 151.5 ps.
-- The top cannot pass `levels` until the lane passes.
+- One hold path of the top in shift mode, `scan_in[96]` to the first
+  register of its chain behind the ingress beat gate: -2.2 ps at FF in the
+  top's sign-off and -8.3 ps at SS in flat timing. Global routing's hold
+  repair stopped at +0.9 ps on another scan path (RSZ-0064), and the path's
+  input buffer is already the slowest flavour, so the swap stage could not
+  mend it.
+- Slew on 11 top pins at SS: `ahb_hwdata[14]` drives its 150 um climb over
+  lane 0 with no buffer at its pin (465 ps), and a 196 um net from a
+  repeater in the south channel (392 ps).
+- Clock-pin slew at TT on 6 top registers (312.5 ps): `ahb_hreadyout` is
+  clocked from a `fabric_clk` buffer 205 um away whose other registers
+  stand in the spine. The step that moves such registers to a nearer buffer
+  did not look at that tree's last level, whose buffers have other names.
+- The top's share of the clock insertion (309.8 ps against 300): eight
+  BUFx16f stages of about 27 ps each stand between the clock pin and the
+  lane pins. Flat insertion (585.2 ps) and skew (96.5 ps) pass.
+- The top's `levels` check: the top of run 30 was built on run 29's lane,
+  whose run ended SIGNOFF OPEN on slew. The lane now passes, but the top has
+  not been built on its GDS and views, whose arcs moved by the repair.
 - The lane is 58% over its planned cell count at the smallest `MUL_BITS`,
-  and the top 23% over its corrected estimate (R001, R003). The locked
+  and the top 21% over its corrected estimate (R001, R003). The locked
   `cells` figures (48,000 for the lane and 24,000 for the top) are twice the
   requirements' estimates of 24,000 and 12,000. The size check passes
   against them; the figures above compare with the requirements.
 
 Weaknesses found and not fixed:
 
-- Run 28 built both levels from an empty build folder, but in two make
-  invocations on two commits (the lane part on `f6bc5a5`, the rest on
-  `0d0b4c5`), and its top `signoff` part ran a second time after the
-  pending file was brought up to date. In the clone, which has no lock
-  folder beside it, `signoff` reported its lock check as not applicable;
-  the lock check passes in the working checkout and in CI.
+- Run 30's top was built in the build folder of run 29, whose lane stages
+  had run before `797339f` changed a shared script; make was told to keep
+  the lane's files, since that change acts at the top alone. A clean
+  `make -j2 signoff` on the current commit has not been run.
+- The port-zone fix of `797339f` and the claim at global routing of
+  `520104d` are set for the top alone. The lane's input and output buffers
+  in front of its port registers still stand outside its port band, as they
+  did when the lane was closed; moving them in was not tried.
 - The flow's constraints and the sign-off modes differ on `core_rst_n`:
   the flow bounds the test bypass of the reset synchroniser by four core
   cycles, where shift mode times it at 10 ns and functional mode not at all.
@@ -166,7 +163,7 @@ fetched.
 |---|---|
 | `make ci` | the test command (about 7 minutes): model self-check, bench vectors up to date, `signoff --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with every flow check fatal, the kept rounding flops, the floorplan and scan check, `signoff --early` at both levels |
 | `make place` | both levels through detailed placement, with the lane abstract for the top (about 20 minutes on 8 threads) |
-| `make route` | both levels to GDS, each through the post-route repair stage, the lane's views written from its final database (the lane took about 70 minutes; the top took about 100 in run 28, 37 of them in detailed routing, beside other work) |
+| `make route` | both levels to GDS, each through the post-route repair stage (at the lane, sizing and rerouting of the nets near the slew limit, then flavour swaps), the lane's views written from its final database (the lane took about 70 minutes before its resize and reroute stages, which took 23 more in run 32l; the top took about 100 in run 28, 37 of them in detailed routing, beside other work) |
 | `make -j2 signoff` | `make route`, then `signoff run` at each level and the project's own checks on the final netlists (`tests/run_signoff.sh`); with `-j2` the lane's sign-off runs beside the top's build. Its summary counts SIGNOFF OPEN apart from a pass and fails unless every verdict passes |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make dla_lane-place`, `make leery_dla-synth`, ... | one level up to one stage |
@@ -187,4 +184,4 @@ inputs changes.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the per-level settings |
 | `signoff/` | sign-off configuration, the locked limits and the open items (`pending`) |
 | `designs/` | the design descriptions that sign-off reads |
-| `runs/` | the table of runs, records of the runs that decided something, pictures |
+| `runs/` | the table of runs, records of the runs that decided something, pictures, and `signoff.csv`, the figures that `signoff run --record` wrote for the `record` check |
