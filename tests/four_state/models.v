@@ -19,6 +19,21 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable_latch;
 endmodule
 
+// The post-route repair may swap a clock gate to another threshold flavour, which behaves alike.
+module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA, SE, CLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx1_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA, SE, CLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
 module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
   output reg [127:0] rd_out;
   input      [7:0]   addr_in;

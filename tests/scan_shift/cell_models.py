@@ -7,7 +7,7 @@ import re
 import sys
 
 # Cells modelled by hand in own_cells.v
-OWN_CELLS = {"ICGx1_ASAP7_75t_R", "fakeram_256x128"}
+OWN_CELLS = {"ICGx1_ASAP7_75t_R", "ICGx1_ASAP7_75t_L", "ICGx1_ASAP7_75t_SL", "fakeram_256x128"}
 
 # Cell name suffix to threshold flavour of the Liberty file
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}

@@ -17,6 +17,25 @@ module ICGx1_ASAP7_75t_R (ENA, SE, CLK, GCLK);
   assign GCLK = CLK & enable_latched;
 endmodule
 
+// The post-route repair may swap a clock gate to another threshold flavour, which behaves alike.
+module ICGx1_ASAP7_75t_L (ENA, SE, CLK, GCLK);
+  input ENA;
+  input SE;
+  input CLK;
+  output GCLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.ENA(ENA), .SE(SE), .CLK(CLK), .GCLK(GCLK));
+endmodule
+
+module ICGx1_ASAP7_75t_SL (ENA, SE, CLK, GCLK);
+  input ENA;
+  input SE;
+  input CLK;
+  output GCLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.ENA(ENA), .SE(SE), .CLK(CLK), .GCLK(GCLK));
+endmodule
+
 // The SRAMs are on no chain. Their outputs are held low to keep X off the functional paths.
 module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
   output [127:0] rd_out;
