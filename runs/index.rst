@@ -76,6 +76,8 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 29b --      leery_dla global route  -26.4    --       +3.0   0                          R016 top zones
 30  6da8f84 leery_dla GDS, sign-off +12.9    0        -2.2   0        0   5,327 (76.2%) R016 top zones
 30f de47475 both      flat timing   +10.0    0        -8.3                              R016 top zones
+31  52fda25 leery_dla GDS, sign-off +25.9    0        +1.7   0        0   5,329 (76.2%) R016 top zones
+31f d003a60 both      flat timing   +10.0    0        -1.7                              R016 top zones
 32l 0e047db dla_lane  GDS, sign-off +10.3    0        +9.1   0        0   5,835 (64.4%) R017 lane slew
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
@@ -139,7 +141,10 @@ one at FF; functional hold passes at +5.9 ps.
 Run 32l ran the lane's new resize and reroute stages, and the stages after
 them, on run 29's routed lane in a copy of its build folder; its sign-off
 ran on ``0e047db``, first with ``--record``, which wrote
-``runs/signoff.csv``, then through ``tests/run_signoff.sh``. Run 31 is
-missing from this table until its figures are written; it rebuilt the top
-from the tree stage on ``52fda25``.
+``runs/signoff.csv``, then through ``tests/run_signoff.sh``. Run 31
+rebuilt the top from the tree stage on ``52fda25`` in a copy of run 30's
+build folder, on run 29's lane views, and its ``signoff`` part and flat
+timing ran on ``d003a60`` with the pending list of this commit; in that
+clone, which has no lock folder beside it, ``signoff`` reported its lock
+check as not applicable.
 

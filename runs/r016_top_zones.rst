@@ -195,3 +195,82 @@ registers in the spine and in the south channel; its centroid lies on lane
 0, so the leaf step left it where legalisation had put it. Flat skew rose
 from 78.3 to 96.5 ps: the latest top register reads 585.2 ps, 29.4 ps after
 the latest lane register; which register that is was not looked up.
+
+Run 31
+------
+
+``52fda25`` mended two of run 30's leftovers in the tree stage. The
+stray-sink step now takes the last level of every tree, ``clkbuf_L_N__f_*``
+as well as ``clkbuf_leaf_*``, compares the tree by name instead of by a
+glob that missed names with escaped brackets, and runs both before and
+after the leaf buffers move. The core_clk scan inputs get 20 ps of extra
+hold margin in the stage's last hold repair. Run 31 rebuilt the top from
+the tree stage on that commit, in a copy of run 30's build folder with run
+29's lane views::
+
+  SUMMARY leery_dla cts: setup WNS 9 ps (SS), hold WNS 10 ps (FF), 43926 instances, 308 s
+  SUMMARY leery_dla global_route: setup WNS -16 ps (SS), hold WNS 7 ps (FF), 44275 instances, 431 s
+  SUMMARY leery_dla detail_route: 0 router violations, 2578 s
+  SUMMARY leery_dla eco: setup WNS 26 ps (SS), hold WNS 6 ps (FF), 16 slew violations, 63 cells swapped, 64 SLVT, 58 s
+
+Global routing's worst path ran from ``m_axis_tready`` to ``egress_hold``
+(-15.6 ps); its reference register, picked before the stage had
+parasitics, stood behind the ingress beat gate, 603 ps late at SS. The swap
+stage took it to +25.9 ps. The top's ``signoff`` part read::
+
+  SIGNOFF OPEN leery_dla (not signed off): 25 passed; open: clocks, electrical, levels, record;
+    not applicable: lock, frozen, antenna, rebuilt, faults
+  fail slew/func/SS: 16 pins over; worst wire14121/A 0.4655 ns (at most 0.32), wire14225/A 0.4536 ns (at most 0.32)
+  fail slew/func/TT: 70.614 ps (at most 60), u_regs.op_cycles[18]$_SDFF_PN0_/CLK; 21 of 7858 pins over
+  fail dla_lane: build/signoff/dla_lane/report.json says OPEN
+
+Setup and hold now pass in both modes at every corner, and so do the IR
+drop (2.31% VDD, 2.27% VSS), port skew (15.7 ps on ``core_clk``, 26.7 ps on
+``fabric_clk``), DRC in the sampled windows and LVS. ``levels`` reads the
+lane run in the same build folder, which is run 29's. The project's
+checks::
+
+  PASS  flat_timing func SS: setup WNS 10.0 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps
+  PASS  flat_timing func FF: setup WNS 200.7 ps TNS 0.0 ps, hold WNS 1.7 ps TNS 0.0 ps
+  PASS  flat_timing shift SS: setup WNS 228.4 ps TNS 0.0 ps, hold WNS 14.7 ps TNS 0.0 ps
+  FAIL  flat_timing shift FF: setup WNS 557.4 ps TNS 0.0 ps, hold WNS -1.7 ps TNS -1.7 ps
+  FAIL  clock_tree: insertion 567.4 ps, skew 75.6 ps, top share 313.4 ps, lane share 245.8 ps
+  PASS  four_state_top: 6 control outputs
+  PASS  scan_shift_top: 116 chains, longest 394 flops
+  PASS  slvt_top: slvt 2645 of 1369771 cells, 0.2%
+
+The scan shift simulation first stopped on run 31's netlist ("ICGx1_ASAP7_75t_L
+has a statetable group, which this generator does not model"): the swap
+stage had made one clock gate L, and both simulations modelled the R gate
+alone. With ``a7da168`` both model every flavour, and the two simulations
+above ran again on the same netlist.
+
+=========================== ==================== ====================
+figure                      run 30               run 31
+=========================== ==================== ====================
+setup WNS, func SS          +12.9 ps             +25.9 ps
+hold WNS, FF                -2.2 ps (shift)      +1.7 ps
+slew, pins over (SS)        11 (worst 465 ps)    16 (worst 466 ps)
+clock-pin slew at TT        312.5 ps, 6 pins     70.6 ps, 21 pins
+IR drop VDD, VSS            2.31%, 2.27%         2.31%, 2.27%
+port skew core, fabric      39.3, 85.6 ps        15.7, 26.7 ps
+flat hold WNS               -8.3 ps (shift SS)   -1.7 ps (shift FF)
+flat insertion, skew        585.2, 96.5 ps       567.4, 75.6 ps
+top share of insertion      309.8 ps             313.4 ps
+power                       305.7 mW             305.6 mW
+=========================== ==================== ====================
+
+What the stray-sink step got wrong
+----------------------------------
+
+Its first pass ran on the tree builder's own buffer positions, before
+legalisation and before the leaf buffers moved, and there the last-level
+``fabric_clk`` buffers stood over lane 0, close together. It gave 67
+registers to the nearest of them, and ``clkbuf_4_3__f_fabric_clk_regs``
+ended with 59 registers, whose clock pins see up to 70.6 ps at TT. The first
+pass should go, or the leaf step should split a buffer whose registers lie
+on both sides of a lane. The flat hold miss is ``fabric_rst_n`` to
+``ahb_hreadyout``, whose clock comes later in the flat analysis than in the
+top's own run, which passes it. The worst slews are repeater nets that
+climb between the south channel and the spine, over or round lane 0, where
+no buffer can stand on the way. None of these was changed in this pass.

@@ -16,23 +16,21 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 The lane is signed off: run 32l of `runs/index.rst` (record R017) read
 SIGNOFF PASS, with the post-route slew repair of `1139f42` and `0e047db`
-run on the routed lane of run 29 (`688d97a`). Top figures come from run 30
-(record R016), built on `6da8f84` on run 29's lane views, before that
-repair; its `signoff` part, flat timing and the clock script ran on
-`de47475`, whose only change is the top's regenerated IR feed points. The
-top is not signed off. Its run read SIGNOFF FAIL because its IR drop, now
-within its limit, still had a pending row; with that row removed its
-misses are one hold path in shift mode, slew on 11 pins and clock-pin slew
-at TT on 6 registers, each listed in `signoff/pending`, and `levels`, which
-needs a lane run on the GDS that the top was built with.
+run on the routed lane of run 29 (`688d97a`). Top figures come from run 31
+(record R016), rebuilt from the tree stage on `52fda25` on run 29's lane
+views, before that repair; its `signoff` part and flat timing ran on
+`d003a60` with the pending list of this commit. The top reads SIGNOFF OPEN
+and is not signed off: slew on 16 pins, clock-pin slew at TT on 21
+registers, and `levels`, which needs a lane run that passes on the GDS
+that the top was built with. Each is listed in `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, extracted | 1.0 GHz | lane +10.3 ps (TT +140.3 ps, FF +181.3 ps); top +12.9 ps (TT +151.6 ps, FF +215.6 ps) | sign-off |
-| hold at FF, extracted | no miss | lane +9.1 ps (+15.7 ps at SS); top +5.9 ps at FF and +20.5 ps at SS in functional mode, -2.2 ps at FF in shift mode on one endpoint (`scan_in[96]`) | sign-off |
-| flat timing across both levels | no miss | func SS setup +10.0 ps and hold +14.6 ps; func FF setup +214.2 ps and hold +5.9 ps; shift setup +242.9 ps (SS); shift hold -8.3 ps at SS on `scan_in[96]` and +0.3 ps at FF | `tests/timing/run.sh` |
-| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 585.2 ps and skew 96.5 ps; the plan's shares read 309.8 ps for the top (300), which misses, and 246.0 ps inside a lane (250) | `tests/timing/run.sh clock` |
-| port skew | at most 50 ps | lane 25.1 ps; top 39.3 ps on `core_clk` (85.6 ps on `fabric_clk`, limit 125 ps) | sign-off |
+| setup at SS, extracted | 1.0 GHz | lane +10.3 ps (TT +140.3 ps, FF +181.3 ps); top +25.9 ps (TT +148.7 ps, FF +201.4 ps) | sign-off |
+| hold at FF, extracted | no miss | lane +9.1 ps (+15.7 ps at SS); top +1.7 ps at FF and +26.2 ps at SS, in both modes | sign-off |
+| flat timing across both levels | no miss | func SS setup +10.0 ps and hold +14.7 ps; func FF setup +200.7 ps and hold +1.7 ps; shift setup +228.4 ps (SS); shift hold +14.7 ps at SS and -1.7 ps at FF (`fabric_rst_n` to `ahb_hreadyout`) | `tests/timing/run.sh` |
+| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 567.4 ps and skew 75.6 ps; the plan's shares read 313.4 ps for the top (300), which misses, and 245.8 ps inside a lane (250) | `tests/timing/run.sh clock` |
+| port skew | at most 50 ps | lane 25.2 ps; top 15.7 ps on `core_clk` (26.7 ps on `fabric_clk`, limit 125 ps) | sign-off |
 | ADD throughput | at least 7.5 rows per cycle | 7.73 (`OP_CYCLES` 265 for 2,048 rows) | top bench, `test=workload` |
 | lane size | about 24,000 cells, `MUL_BITS` set to the value nearest | 37,884 cells at `MUL_BITS` = 8, 58% over | synthesis |
 | top size | about 15,000 cells | 18,147 cells, 7,858 flops (the egress data register behind its own clock gate since `f4797ea`; 18,798 before) | synthesis |
@@ -40,10 +38,10 @@ needs a lane run on the GDS that the top was built with.
 | ADD tile read to result write | at most 6 cycles | six pipeline stages; 7 cycles from command to done for one entry at the ports (limit 8) | lane bench |
 | scan chains | at most 400 flops | lane 12 chains, longest 295; top 116 chains, longest 394 | `tests/scan_shift`, final netlists |
 | four-state after reset | no control output unknown | lane PASS; top PASS | `tests/four_state`, final netlists |
-| SLVT | at most 25% of cells | lane 667 logic cells from the post-route repair (2,656 of 234,354 netlist cells with fillers and taps, 1.1%); top 64 logic cells from the repair's swaps and the trunk (2,331 of 1,369,777 netlist cells with fillers and taps, 0.2%) | final netlists |
+| SLVT | at most 25% of cells | lane 667 logic cells from the post-route repair (2,656 of 234,354 netlist cells with fillers and taps, 1.1%); top 64 logic cells from the repair's swaps, and the trunk (2,645 of 1,369,771 netlist cells with fillers and taps, 0.2%) | final netlists |
 | static IR drop | at most 0.5% lane, 2.5% top | lane 0.40% (2.79 mV); top 2.31% (16.2 mV) on VDD and 2.27% on VSS | sign-off |
 | DRC, LVS | clean | lane 0 and pass; top 0 in the 415 of 2,074 windows that the deck samples, and pass | sign-off |
-| power | (reported) | lane 36.9 mW, 27.4 mW of it SRAMs; top 305.7 mW with the eight lanes | sign-off |
+| power | (reported) | lane 36.9 mW, 27.4 mW of it SRAMs; top 305.6 mW with the eight lanes | sign-off |
 | lane outline | start at 46% utilisation | die 135.6 x 135.5 um (18,386 um²), core 134.8 x 132.8 um (17,905 um²), 64.4% at sign-off | sign-off |
 | top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,510 um²), core 600.0 x 334.3 um (200,570 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um, 76.2% at sign-off with the lanes counted as macros | sign-off |
 | bench | every run passes | lane 14 of 14, top 15 of 15 | `signoff --only bench` |
@@ -60,48 +58,45 @@ data register's own clock gate, for the setup miss from `m_axis_tready`
 
 `make -j2 signoff` runs through both levels' GDS, both `signoff` runs and
 the project's checks. Run 28 ran it once from an empty build folder (R015);
-runs 29 and 30 were built stage by stage with make in an empty folder, and
-have not been repeated as one `make -j2 signoff` from a clean checkout. A
-post-route repair stage stands between detailed routing and the final stage
-at both levels. It only swaps threshold flavours, which keeps every cell in
-place and every wire as routed, because a repair that resized or added
-cells needed new wires that undid it (R010, R012).
+runs 29 to 32l were built stage by stage with make, and have not been
+repeated as one `make -j2 signoff` from a clean checkout. The post-route
+repair ends with threshold-flavour swaps at both levels, which keep every
+cell in place and every wire as routed (R010, R012). At the lane, two
+stages before the swaps size or buffer the nets near the slew limit and
+route only those again (R017).
 
 The top's stream zones now hold the buffers in front of their registers,
 including those that each stage's repair adds, and the egress data register
 loads through its own clock gate, so `m_axis_tready` drives one gate enable.
 Together they took the top's global routing from -632 ps to +13.7 ps and its
-setup at sign-off from -55.5 ps to +12.9 ps (R016). The top's M8 and M9
-straps stand every 12.5 um, which brought its IR drop within 2.5% on both
-rails, and its `fabric_clk` leaf buffers move to their registers.
+setup at sign-off from -55.5 ps to +12.9 ps (run 30, R016). The top's M8
+and M9 straps stand every 12.5 um, which brought its IR drop within 2.5% on
+both rails. The top's tree moves its leaf buffers to their registers and
+moves registers that stand far from their buffer to a nearer one at the
+same level, and pads the scan inputs for hold; with these run 31 passed
+setup and hold in both modes at every corner (+25.9 ps and +1.7 ps).
 
-The lane passes every sign-off check (run 32l). Its post-route stages now
-size or buffer the nets over the slew limit and route only those again,
-before the flavour swaps (R017). In run 30 the top passed setup in both modes at every corner, hold in
-functional mode, equivalence, the RTL proof, gate-level simulation,
-crossings, DRC, LVS, routing, the power grid, IR drop and port skew.
+The lane passes every sign-off check (run 32l). In run 31 the top passed
+setup and hold, equivalence, the RTL proof, gate-level simulation,
+crossings, DRC in the sampled windows, LVS, routing, the power grid, IR
+drop, port skew and its throughput goal.
 
 Open, each listed in `signoff/pending` with its figure or reason:
 
-- One hold path of the top in shift mode, `scan_in[96]` to the first
-  register of its chain behind the ingress beat gate: -2.2 ps at FF in the
-  top's sign-off and -8.3 ps at SS in flat timing. Global routing's hold
-  repair stopped at +0.9 ps on another scan path (RSZ-0064), and the path's
-  input buffer is already the slowest flavour, so the swap stage could not
-  mend it.
-- Slew on 11 top pins at SS: `ahb_hwdata[14]` drives its 150 um climb over
-  lane 0 with no buffer at its pin (465 ps), and a 196 um net from a
-  repeater in the south channel (392 ps).
-- Clock-pin slew at TT on 6 top registers (312.5 ps): `ahb_hreadyout` is
-  clocked from a `fabric_clk` buffer 205 um away whose other registers
-  stand in the spine. The step that moves such registers to a nearer buffer
-  did not look at that tree's last level, whose buffers have other names.
-- The top's share of the clock insertion (309.8 ps against 300): eight
+- Slew on 16 top pins at SS (worst 466 ps): repeater nets that climb
+  between the south channel and the spine, over or round lane 0, where no
+  buffer can stand on the way.
+- Clock-pin slew at TT on 21 top registers (70.6 ps against 60): the tree
+  stage's stray-sink step first ran on the tree builder's unlegalised
+  positions and gave one last-level `fabric_clk` buffer 59 registers (R016).
+- Flat timing: hold at FF in shift mode from `fabric_rst_n` to
+  `ahb_hreadyout` (-1.7 ps), which the top's own run passes.
+- The top's share of the clock insertion (313.4 ps against 300): eight
   BUFx16f stages of about 27 ps each stand between the clock pin and the
-  lane pins. Flat insertion (585.2 ps) and skew (96.5 ps) pass.
-- The top's `levels` check: the top of run 30 was built on run 29's lane,
+  lane pins. Flat insertion (567.4 ps) and skew (75.6 ps) pass.
+- The top's `levels` check: the top of run 31 was built on run 29's lane,
   whose run ended SIGNOFF OPEN on slew. The lane now passes, but the top has
-  not been built on its GDS and views, whose arcs moved by the repair.
+  not been built on its GDS and views, whose arcs the repair moved.
 - The lane is 58% over its planned cell count at the smallest `MUL_BITS`,
   and the top 21% over its corrected estimate (R001, R003). The locked
   `cells` figures (48,000 for the lane and 24,000 for the top) are twice the
@@ -110,10 +105,15 @@ Open, each listed in `signoff/pending` with its figure or reason:
 
 Weaknesses found and not fixed:
 
-- Run 30's top was built in the build folder of run 29, whose lane stages
-  had run before `797339f` changed a shared script; make was told to keep
-  the lane's files, since that change acts at the top alone. A clean
-  `make -j2 signoff` on the current commit has not been run.
+- Runs 30 and 31 built the top in the build folder of run 29, whose lane
+  stages had run before `797339f` changed a shared script; make was told to
+  keep the lane's files, since that change acts at the top alone. Run 32l
+  ran the lane's new stages on run 29's routed lane. A clean
+  `make -j2 signoff` on the current commit has not been run, and the top
+  and the lane it was built on do not come from the same commit.
+- The scan shift and four-state simulations had models of the clock gate's
+  R flavour only, and failed to build on run 31's netlist, where the swap
+  stage had made one gate L; both files now model all three flavours.
 - The port-zone fix of `797339f` and the claim at global routing of
   `520104d` are set for the top alone. The lane's input and output buffers
   in front of its port registers still stand outside its port band, as they
