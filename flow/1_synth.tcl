@@ -3,7 +3,11 @@ yosys -import
 source flow/kit.tcl
 source flow/$::env(LEVEL)/synthesis.tcl
 
+# A revision builds into a folder of its own
 set out build/$::env(LEVEL)
+if {[info exists ::env(BUILD_DIR)]} {
+  set out $::env(BUILD_DIR)
+}
 file mkdir $out/reports
 
 set flop_flavour [lindex $flavours 0]

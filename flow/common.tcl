@@ -6,6 +6,9 @@ source flow/$::env(LEVEL)/physical.tcl
 
 set level $::env(LEVEL)
 set out build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+  set out $::env(BUILD_DIR)
+}
 file mkdir $out/reports
 set_thread_count $::env(NUM_THREADS)
 set stage_start [clock seconds]
