@@ -46,23 +46,12 @@ signoff_step() {
   echo "$(signoff_verdict "$name") ($((SECONDS - start)) s)" | tee "$verdicts/$name"
 }
 
-# SLVT share of the cells in a final netlist, against the specification's 25%
-slvt_share() {
-  local netlist=$1
-  [ -s "$netlist" ] || { echo "missing $netlist"; return 1; }
-  local total slvt
-  total=$(grep -cE "^\s+[A-Za-z0-9_]+_ASAP7_75t_(L|R|SL) " "$netlist")
-  slvt=$(grep -cE "^\s+[A-Za-z0-9_]+_ASAP7_75t_SL " "$netlist")
-  [ "$total" -gt 0 ] || { echo "no cells found in $netlist"; return 1; }
-  awk -v s="$slvt" -v t="$total" 'BEGIN { p = 100 * s / t; printf "slvt %d of %d cells, %.1f%%\n", s, t, p; exit (p > 25) }'
-}
-
 lane_part() {
   rm -f "$verdicts"/*_lane "$verdicts"/signoff_dla_lane
   signoff_step signoff_dla_lane signoff/dla_lane.toml --out "$out/dla_lane"
   step scan_shift_lane tests/scan_shift/run.sh dla_lane build/dla_lane/6_final.v build/dla_lane/reports/scan_chains.txt
   step four_state_lane tests/four_state/run.sh dla_lane build/dla_lane/6_final.v
-  step slvt_lane slvt_share build/dla_lane/6_final.v
+  step slvt_lane tests/cells/count_cells.py build/dla_lane/6_final.v
 }
 
 # The top's levels check reads the lane's run, so the lane's part comes first.
@@ -72,7 +61,7 @@ top_part() {
   step scan_shift_top tests/scan_shift/run.sh leery_dla build/leery_dla/6_final.v build/dla_lane/6_final.v \
     build/leery_dla/reports/scan_chains.txt build/dla_lane/reports/scan_chains.txt
   step four_state_top tests/four_state/run.sh leery_dla build/leery_dla/6_final.v build/dla_lane/6_final.v
-  step slvt_top slvt_share build/leery_dla/6_final.v
+  step slvt_top tests/cells/count_cells.py build/leery_dla/6_final.v
 }
 
 own_part() {

@@ -1,0 +1,6 @@
+module no_cells (a, y);
+ input a;
+ output y;
+
+ assign y = a;
+endmodule
