@@ -459,3 +459,196 @@ The lane's rules:
   returns unspecified data with ``rd_resp_valid`` at 1).
 - After ``core_rst_n`` is 0 for one cycle, the lane is idle with all outputs
   at 0.
+
+Revision 1: round-half-even
+---------------------------
+
+Revision 1 is the base design with a second rounding mode. RESCALE and MULR
+can round half to even as well as half up, and everything in the sections
+above holds except what this section changes. The mode belongs to each
+command. When the register block accepts a CMD write, it puts CTRL.ROUND_EVEN
+into the command's RSVD bit, so the mode travels through the command FIFO
+with its command, and a later CTRL write cannot reach a command that has
+already been written.
+
+With ``n``, ``d``, ``q`` and ``r`` as in Operations, round-half-even gives the
+magnitude ``q + 1`` when ``2r > d``, or when ``2r = d`` and ``q`` is odd, and
+``q`` otherwise. The sign is then restored as before. The two modes differ
+only on a tie, which goes to the even neighbour:
+
+============ === ======== =========
+value        K   half up  half even
+============ === ======== =========
+15           1   2        2
+25           1   3        2
+-25          1   -3       -2
+5            1   1        0
+-5           1   -1       0
+35           1   4        4
+26           1   3        3
+-14          1   -1       -1
+============ === ======== =========
+
+MULR checks the rounded quotient in both modes, so a row can overflow when
+rounded half up and fit when rounded half even. For example, X =
+-298247945637486085 and Y = 5704689200685129054721 at K = 1 give the exact
+quotient -2^127 - 0.5. Half up this is -2^127 - 1, which sets the overflow
+flag and writes 0, while half even it is -2^127, which is written. RESCALE
+never overflows in either mode.
+
+RSVD and CMD bit 4
+~~~~~~~~~~~~~~~~~~
+
+In revision 1 RSVD is the rounding mode, 0 for half up and 1 for half even.
+RESCALE and MULR round with it. ADD, SUB, CMP, ALIGN, MUL, DIV, MOD, LOAD and
+STORE ignore it, and their results and flags are the same with either value.
+No command is illegal because of RSVD, so the first rule in the list of
+illegal commands becomes "OP is 11 to 15".
+
+Software no longer writes RSVD itself. A CMD write ignores bit 4 of its data,
+as it ignores bits 31:29, and the command takes CTRL.ROUND_EVEN in its place:
+
+========= ===================================================================
+revision  CMD write with bit 4 at 1
+========= ===================================================================
+base      the command is illegal, whatever its OP. It completes at once with
+          FLAGS.ILLEGAL, writes nothing and changes no scale.
+1 and 2   bit 4 has no effect. The command rounds as CTRL.ROUND_EVEN says at
+          the time of the write.
+========= ===================================================================
+
+Mode of a command
+~~~~~~~~~~~~~~~~~
+
+A command takes the value that CTRL.ROUND_EVEN holds in the data phase of
+its CMD write. A CTRL write therefore sets the mode of every CMD write that
+follows it on the bus, including one in the very next transfer, and of no
+command written before it, whether that command still waits in the command
+FIFO or is running. Software can change the mode between two CMD writes
+without waiting for BUSY to fall. For example, with ROUND_EVEN at 0, the
+writes CMD (RESCALE into A), CTRL (ROUND_EVEN at 1), CMD (RESCALE into B)
+round A half up and B half even, even if both commands are still in the
+FIFO when CTRL changes. A CMD write that gets an ERROR response pushes
+nothing and takes no mode.
+
+A fabric reset returns ROUND_EVEN to 0 (half up). A core reset leaves it
+unchanged. ROUND_EVEN reaches core_clk only inside the FIFO word, which
+already crosses as a word qualified by the synchronised write pointer, so
+revision 1 adds no clock-domain crossing.
+
+Registers
+~~~~~~~~~
+
+CTRL gains bit 2. The other registers do not change.
+
+==== ============== ==============================================================
+bit  name           meaning
+==== ============== ==============================================================
+0    UPSTREAM_RESET as in the base revision
+1    EGRESS_RELEASE as in the base revision
+2    ROUND_EVEN     1 selects round-half-even for the commands written from then
+                    on, 0 selects half up. Reset value 0.
+==== ============== ==============================================================
+
+Bits 31:3 of CTRL read 0 and writes to them are ignored.
+
+Lane rules
+~~~~~~~~~~
+
+Bit 4 of ``cmd_op`` is the rounding mode of RESCALE and MULR, 1 for half
+even, and the lane ignores it for every other operation. The lane reports
+``st_illegal`` only for OP above 8. The timing of every operation is the same
+as in the base revision, in both modes.
+
+Revision 2: sticky lane flags
+-----------------------------
+
+Revision 2 is revision 1 with a record of which lanes overflowed or divided
+by zero. The register LANE_FLAGS at 0x020, which reads 0 in the earlier
+revisions, holds one sticky overflow flag and one sticky divide-by-zero flag
+for each lane. Every arithmetic command sets the flags of the lanes that
+reported overflow or divide by zero at its completion, and software clears a
+flag by writing 1 to it, as with FLAGS. Because row ``r`` lives in lane ``r
+mod 8``, LANE_FLAGS narrows down the rows that software needs to inspect.
+
+====== ========== ====== ====================================================
+offset name       access contents
+====== ========== ====== ====================================================
+0x020  LANE_FLAGS W1C    per-lane sticky flags of completed commands
+====== ========== ====== ====================================================
+
+LANE_FLAGS:
+
+===== ======== =================================================
+bits  name     set when
+===== ======== =================================================
+7:0   LANE_OVF bit ``l``: a row of lane ``l`` overflowed
+15:8  LANE_DBZ bit ``8 + l``: a row of lane ``l`` divided by zero
+31:16 --       read 0, writes ignored
+===== ======== =================================================
+
+For example, ADD over all 2,048 rows in which only row 13 overflows sets
+FLAGS.OVF and LANE_FLAGS bit 5. DIV over 24 rows with zero divisors in rows
+8 and 17 sets FLAGS.DBZ and LANE_FLAGS bits 8 and 9.
+
+Setting and clearing
+~~~~~~~~~~~~~~~~~~~~
+
+A lane's flags are set from the ``st_ovf`` and ``st_dbz`` that the lane gives
+with its ``st_done``, for every arithmetic command that is counted in
+DONE_COUNT. Illegal commands, LOAD and STORE set none. For each counted
+command, FLAGS.OVF is set exactly when the command sets a LANE_OVF bit, and
+FLAGS.DBZ exactly when it sets a LANE_DBZ bit.
+
+The flags of a command reach LANE_FLAGS no later than its count reaches
+DONE_COUNT. Once software sees DONE_COUNT count a command, a read of
+LANE_FLAGS therefore shows that command's flags. They can show a little
+earlier than in FLAGS and DONE_COUNT, by one report at most.
+
+Writing 1 to a bit clears it, and writing 0 leaves it alone. A flag that is
+set and cleared in the same ``fabric_clk`` cycle (a report arriving in the
+data phase of the LANE_FLAGS write) stays set, as in FLAGS.
+
+Effect of the resets
+~~~~~~~~~~~~~~~~~~~~
+
+A fabric reset alone returns LANE_FLAGS to 0. The flags of the command
+running in the core are lost with its count, and so are those of
+completions that had not reached the registers.
+
+A core reset alone leaves LANE_FLAGS with its contents, and the register
+works as usual during the reset. The flags of the running commands and of
+completions that had not reached the registers are lost.
+
+Both resets together leave LANE_FLAGS at 0.
+
+Crossing
+~~~~~~~~
+
+The lane status reaches the top on ``core_clk``, in the spine's status
+registers, and LANE_FLAGS is on ``fabric_clk``. The lane flags travel with
+the completion report and use its toggle handshake, so revision 2 adds no
+synchroniser. On the core side, the crossing ORs each lane's flags into a
+pending word, as it does with the command flags, and copies that word into a
+held word when it sends a report. The held word then stays unchanged until
+the report's acknowledge returns. On the fabric side, LANE_FLAGS takes the
+held word only in the cycle in which the synchronised request shows a new
+report, one cycle before DONE_COUNT and FLAGS take the same report.
+
+The pending word is cleared with the core half of the FIFO. A command that a
+flush leaves uncounted still completes in the lanes, and its flags are
+dropped on the core side so that they never reach LANE_FLAGS.
+
+The one new crossing:
+
+================== ===============================
+from (core_clk)    ``u_cdc.held_lane_flags``
+to (fabric_clk)    ``u_regs.lane_flags``
+scheme             qualified
+qualifier          ``u_cdc.u_sync_report_req``
+================== ===============================
+
+The held word changes only on the core edge that toggles the report request,
+and stays unchanged until the acknowledge returns. The fabric side loads it
+only after the toggle has passed ``u_sync_report_req``, so every bit has
+settled when it is loaded.
