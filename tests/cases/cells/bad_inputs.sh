@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the cell count check on this folder's netlists and expects each bad one to fail with its message.
+# Runs the cell count and kept flop checks on this folder's netlists and expects each bad one to fail with its message.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -38,6 +38,10 @@ expect fail both_levels "FAIL  slvt_over" $count $cases/spares.v $cases/slvt_ove
 # Escaped names with ';', spare cells in SLVT and a share of exactly 25%
 expect pass spares "logic 4, SLVT 1 (25.00%, at most 25%), spares 3, fillers 2, taps 1, decaps 1, SRAMs 1" \
   $count $cases/spares.v
+
+# A buffer where the tie flop should be
+expect fail kept_flops "FAIL: u_booth.u_round.round_tie_q is missing" tests/check_kept_flops.sh $cases/kept_flops_missing.v
+expect fail kept_flops_absent "FAIL: no netlist at" tests/check_kept_flops.sh $cases/absent.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
