@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run of the flow that decided something, with the commit it ran on.
-The RTL is frozen at ``0ee17af``, which changed the SRT unit's next-digit
-select for the top's gate-level simulation report (R011); it was first
-frozen at ``e0e95c3``.
+The RTL is frozen at ``f4797ea``, which gave the egress data register its
+own clock gate for the setup miss from ``m_axis_tready`` (R016). It was
+first frozen at ``e0e95c3``. Between the two, ``0ee17af`` changed the SRT
+unit's next-digit select for the top's gate-level simulation (R011, R013).
 Timing is at the SS corner with 5% OCV, 30 ps setup uncertainty and
 placement parasitics, with ideal clocks up to run 6. Run 7 is the sign-off run's own timing on
 extracted parasitics (setup at SS, hold at FF), and its area is the
