@@ -64,6 +64,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_short",
+      "+test=reset_stagger",
       "+test=mix1 +seed=1",
       "+test=mix2 +seed=2"
     ]

@@ -56,8 +56,10 @@ HOOK_CTRL = 23
 HOOK_CORE_RESET_UPSTREAM = 24
 HOOK_BOTH_RESETS = 25
 HOOK_EGRESS_IDLE = 26
+HOOK_GAP_COMMAND = 27
 HOOK_FABRIC_RESET_BUSY = 30
 HOOK_CORE_RESET_SHORT = 40
+HOOK_RESET_STAGGER = 41
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -860,6 +862,118 @@ def build_reset_short(p):
     p.wait()
 
 
+# Staggered resets: (first reset, gap in fabric cycles, phase, core cycles, fabric cycles, traffic).
+# Gaps of 40 fabric cycles or more take commands in the gap. The last trial starts the core reset two
+# fabric cycles after a fabric reset, while the joint reset's request is still up in the core, which
+# then forgets both open packets as if the resets had come together. It fails, and stays last.
+STAGGER_TRIALS = [
+    ("core", 3, 0, 4, 2, "streams"),
+    ("core", 1, 3, 60, 2, "divide"),
+    ("core", 5, 6, 4, 3, "divide"),
+    ("core", 150, 5, 60, 2, "streams"),
+    ("core", 2, 1, 4, 2, "streams"),
+    ("core", 4, 7, 4, 2, "streams"),
+    ("core", 150, 2, 4, 2, "divide"),
+    ("core", 1, 6, 4, 2, "streams"),
+    ("fabric", 150, 2, 4, 2, "streams"),
+    ("fabric", 150, 4, 60, 3, "divide"),
+    ("fabric", 6, 7, 60, 3, "divide"),
+    ("fabric", 4, 4, 4, 2, "streams"),
+    ("fabric", 3, 1, 4, 2, "streams"),
+    ("fabric", 2, 0, 4, 2, "streams"),
+]
+LONG_GAP = 40
+
+
+def stagger_trial(p, first, gap, phase, core_cycles, fabric_cycles, traffic):
+    """One trial: traffic with both packets or the ingress alone open, the two resets, then the next packets."""
+    fabric_first = first == "fabric"
+    streams = traffic == "streams"
+
+    # traffic: a LOAD of B and a STORE of T running, or a DIV running beside a LOAD of T
+    if streams:
+        if None in p.array.tiles[TILE_R][:64]:
+            p.load(TILE_R, p.random_rows(64), 0)
+            p.wait()
+        p.command(encode_cmd(OP_LOAD, TILE_B, TILE_B, TILE_B, 0, 512))
+        p.send(model.load_beats(TILE_B, p.random_rows(1200)), "first 300 beats of a packet cut by a reset",
+               last_at=NO_LAST, count=300)
+        p.command(encode_cmd(OP_STORE, TILE_T, TILE_T, TILE_T, 0, 400))
+        p.expect(model.store_beats(p.array.tiles[TILE_T], 400), "STORE T count=400, cut by a reset")
+        p.command(encode_cmd(OP_ALIGN, TILE_A, TILE_A, TILE_R, 1, 64))
+        p.command(encode_cmd(OP_ADD, TILE_A, TILE_B, TILE_R, 0, 64))
+        p.command(encode_cmd(OP_SUB, TILE_A, TILE_B, TILE_R, 0, 64))
+        cut = [TILE_B]
+    else:
+        p.load(TILE_B, p.random_rows(512), 0)
+        p.wait()
+        p.command(encode_cmd(OP_DIV, TILE_A, TILE_B, TILE_R, 0, 512))
+        p.command(encode_cmd(OP_LOAD, TILE_T, TILE_T, TILE_T, 0, 256))
+        p.send(model.load_beats(TILE_T, p.random_rows(200)), "first 200 beats of a table packet cut by a reset",
+               last_at=NO_LAST, count=200)
+        p.command(encode_cmd(OP_STORE, TILE_R, TILE_R, TILE_R, 0, 16))
+        p.command(encode_cmd(OP_ADD, TILE_A, TILE_B, TILE_R, 0, 64))
+        cut = [TILE_R, TILE_T]
+
+    # Commands in a long gap. After a core reset the first runs through the fabric reset and the second
+    # is dropped. After a fabric reset the command waits behind the cut traffic and is lost to the core reset.
+    gap_commands = []
+    if gap >= LONG_GAP:
+        if fabric_first:
+            gap_commands = [encode_cmd(OP_SUB, TILE_A, TILE_R, TILE_B, 0, 64) if streams
+                            else encode_cmd(OP_SUB, TILE_B, TILE_A, TILE_R, 0, 64)]
+        elif streams:
+            gap_commands = [encode_cmd(OP_DIV, TILE_T, TILE_A, TILE_R, 0, 64),
+                            encode_cmd(OP_ADD, TILE_T, TILE_A, TILE_R, 0, 64)]
+        else:
+            gap_commands = [encode_cmd(OP_DIV, TILE_B, TILE_A, TILE_R, 0, 64),
+                            encode_cmd(OP_ADD, TILE_A, TILE_B, TILE_R, 0, 64)]
+    for word in gap_commands:
+        p.hook(HOOK_GAP_COMMAND, word, f"in the gap: {model.decode_cmd(word)}")
+
+    param = (int(fabric_first) | 1 << 1 | int(streams) << 2 | phase << 4 | gap << 8
+             | core_cycles << 16 | fabric_cycles << 24)
+    p.hook(HOOK_RESET_STAGGER, param,
+           f"{first} reset first, gap {gap}, phase {phase}, core {core_cycles} cycles, fabric {fabric_cycles} cycles")
+    p.spend(4000)
+
+    for tile in cut:
+        p.array.tiles[tile] = [None] * TILE_ROWS
+    if fabric_first:
+        p.array.fabric_reset()
+        p.array.core_reset(dropped=len(gap_commands))
+        p.array.clear_flags(ALL_FLAGS)
+    else:
+        p.array.core_reset(dropped=1)
+        if gap_commands:
+            p.array.execute(gap_commands[0])
+        p.array.fabric_reset()
+
+    # the next packet goes to the next LOAD, and a STORE waits for the egress release
+    if streams:
+        p.load(TILE_B, p.random_rows(64), 0)
+        loaded = p.array.done_count
+        p.store(TILE_B, 16)
+        p.hook(HOOK_EGRESS_RELEASE, loaded, "egress hold and release")
+        p.store(TILE_R, 16)
+    else:
+        p.load_table(256)
+        p.store(TILE_T, 8)
+        if gap_commands and not fabric_first:
+            p.store(TILE_R, 16)
+    p.wait()
+
+
+def build_reset_stagger(p):
+    p.load_table(256)
+    p.load(TILE_A, p.random_rows(512), 0)
+    p.load(TILE_R, p.random_rows(64), 0)
+    p.wait()
+    p.streams(20, READY_RANDOM)
+    for trial in STAGGER_TRIALS:
+        stagger_trial(p, *trial)
+
+
 def random_command(p):
     """A random legal arithmetic command, or None when the draw is not legal."""
     op = p.random.choice([OP_ADD, OP_SUB, OP_CMP, OP_ALIGN, OP_MUL, OP_RESCALE, OP_MULR, OP_DIV, OP_MOD])
@@ -920,6 +1034,7 @@ RUNS = {
     "reset_core": (build_reset_core, 6),
     "reset_fabric": (build_reset_fabric, 7),
     "reset_short": (build_reset_short, 8),
+    "reset_stagger": (build_reset_stagger, 12),
     "mix1": (build_mix, 9),
     "mix2": (build_mix, 10),
 }

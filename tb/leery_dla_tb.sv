@@ -893,9 +893,10 @@ module leery_dla_tb;
     done_offset = '0;
   endtask
 
-  // Every flop has a defined value after a core reset, so m_axis_tdata must not carry traffic from
-  // before the reset even while m_axis_tvalid is 0. Trial 0 records the idle value after a fixed
-  // sequence and later trials, with other traffic before their reset, must show the same.
+  // The egress data register and the skid behind it are defined after a core reset, so m_axis_tdata
+  // must not carry traffic from before the reset even while m_axis_tvalid is 0. Trial 0 records the
+  // idle value after a fixed sequence and later trials, with other traffic before their reset, must
+  // show the same.
   logic [511:0] egress_idle_data = '0;
 
   task automatic hook_egress_idle(input int trial);
@@ -975,6 +976,254 @@ module leery_dla_tb;
     reg_expect(ADDR_FLAGS, 32'h3F, 32'h0, "FLAGS after a four-cycle core reset");
   endtask
 
+  // Hooks: staggered resets
+  // One reset ends in mid-traffic and the other starts a number of fabric cycles later, and each must do
+  // what it does alone. The parameter packs the order (bit 0 set for the fabric reset first), the open
+  // ingress (1) and egress (2) packets, the phase (6:4), the gap (15:8), and the core (23:16) and fabric
+  // (27:24) reset lengths in cycles of their own clocks.
+  localparam int REST_BEATS = 120;
+  localparam int LONG_GAP = 40;
+
+  logic [31:0] gap_commands [$];
+
+  // Core reset starts in ns after a fabric edge. None lies within 0.05 ns of a core edge, and a release
+  // 4 or 60 core cycles later never falls in the last 0.2 ns before a fabric edge, so that a transfer
+  // driven after it still meets that edge.
+  function automatic real stagger_offset(input int phase);
+    case (phase)
+      0: return 0.3;
+      1: return 0.45;
+      2: return 0.55;
+      3: return 1.3;
+      4: return 1.45;
+      5: return 1.55;
+      6: return 1.85;
+      default: return 2.05;
+    endcase
+  endfunction
+
+  // Transfers in the first cycles after a reset: a CMD write, then reads, as many as end within the given
+  // fabric edges. The reads after a fabric reset cover every register. A CMD write right after a fabric
+  // reset is refused. Right after a short core reset it can still be taken, because the fabric side
+  // learns of the reset only through the crossing, and the caller then expects FLAGS.CMD_LOST.
+  task automatic first_access(input bit after_fabric, input int edges, input string what, output bit accepted);
+    logic [11:0] reads [6] = '{ADDR_ID, ADDR_CTRL, ADDR_FLAGS, ADDR_DONE, ADDR_CYCLES, ADDR_STATUS};
+    int used;
+    accepted = 1'b0;
+    ahb_clear();
+    used = 1;
+    if (used + 2 <= edges) begin
+      ahb_add(1'b1, ADDR_CMD, ILLEGAL_CMD);
+      used = used + 2;
+    end
+    for (int i = 0; i < (after_fabric ? 6 : 1) && used < edges; i++) begin
+      ahb_add(1'b0, reads[i]);
+      used = used + 1;
+    end
+    if (xfer_count == 0) return;
+
+    ahb_run(1'b1);
+    for (int i = 0; i < xfer_count; i++) begin
+      if (xfer_write[i]) begin
+        accepted = !xfer_error[i];
+        if (accepted && after_fabric) fail($sformatf("CMD write accepted in the first cycle after the %s", what));
+        $display("CMD write in the first cycle after the %s: %0s", what, accepted ? "accepted" : "ERROR");
+      end else if (xfer_error[i]) begin
+        fail($sformatf("ERROR response to a read of 0x%03h after the %s", xfer_addr[i], what));
+      end else begin
+        case (xfer_addr[i])
+          ADDR_ID: if (xfer_rdata[i] != ID_VALUE) fail($sformatf("ID after the %s", what));
+          ADDR_CTRL: if (xfer_rdata[i][2:0] != 3'b000) fail($sformatf("CTRL after the %s", what));
+          ADDR_FLAGS: if (xfer_rdata[i][5:0] != 6'h00) fail($sformatf("FLAGS after the %s", what));
+          ADDR_DONE: if (xfer_rdata[i][15:0] != 16'h0) fail($sformatf("DONE_COUNT after the %s", what));
+          ADDR_CYCLES: if (xfer_rdata[i][23:0] != 24'h0) fail($sformatf("OP_CYCLES after the %s", what));
+          default: if ((xfer_rdata[i] & 32'h0F01) != 32'h0)
+            fail($sformatf("STATUS.BUSY or OUTSTANDING after the %s", what));
+        endcase
+      end
+    end
+  endtask
+
+  // The core reset cuts both packets. The rest of the ingress packet is offered from the first cycle on,
+  // and the egress beats still count until the reset reaches the egress four core edges later.
+  task automatic core_reset_cut(input bit ingress_open);
+    core_rst_n = 1'b0;
+    if (ingress_open) ingress_queue.push_back('{32'd1, REST_BEATS, REST_BEATS - 1});
+    fork
+      begin
+        repeat (4) @(posedge core_clk);
+        #(DRIVE_DELAY);
+        egress_queue.delete();
+        egress_position = 0;
+      end
+    join_none
+  endtask
+
+  task automatic core_reset_checks();
+    logic [31:0] value;
+    logic error;
+    reg_expect(ADDR_STATUS, 32'h6, 32'h4, "STATUS during a core reset");
+    ahb_single(1'b1, ADDR_CMD, ILLEGAL_CMD, 3'd2, value, error);
+    if (!error) fail("CMD write accepted during a core reset");
+  endtask
+
+  task automatic hook_reset_stagger(input logic [31:0] param);
+    bit fabric_first;
+    bit ingress_open;
+    bit egress_open;
+    bit long_gap;
+    int gap;
+    int core_cycles;
+    int fabric_cycles;
+    int edges;
+    real offset;
+    bit lost_expected;
+    bit late_command;
+    bit ignored;
+    bit drop_seen;
+    bit hold_seen;
+    int unsigned ingress_mark;
+    int unsigned egress_mark;
+    realtime asserted_at;
+    realtime released_at;
+    realtime second_at;
+    realtime accesses_done;
+    realtime deadline;
+    logic [31:0] value;
+
+    fabric_first = param[0];
+    ingress_open = param[1];
+    egress_open = param[2];
+    offset = stagger_offset(int'(param[6:4]));
+    gap = int'(param[15:8]);
+    core_cycles = int'(param[23:16]);
+    fabric_cycles = int'(param[27:24]);
+    long_gap = gap >= LONG_GAP;
+    lost_expected = 1'b0;
+    drop_seen = 1'b0;
+    hold_seen = 1'b0;
+    if (!long_gap && gap_commands.size() != 0) fail("commands for a gap too short to take them");
+    $display("%0t: %0s reset first, gap %0d, core reset %0d cycles from %.2f ns after a fabric edge", $realtime,
+             fabric_first ? "fabric" : "core", gap, core_cycles, offset);
+
+    // traffic under way, with commands queued behind the running ones
+    deadline = $realtime + 5000.0;
+    while ((ingress_open && ingress_queue.size() != 0 && ingress_position < 20)
+           || (egress_open && (egress_queue.size() == 0 || egress_position < 20))) begin
+      if ($realtime > deadline) fail("no stream traffic before the staggered resets");
+      @(posedge core_clk);
+    end
+    reg_read(ADDR_STATUS, value);
+    if (value[11:8] < 4'd3) fail($sformatf("STATUS 0x%08h before the staggered resets, expected three commands or more", value));
+
+    // fabric reset, then the core reset while the first transfers run
+    if (fabric_first) begin
+      ingress_mark = ingress_taken;
+      egress_mark = egress_taken;
+      fabric_reset(fabric_cycles);
+      edges = long_gap ? 255 : gap + int'($floor((offset + core_cycles * core_period_ns) / 2.5));
+      fork
+        begin
+          repeat (gap) @(posedge fabric_clk);
+          #(offset);
+          core_reset_cut(ingress_open);
+          asserted_at = $realtime;
+          #(core_cycles * core_period_ns);
+          core_rst_n = 1'b1;
+          released_at = $realtime;
+          egress_hold_expected = egress_open;
+        end
+        begin
+          first_access(1'b1, edges, "fabric reset", ignored);
+          if (long_gap) begin
+            foreach (gap_commands[i]) push_command(gap_commands[i]);
+            lost_expected = gap_commands.size() != 0;
+            if ((ingress_open && ingress_taken == ingress_mark) || (egress_open && egress_taken == egress_mark))
+              fail($sformatf("stream traffic stopped after the fabric reset: %0d beats in and %0d out since",
+                             ingress_taken - ingress_mark, egress_taken - egress_mark));
+          end
+          if (core_cycles >= 60) begin
+            wait (!core_rst_n);
+            if ($realtime < asserted_at + 12 * core_period_ns) #(asserted_at + 12 * core_period_ns - $realtime);
+            core_reset_checks();
+          end
+          accesses_done = $realtime;
+        end
+      join
+      second_at = released_at;
+      first_access(1'b0, 255, "core reset", late_command);
+    // core reset, then the fabric reset while the first transfers run
+    end else begin
+      @(posedge fabric_clk);
+      #(offset);
+      core_reset_cut(ingress_open);
+      asserted_at = $realtime;
+      if (core_cycles >= 60) begin
+        repeat (12) @(posedge core_clk);
+        core_reset_checks();
+        if ($realtime > asserted_at + core_cycles * core_period_ns) fail("register checks outlasted the core reset");
+      end
+      #(asserted_at + core_cycles * core_period_ns - $realtime);
+      core_rst_n = 1'b1;
+      released_at = $realtime;
+      egress_hold_expected = egress_open;
+      fork
+        begin
+          repeat (gap) @(posedge fabric_clk);
+          #(DRIVE_DELAY);
+          fabric_rst_n = 1'b0;
+          second_at = $realtime;
+          repeat (fabric_cycles) @(posedge fabric_clk);
+          #(DRIVE_DELAY);
+          fabric_rst_n = 1'b1;
+        end
+        begin
+          first_access(1'b0, long_gap ? 255 : gap, "core reset", late_command);
+          if (long_gap) begin
+            deadline = $realtime + 2000.0;
+            do begin
+              reg_read(ADDR_STATUS, value);
+              drop_seen = drop_seen || value[STATUS_INGRESS_DROP];
+              hold_seen = hold_seen || value[STATUS_EGRESS_HOLD];
+              if ($realtime > deadline) fail($sformatf("STATUS 0x%08h after the core reset", value));
+            end while (!value[STATUS_CMD_READY] || (ingress_open && !drop_seen) || (egress_open && !hold_seen));
+            reg_expect(ADDR_FLAGS, {26'b0, FLAG_CMD_LOST}, {26'b0, FLAG_CMD_LOST}, "FLAGS.CMD_LOST after the core reset");
+            foreach (gap_commands[i]) push_command(gap_commands[i]);
+            repeat (60) @(posedge core_clk);
+          end
+          accesses_done = $realtime;
+        end
+      join
+      first_access(1'b1, 255, "fabric reset", ignored);
+      late_command = 1'b0;
+    end
+    gap_commands.delete();
+    if (accesses_done > second_at) fail("transfers after the first reset ran into the second");
+
+    // each reset as it acts alone
+    deadline = $realtime + 3000.0;
+    while ((ingress_open && !drop_seen) || (egress_open && !hold_seen)) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("%0s not seen after the staggered resets",
+                       ingress_open && !drop_seen ? "STATUS.INGRESS_DROP" : "STATUS.EGRESS_HOLD"));
+        return;
+      end
+      reg_read(ADDR_STATUS, value);
+      drop_seen = drop_seen || value[STATUS_INGRESS_DROP];
+      hold_seen = hold_seen || value[STATUS_EGRESS_HOLD];
+    end
+    wait_streams(1'b1, 0, 5000.0, "drop of the interrupted packet");
+    poll_status(STATUS_FIELDS, {28'b0, egress_open, 3'b010}, 3000.0, "STATUS after the staggered resets");
+    reg_expect(ADDR_CTRL, 32'h7, 32'h0, "CTRL after the staggered resets");
+    reg_expect(ADDR_CYCLES, 32'hFF_FFFF, 32'h0, "OP_CYCLES after the staggered resets");
+    reg_expect(ADDR_DONE, 32'hFFFF, 32'h0, "DONE_COUNT after the staggered resets");
+
+    // A CMD write taken after a short core reset came before the fabric side saw the reset, so it is lost
+    check_flags((lost_expected || late_command) ? FLAG_CMD_LOST : 6'h0);
+    done_offset = '0;
+    flags_extra = '0;
+  endtask
+
   // Hook numbers are the HOOK_* constants of tb/gen_vectors.py
   task automatic run_hook(input int unsigned number, input logic [31:0] param);
     case (number)
@@ -996,8 +1245,10 @@ module leery_dla_tb;
       24: hook_core_reset_upstream();
       25: hook_both_resets();
       26: hook_egress_idle(int'(param));
+      27: gap_commands.push_back(param);
       30: hook_fabric_reset_busy(param);
       40: hook_core_reset_short(int'(param));
+      41: hook_reset_stagger(param);
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask
