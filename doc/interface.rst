@@ -309,9 +309,13 @@ Both resets are active low and synchronous. ``core_rst_n`` may change at any
 time and is synchronised inside, and it must stay low for at least four
 ``core_clk`` cycles. ``fabric_rst_n`` must be released synchronously to
 ``fabric_clk``, as AMBA requires of HRESETn, and must stay low for at least
-two ``fabric_clk`` cycles. Every flop has a defined value after each reset,
-except the SRAM contents, which a reset never changes. No port accepts a
-transfer while the logic behind it is in reset.
+two ``fabric_clk`` cycles. After both resets, every control flop, every
+register of the AHB map and every output has a defined value. Flops that only
+hold data, or the fields of a command or a transfer, have no reset, and each
+is written before its value is used. A reset never changes the SRAM contents.
+The tables under State after a reset give what each reset alone defines and
+list the flops with no reset. No port accepts a transfer while the logic
+behind it is in reset.
 
 Core reset alone:
 
@@ -322,7 +326,11 @@ Core reset alone:
   Completions that had not yet reached the registers are lost.
 - While the core side is in reset, ``s_axis_tready`` and ``m_axis_tvalid``
   are 0 and CMD writes get an ERROR response. The other registers keep their
-  contents and work as usual.
+  contents and work as usual. The fabric side learns of the reset through
+  the command FIFO's crossing, a few fabric cycles after ``core_rst_n``
+  falls, and a CMD write accepted before then is dropped with
+  FLAGS.CMD_LOST. After a four-cycle reset this can still be the write in
+  the first fabric cycle after ``core_rst_n`` rises.
 - If an ingress packet was open (a beat without ``tlast`` had been accepted
   and its ``tlast`` had not), the ingress afterwards accepts and drops beats
   up to and including the next ``tlast``, with STATUS.INGRESS_DROP at 1,
@@ -346,14 +354,86 @@ Fabric reset alone:
   reads and the other writes work from the first cycle.
 - The streams are not affected.
 
-Both resets together return everything to its reset value, including the
-record of open packets, so that after power-up the first packet is taken as
-the first LOAD's.
+Both resets together return every flop that has a reset to its reset value,
+including the record of open packets, so that after power-up the first packet
+is taken as the first LOAD's. Both are needed at power-up, because the
+synchronisers that carry CTRL and the joint reset into ``core_clk`` have no
+reset and take their value from the fabric side.
 
 The command FIFO and the completion crossing are reset as one unit. Each
 side holds its half in reset from its own reset until the other side has
 confirmed that its half entered reset, so a core reset of four cycles also
 empties the fabric half, however the two clocks are aligned.
+
+State after a reset
+~~~~~~~~~~~~~~~~~~~
+
+The first table gives the state of the top's logic after each reset. Kept
+means that the reset leaves it as it was.
+
+============================================== ============= ============= =========
+state                                          core reset    fabric reset  both
+============================================== ============= ============= =========
+AHB registers, bus response and read data      kept (1)      reset         reset
+command FIFO pointers and completion crossing  reset         reset         reset
+joint reset handshake, fabric side             handshake (2) reset         reset
+joint reset handshake, core side               reset         handshake (2) reset
+sequencer control flops and tile scales        reset         flushed (3)   reset
+ingress and egress control, ``m_axis_tdata``   reset         kept          reset
+open-packet records and egress hold            kept          kept          cleared
+spine valid flags, lane status, lane resets    reset         kept          reset
+lanes                                          reset (4)     kept          reset (4)
+============================================== ============= ============= =========
+
+(1) STATUS.BUSY and OUTSTANDING clear and FLAGS.CMD_LOST may be set, as the
+command FIFO is emptied. (2) It runs the joint reset and ends in its idle
+state. (3) The waiting command is dropped, and the running commands are no
+longer reported when they complete. (4) As the lane partition's rules below
+give.
+
+The second table lists the flops with no reset, what writes them and when
+their value is used. Each of the first nine is written before its value is
+used. The last three follow a reset or the fabric side's flops, so they are
+defined once both sides have been reset, as at power-up.
+
+================================================ ================================== ==================================
+flops                                            written by                         used
+================================================ ================================== ==================================
+command FIFO entries                             a CMD write, and HWDATA in a       once the synchronised write
+                                                 fabric reset                       pointer covers them
+head word, waiting command fields                the head load and the head take    while their valid flag is 1
+operand scales, scale check, unit command fields every cycle, from the waiting      at issue, and with a unit start
+                                                 command
+running-command records, cycle counters          the issue of their unit            while the unit is busy, and at its
+                                                                                    completion
+completion words of the sequencer and crossing   every cycle (0 with no             with a nonzero completion count,
+                                                 completion), each completion and   or once the report request has
+                                                 each report                        crossed
+ingress beat register and strobe, LOAD position  the port while s_axis_tready is 1  with the beat's valid flag, while
+                                                 and in reset, every cycle, the     the LOAD runs
+                                                 LOAD start
+egress read fields, STORE position, skid, spare  every cycle, the STORE start, each with a read strobe, while the
+                                                 read response, and in reset the    STORE runs, by the skid count
+                                                 lanes' read data, which is 0
+spine command, write and read fields             every cycle                        with their valid flags
+lane port fields (tile, address, data)           every cycle                        with the lane's port valid flags
+joint reset requests and pending flags           their own side's reset, through    every cycle
+                                                 their next-state logic
+core reset synchroniser                          ``core_rst_n``                     every cycle
+CTRL and joint reset synchronisers, core side    the fabric side's flops, every     every cycle
+                                                 cycle
+================================================ ================================== ==================================
+
+We drew both tables up by reading the RTL of ``leery_dla``, ``dla_regs``,
+``dla_cdc``, ``dla_seq``, ``dla_ingress``, ``dla_egress``, ``reset_sync`` and
+``sync_2ff``, and the port registers of ``dla_lane``. The lanes' own state
+was not read for this. The top bench's runs ``reset_core``, ``reset_fabric``,
+``reset_short`` and ``reset_stagger`` check what the ports show of it, and the
+four-state simulation checks that no control output is unknown after reset.
+The last trial of ``reset_stagger`` shows one departure from the rules above:
+the ingress and egress take the fabric side's joint reset request for the
+fabric reset, so a core reset that starts within about two fabric cycles
+after a fabric reset ends also clears the open-packet records.
 
 Ports of the top
 ----------------
