@@ -179,7 +179,7 @@ index 838c4dc..019d064 100644
    assign is_srt      = op == OP_DIV || op == OP_MOD;
    assign is_unary    = op == OP_ALIGN || op == OP_RESCALE;
 diff --git a/rtl/lane_round.sv b/rtl/lane_round.sv
-index 8cf06c8..dee715b 100644
+index 8cf06c8..c02aa9d 100644
 --- a/rtl/lane_round.sv
 +++ b/rtl/lane_round.sv
 @@ -1,9 +1,9 @@
@@ -192,9 +192,9 @@ index 8cf06c8..dee715b 100644
 +// Rescale correction and rounding of the quotient magnitude, half up or half
 +// to even. We take the back-multiply remainder r = n - q * 10^K, subtract 10^K
 +// once if r is not below it, then compare twice the corrected remainder with
-+// 10^K. Tie and above are registered in separate kept flops, and the mode only
-+// decides whether a tie rounds up. The last stage adds the increment, restores
-+// the sign and checks the signed 128-bit range.
++// 10^K. Tie and above are registered in separate kept flops, and in half-even
++// mode a tie on an even quotient is registered as no tie. The last stage adds
++// the increment, restores the sign and checks the signed 128-bit range.
  module lane_round (
    input  logic         clk,
    input  logic         rst_n,
@@ -211,32 +211,42 @@ index 8cf06c8..dee715b 100644
 -  // Note that quot, quot_high, divisor and negative are read again in the
 -  // last stage, so the caller must hold them from start until valid.
 +  // Note that quot, quot_high, divisor, negative and half_even are read again
-+  // in the last stage, so the caller must hold them from start until valid.
++  // after start, so the caller must hold them from start until valid.
  
    // stage control
    logic stage_corr_q;
-@@ -87,15 +88,20 @@ module lane_round (
+@@ -68,20 +69,30 @@ module lane_round (
    end
  
-   // increment and sign
-+  // The corrected quotient is quot + corr_q, so its parity needs no carry.
-+  logic       half_up;
-+  logic       quotient_lsb;
-   logic       round_up;
-   logic [1:0] step;
-   logic       step_one;
-   logic       step_two;
+   // tie and above
++  // The mode and the parity of the corrected quotient (quot + corr_q) are
++  // known a cycle before the increment, so they gate the tie ahead of its
++  // flop. Gated after it, they would lengthen the increment path, which is
++  // among the lane's tightest.
+   logic [128:0] twice_rem;
++  logic         half_up;
++  logic         quotient_lsb;
+   logic         tie;
++  logic         tie_up;
+   logic         above;
  
--  assign round_up = round_above_q | round_tie_q;
--  assign step     = {1'b0, corr_q} + {1'b0, round_up};
--  assign step_one = step == 2'd1;
--  assign step_two = step == 2'd2;
+-  assign twice_rem = {rem_corr_q, 1'b0};
+-  assign tie       = twice_rem == {2'b00, divisor};
+-  assign above     = twice_rem > {2'b00, divisor};
++  assign twice_rem    = {rem_corr_q, 1'b0};
 +  assign half_up      = !half_even;
 +  assign quotient_lsb = quot[0] ^ corr_q;
-+  assign round_up     = round_above_q | (round_tie_q & (half_up | quotient_lsb));
-+  assign step         = {1'b0, corr_q} + {1'b0, round_up};
-+  assign step_one     = step == 2'd1;
-+  assign step_two     = step == 2'd2;
++  assign tie          = twice_rem == {2'b00, divisor};
++  assign tie_up       = tie & (half_up | quotient_lsb);
++  assign above        = twice_rem > {2'b00, divisor};
  
-   // A negative result is ~q + (1 - step), which keeps the sign restore and
-   // the increment in one adder.
+   (* keep *) logic round_tie_q;
+   (* keep *) logic round_above_q;
+ 
+   always_ff @(posedge clk) begin
+     if (stage_corr_q) begin
+-      round_tie_q   <= tie;
++      round_tie_q   <= tie_up;
+       round_above_q <= above;
+     end
+   end
