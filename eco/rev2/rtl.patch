@@ -1,5 +1,5 @@
 diff --git a/rtl/dla_cdc.sv b/rtl/dla_cdc.sv
-index 3b62419..00e6a84 100644
+index 3b62419..cd2f41e 100644
 --- a/rtl/dla_cdc.sv
 +++ b/rtl/dla_cdc.sv
 @@ -1,11 +1,11 @@
@@ -19,16 +19,15 @@ index 3b62419..00e6a84 100644
  module dla_cdc (
    input  logic        fabric_clk,
    input  logic        fabric_rst_n,
-@@ -18,6 +18,8 @@ module dla_cdc (
+@@ -18,6 +18,7 @@ module dla_cdc (
    output logic [4:0]  report_count,
    output logic [4:0]  report_flags,
    output logic [23:0] report_cycles,
-+  output logic        lane_report_valid,
 +  output logic [15:0] lane_report_flags,
    input  logic [1:0]  ctrl_bits,
    output logic        status_core_reset,
    output logic        status_egress_hold,
-@@ -34,6 +36,9 @@ module dla_cdc (
+@@ -34,6 +35,9 @@ module dla_cdc (
    input  logic [2:0]  done_count,
    input  logic [4:0]  done_flags,
    input  logic [23:0] done_cycles,
@@ -38,7 +37,7 @@ index 3b62419..00e6a84 100644
    input  logic        egress_hold,
    input  logic        ingress_drop,
    output logic        upstream_reset,
-@@ -86,6 +91,9 @@ module dla_cdc (
+@@ -86,6 +90,9 @@ module dla_cdc (
    logic [4:0]  held_count;
    logic [4:0]  held_flags;
    logic [23:0] held_cycles;
@@ -48,19 +47,19 @@ index 3b62419..00e6a84 100644
  
    // Joint reset, fabric half
    // The request flops are driven by the reset itself. A new request waits
-@@ -226,6 +234,11 @@ module dla_cdc (
+@@ -226,6 +233,11 @@ module dla_cdc (
      end
    end
  
-+  // The lane flags are loaded into LANE_FLAGS by the register block itself,
-+  // under the same qualifier.
-+  assign lane_report_valid = report_new;
-+  assign lane_report_flags = held_lane_flags;
++  // Lane flags of a new report, under the same qualifier, for the register
++  // block to OR into LANE_FLAGS. The gate stays here so that the held word
++  // keeps its own name in the netlist, which the constraints select.
++  assign lane_report_flags = report_new ? held_lane_flags : 16'd0;
 +
    // Status levels
    sync_2ff #(.WIDTH(3)) u_sync_status (
      .clk   (fabric_clk),
-@@ -366,11 +379,29 @@ module dla_cdc (
+@@ -366,11 +378,29 @@ module dla_cdc (
      end
    end
  
@@ -94,21 +93,20 @@ index 3b62419..00e6a84 100644
    end
  
 diff --git a/rtl/dla_regs.sv b/rtl/dla_regs.sv
-index d5df57c..674dada 100644
+index d5df57c..39b7cc0 100644
 --- a/rtl/dla_regs.sv
 +++ b/rtl/dla_regs.sv
-@@ -31,7 +31,9 @@ module dla_regs (
+@@ -31,7 +31,8 @@ module dla_regs (
    input  logic        status_core_reset,
    input  logic        status_egress_hold,
    input  logic        status_ingress_drop,
 -  output logic [1:0]  ctrl_bits
 +  output logic [1:0]  ctrl_bits,
-+  input  logic        lane_report_valid,
 +  input  logic [15:0] lane_report_flags
  );
  
    localparam logic [31:0] ID_VALUE = 32'h444C_4101;
-@@ -43,6 +45,7 @@ module dla_regs (
+@@ -43,6 +44,7 @@ module dla_regs (
    localparam logic [9:0] WORD_FLAGS  = 10'h004;
    localparam logic [9:0] WORD_DONE   = 10'h005;
    localparam logic [9:0] WORD_CYCLES = 10'h006;
@@ -116,7 +114,7 @@ index d5df57c..674dada 100644
  
    logic [9:0]  word;
    logic        take;
-@@ -51,17 +54,22 @@ module dla_regs (
+@@ -51,17 +53,21 @@ module dla_regs (
    logic        error_first;
    logic        write_ctrl;
    logic        write_flags;
@@ -134,12 +132,11 @@ index d5df57c..674dada 100644
    logic [5:0]  flags_set;
    logic [5:0]  flags_next;
 +  logic [15:0] lane_flags_clear;
-+  logic [15:0] lane_flags_set;
 +  logic [15:0] lane_flags_next;
    logic [15:0] done_count_next;
    logic [23:0] op_cycles_next;
    logic [4:0]  retired;
-@@ -87,6 +95,7 @@ module dla_regs (
+@@ -87,6 +93,7 @@ module dla_regs (
        error_first   <= 1'b0;
        write_ctrl    <= 1'b0;
        write_flags   <= 1'b0;
@@ -147,7 +144,7 @@ index d5df57c..674dada 100644
        push          <= 1'b0;
      end else begin
        ahb_hreadyout <= !fault;
-@@ -94,6 +103,7 @@ module dla_regs (
+@@ -94,6 +101,7 @@ module dla_regs (
        error_first   <= fault;
        write_ctrl    <= good && ahb_hwrite && word == WORD_CTRL;
        write_flags   <= good && ahb_hwrite && word == WORD_FLAGS;
@@ -155,20 +152,19 @@ index d5df57c..674dada 100644
        push          <= good && ahb_hwrite && word == WORD_CMD;
      end
    end
-@@ -110,6 +120,12 @@ module dla_regs (
+@@ -110,6 +118,11 @@ module dla_regs (
    assign flags_set = {cmd_lost, report_valid ? report_flags : 5'd0};
    assign flags_next = (flags & ~flags_clear) | flags_set;
  
 +  // The lane flags arrive a cycle ahead of the report that counts their
 +  // command, so DONE_COUNT never shows a command before LANE_FLAGS does.
 +  assign lane_flags_clear = write_lanes ? ahb_hwdata[15:0] : 16'd0;
-+  assign lane_flags_set = lane_report_valid ? lane_report_flags : 16'd0;
-+  assign lane_flags_next = (lane_flags & ~lane_flags_clear) | lane_flags_set;
++  assign lane_flags_next = (lane_flags & ~lane_flags_clear) | lane_report_flags;
 +
    assign done_count_next = report_valid ? done_count + {11'd0, report_count} : done_count;
    assign op_cycles_next = report_valid ? report_cycles : op_cycles;
  
-@@ -123,12 +139,14 @@ module dla_regs (
+@@ -123,12 +136,14 @@ module dla_regs (
        done_count  <= '0;
        op_cycles   <= '0;
        outstanding <= '0;
@@ -183,7 +179,7 @@ index d5df57c..674dada 100644
      end
    end
  
-@@ -155,6 +173,7 @@ module dla_regs (
+@@ -155,6 +170,7 @@ module dla_regs (
        WORD_FLAGS:  read_value = {26'd0, flags_next};
        WORD_DONE:   read_value = {16'd0, done_count_next};
        WORD_CYCLES: read_value = {8'd0, op_cycles_next};
@@ -212,43 +208,40 @@ index c03cdc5..40bc1bb 100644
    logic [1:0]  arith_dst;
    logic [5:0]  arith_scale;
 diff --git a/rtl/leery_dla.sv b/rtl/leery_dla.sv
-index fff2bb7..e79dc9e 100644
+index fff2bb7..7222478 100644
 --- a/rtl/leery_dla.sv
 +++ b/rtl/leery_dla.sv
-@@ -71,6 +71,9 @@ module leery_dla (
+@@ -71,6 +71,8 @@ module leery_dla (
    logic [2:0]   done_count;
    logic [4:0]   done_flags;
    logic [23:0]  done_cycles;
 +  logic         arith_report;
-+  logic         lane_report_valid;
 +  logic [15:0]  lane_report_flags;
  
    // Units
    logic         load_start;
-@@ -191,7 +194,9 @@ module leery_dla (
+@@ -191,7 +193,8 @@ module leery_dla (
      .status_core_reset   (status_core_reset),
      .status_egress_hold  (status_egress_hold),
      .status_ingress_drop (status_ingress_drop),
 -    .ctrl_bits           (ctrl_bits)
 +    .ctrl_bits           (ctrl_bits),
-+    .lane_report_valid   (lane_report_valid),
 +    .lane_report_flags   (lane_report_flags)
    );
  
    dla_cdc u_cdc (
-@@ -221,6 +226,11 @@ module leery_dla (
+@@ -221,6 +224,10 @@ module leery_dla (
      .done_count          (done_count),
      .done_flags          (done_flags),
      .done_cycles         (done_cycles),
 +    .arith_report        (arith_report),
 +    .lane_ovf            (lane_ovf),
 +    .lane_dbz            (lane_dbz),
-+    .lane_report_valid   (lane_report_valid),
 +    .lane_report_flags   (lane_report_flags),
      .egress_hold         (egress_hold),
      .ingress_drop        (ingress_drop),
      .upstream_reset      (upstream_reset),
-@@ -259,6 +269,7 @@ module leery_dla (
+@@ -259,6 +266,7 @@ module leery_dla (
      .lane_ovf     (lane_ovf),
      .lane_dbz     (lane_dbz),
      .lane_illegal (lane_illegal),
@@ -256,7 +249,7 @@ index fff2bb7..e79dc9e 100644
      .done_count   (done_count),
      .done_flags   (done_flags),
      .done_cycles  (done_cycles)
-@@ -386,7 +397,6 @@ module leery_dla (
+@@ -386,7 +394,6 @@ module leery_dla (
    assign egress_resp_data = {column_rd_data[3], column_rd_data[2], column_rd_data[1], column_rd_data[0]};
  
    // Spine lane status
