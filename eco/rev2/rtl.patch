@@ -1,5 +1,5 @@
 diff --git a/rtl/dla_cdc.sv b/rtl/dla_cdc.sv
-index 3b62419..cd2f41e 100644
+index 3b62419..10177b8 100644
 --- a/rtl/dla_cdc.sv
 +++ b/rtl/dla_cdc.sv
 @@ -1,11 +1,11 @@
@@ -64,10 +64,10 @@ index 3b62419..cd2f41e 100644
    end
  
 +  // Flags of each lane
-+  // arith_report falls in the first cycle of every flush and core reset, and
-+  // rises again only with the next arithmetic issue. Clearing the pending
-+  // word while it is low empties the word with the FIFO's core half, and
-+  // drops the flags of a command that a flush left uncounted.
++  // arith_report is cleared by every flush and core reset, and set again only
++  // by the next arithmetic issue. Clearing the pending word while it is low
++  // empties the word with the FIFO's core half, and drops the flags of a
++  // command that a flush left uncounted.
 +  assign lane_flags = {lane_dbz, lane_ovf};
 +
 +  always_ff @(posedge core_clk) begin
