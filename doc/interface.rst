@@ -702,6 +702,10 @@ completions that had not reached the registers are lost.
 
 Both resets together leave LANE_FLAGS at 0.
 
+The crossing's pending word of lane flags is cleared after either reset. Its
+held word has no reset, like the other completion words of the crossing, and
+is written with each report before the fabric side reads it.
+
 Crossing
 ~~~~~~~~
 
