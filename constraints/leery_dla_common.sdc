@@ -83,7 +83,7 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 # after the request has passed u_sync_report_req. Each is bounded by one core period without
 # clock latency, which keeps the bits of a Gray pointer within one source cycle of each other.
 # Hold is not checked, since the receiving side reads the value only after synchronisation.
-set core_stages [get_pins {u_cdc.u_sync_fabric_req.meta*/D u_cdc.u_sync_fabric_ack.meta*/D u_cdc.u_sync_write_gray.meta*/D u_cdc.u_sync_report_ack.meta*/D u_cdc.u_sync_ctrl.meta*/D}]
+set core_stages [get_pins {u_cdc.u_sync_fabric_req.meta*/D u_cdc.u_sync_fabric_ack.meta*/D u_cdc.u_sync_write_gray.meta*/D u_cdc.u_sync_report_ack.meta*/D u_cdc.u_sync_ctrl.meta*/D u_cdc.u_sync_fabric_reset.meta*/D}]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fabric_clk] -to $core_stages
 set_false_path -hold -from [get_clocks fabric_clk] -to $core_stages
 set_max_delay -ignore_clock_latency 1000 -from [get_cells u_cdc.fifo_mem*] -to [get_clocks core_clk]

@@ -356,7 +356,10 @@ Fabric reset alone:
 
 Both resets together return every flop that has a reset to its reset value,
 including the record of open packets, so that after power-up the first packet
-is taken as the first LOAD's. Both are needed at power-up, because the
+is taken as the first LOAD's. The two count as together when ``fabric_rst_n``
+is low, as seen through a two-flop synchroniser into ``core_clk``, in any
+cycle of the core reset. A core reset that begins two core cycles or more
+after a fabric reset ends is a core reset alone. Both are needed at power-up, because the
 synchronisers that carry CTRL and the joint reset into ``core_clk`` have no
 reset and take their value from the fabric side.
 
@@ -393,7 +396,7 @@ give.
 
 The second table lists the flops with no reset, what writes them and when
 their value is used. Each of the first nine is written before its value is
-used. The last three follow a reset or the fabric side's flops, so they are
+used. The last four follow a reset or the fabric side's flops, so they are
 defined once both sides have been reset, as at power-up.
 
 ================================================ ================================== ==================================
@@ -422,6 +425,7 @@ joint reset requests and pending flags           their own side's reset, through
 core reset synchroniser                          ``core_rst_n``                     every cycle
 CTRL and joint reset synchronisers, core side    the fabric side's flops, every     every cycle
                                                  cycle
+fabric reset synchroniser, core side             ``fabric_rst_n``, every cycle      every cycle
 ================================================ ================================== ==================================
 
 We drew both tables up by reading the RTL of ``leery_dla``, ``dla_regs``,
@@ -430,10 +434,12 @@ We drew both tables up by reading the RTL of ``leery_dla``, ``dla_regs``,
 was not read for this. The top bench's runs ``reset_core``, ``reset_fabric``,
 ``reset_short`` and ``reset_stagger`` check what the ports show of it, and the
 four-state simulation checks that no control output is unknown after reset.
-The last trial of ``reset_stagger`` shows one departure from the rules above:
-the ingress and egress take the fabric side's joint reset request for the
-fabric reset, so a core reset that starts within about two fabric cycles
-after a fabric reset ends also clears the open-packet records.
+The last trial of ``reset_stagger``, a core reset that starts two fabric
+cycles after a two-cycle fabric reset ends, with a LOAD and a STORE packet
+open, first failed: the ingress and egress took the fabric side's joint reset
+request, which outlasts the fabric reset by the handshake's round trip, for
+the fabric reset itself, and cleared both open-packet records. They now take
+the synchronised level of ``fabric_rst_n``, and every trial passes.
 
 Ports of the top
 ----------------

@@ -261,8 +261,16 @@ module dla_cdc (
   end
 
   // The ingress and egress must see a fabric reset during a core reset, so
-  // this synchroniser is not cleared by the core reset.
-  assign fabric_reset_seen = fabric_req_sync;
+  // this synchroniser is not cleared by the core reset. It follows the reset
+  // itself, not the joint-reset request, which outlasts the fabric reset by
+  // the echo's round trip: a core reset that began in that window took the
+  // request for a fabric reset and closed the open packets.
+  sync_2ff u_sync_fabric_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (!fabric_rst_n),
+    .q     (fabric_reset_seen)
+  );
 
   sync_2ff u_sync_fabric_req (
     .clk   (core_clk),

@@ -65,6 +65,12 @@ reason = "the joint reset handshake, CTRL.UPSTREAM_RESET and CTRL.EGRESS_RELEASE
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["fabric_rst_n"]
+to = ["u_cdc.u_sync_fabric_reset.meta"]
+reason = "the ingress and egress learn of a fabric reset from its level, which u_sync_fabric_reset brings into core_clk; fabric_rst_n is released in step with fabric_clk, so it is a fabric-domain signal"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_cdc.u_sync_write_gray.d", "u_cdc.report_ack"]
 gated_by = ["core_fifo_reset"]
 reason = "the Gray write pointer and the report acknowledge toggle, and their synchronisers are cleared with the core half of the FIFO in the joint reset"
