@@ -110,7 +110,7 @@ build/$(1)/3_scan.odb: build/$(1)/stamps/3_scan
 	$$(call run_stage,$(1),3_scan,$(OPENROAD) flow/3_scan.tcl)
 
 build/$(1)/stamps/4_1_global_place: build/$(1)/3_scan.odb $(call SDC_FILES,$(1)) flow/4_1_global_place.tcl flow/scan_stitch.tcl \
-  flow/port_regions.tcl flow/$(1)/pins.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
+  flow/spare_cells.tcl flow/port_regions.tcl flow/$(1)/pins.tcl $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/4_1_global_place.odb: build/$(1)/stamps/4_1_global_place
 	$$(call run_stage,$(1),4_1_global_place,$(OPENROAD) flow/4_1_global_place.tcl)
@@ -128,7 +128,7 @@ build/$(1)/5_cts.odb: build/$(1)/stamps/5_cts
 	$$(call run_stage,$(1),5_cts,$(OPENROAD) flow/5_cts.tcl)
 
 build/$(1)/stamps/6_1_global_route: build/$(1)/5_cts.odb $(call SDC_FILES,$(1)) flow/6_1_global_route.tcl \
-  $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
+  $(wildcard flow/$(1)/global_route.tcl) $(COMMON) $(call SETTINGS,$(1)) $(call LANE_DEPS,$(1)) FORCE
 	$$(stamp)
 build/$(1)/6_1_global_route.odb: build/$(1)/stamps/6_1_global_route
 	$$(call run_stage,$(1),6_1_global_route,$(OPENROAD) flow/6_1_global_route.tcl)
@@ -255,3 +255,6 @@ check-vectors:
 
 clean:
 	rm -rf build/kit build/dla_lane build/leery_dla
+
+# ECO revisions: patched sources and their synthesis
+include eco/eco.mk

@@ -182,13 +182,19 @@ reserve                                               45 ps
 An earlier split of 25 ps driver, 330 ps top and 230 ps lane, with the 5%
 derate, came to 614 ps, which is why the shares are set on derated figures.
 The top's tree is our own. Its trunk of SLVT ``BUFx16f`` repeaters, at most
-150 um apart on wires of twice the spacing, runs from the corner
+230 um apart on M6 and M7 wires 160 nm wide (five times the minimum, the
+first width of the layers' width table above it) with twice the spacing,
+runs from the corner
 east along the south channel, north up the channel between the second and
 third lane columns, and along the spine to its centre. It keeps out of the
 ingress register zone at the spine's west end, which is the most crowded
 area of the top. An H-tree along the spine carries the clock on to the eight
-lane clock pins, which sit at the centre of each lane's spine edge. The
-top's registers and clock gates hang on four taps, one each for registers
+lane clock pins, which sit at the centre of each lane's spine edge. With
+32 nm wires and a repeater every 150 um, the lane pins came 313 ps after the
+clock pin (run 31), over the top's share. Most of that delay was in the
+wires between the repeaters, so the wider wire lets the repeaters stand
+further apart, and the placement estimate put the lane pins 40 ps sooner.
+The top's registers and clock gates hang on four taps, one each for registers
 and gates in each half of the spine, and each tap is delayed by ``BUFx4``
 stages to the lanes' mean arrival. Inside a lane, the SRAM clock pins are
 tapped about 25 ps early, so that their 50 ps hold is met by skew rather
@@ -317,6 +323,27 @@ most 150 added cells and 1% of instances moved per level:
 The provisions are in the design now: RSVD is live through the FIFO, the
 spine and the lane's command register (a lane reports it as illegal), the
 register fields are reserved, ``tie`` and ``above`` are separate kept flops,
-the per-lane status reaches the top, spare cells are placed near the
-rounding stage and the register block, and the starting utilisation leaves
-room.
+the per-lane status reaches the top, spare cells stand near the rounding
+stage and the register block, and the starting utilisation leaves room.
+
+Spare cells are placed after global placement, at the centre of the logic
+that each change touches, and legalised with the rest. Their gate inputs are
+tied low through tie cells, their outputs are open, and the gates are kept
+from repair. Their flops hang on the clock root, so that the tree builder
+takes them as ordinary sinks and a change can use them without a new clock
+wire. The mix follows the expected changes:
+
+============= ======================= ========================================================================= =============
+level         beside                  cells                                                                     count
+============= ======================= ========================================================================= =============
+``dla_lane``  ``u_booth.u_round``     4 NAND2, 4 NOR2, 2 AOI21, 2 AO21, 2 OA21, 4 INV, 2 AO22, 2 XOR2, 2 DFFHQN 24 and 4 ties
+``leery_dla`` ``u_regs`` (fabric_clk) as the lane's, with 4 DFFHQN                                              26 and 4 ties
+``leery_dla`` ``u_cdc`` (core_clk)    as the lane's, with 4 DFFHQN                                              26 and 4 ties
+============= ======================= ========================================================================= =============
+
+The lane's set covers the new increment ``above | (tie & (half_up |
+quotient_lsb))`` in one AO21 and one OA21 or in NAND and NOR gates, with its
+select, and the top's sets cover a register bit and its write enable in each
+domain. AO22 stands in for a two-input mux, which the kit lacks. A spare
+cell's name begins with ``spare_``, and the cell counts list spares apart
+from logic cells.

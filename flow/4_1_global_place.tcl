@@ -32,6 +32,8 @@ buffer_ports
 global_connect
 claim_port_paths
 
+source flow/spare_cells.tcl
+
 # Legal placement, so that the checks and the early sign-off run read real rows
 detailed_placement
 estimate_parasitics -placement

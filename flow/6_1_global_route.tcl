@@ -28,6 +28,12 @@ if {[info exists claim_at_global_route] && $claim_at_global_route} {
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Steps of the level's own
+if {[file exists flow/$level/global_route.tcl]} {
+  source flow/$level/global_route.tcl
+}
 write_guides $out/route.guide
 estimate_parasitics -global_routing
 

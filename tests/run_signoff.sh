@@ -3,10 +3,12 @@
 # final netlists. With a part (dla_lane, leery_dla or own) it runs that part alone and
 # keeps its verdicts, so that make can run the lane's part beside the top's build;
 # with no part, or with summary, it prints every kept verdict and a closing count.
+# RECORD=1 has the signoff command write its figures into runs/signoff.csv.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/signoff
+export NUM_THREADS=${NUM_THREADS:-8}
 verdicts=$out/verdicts
 mkdir -p "$verdicts"
 
@@ -48,20 +50,23 @@ signoff_step() {
 
 lane_part() {
   rm -f "$verdicts"/*_lane "$verdicts"/signoff_dla_lane
-  signoff_step signoff_dla_lane signoff/dla_lane.toml --out "$out/dla_lane"
+  signoff_step signoff_dla_lane signoff/dla_lane.toml --out "$out/dla_lane" ${RECORD:+--record}
   step scan_shift_lane tests/scan_shift/run.sh dla_lane build/dla_lane/6_final.v build/dla_lane/reports/scan_chains.txt
   step four_state_lane tests/four_state/run.sh dla_lane build/dla_lane/6_final.v
   step slvt_lane tests/cells/count_cells.py build/dla_lane/6_final.v
+  step kept_flops_lane tests/check_kept_flops.sh build/dla_lane/1_synth.v build/dla_lane/6_final.v
+  step floorplan_lane env LEVEL=dla_lane ODB=build/dla_lane/4_place.odb openroad -exit -no_init -no_splash flow/check_floorplan.tcl
 }
 
 # The top's levels check reads the lane's run, so the lane's part comes first.
 top_part() {
   rm -f "$verdicts"/*_top "$verdicts"/signoff_leery_dla
-  signoff_step signoff_leery_dla signoff/leery_dla.toml --out "$out/leery_dla"
+  signoff_step signoff_leery_dla signoff/leery_dla.toml --out "$out/leery_dla" ${RECORD:+--record}
   step scan_shift_top tests/scan_shift/run.sh leery_dla build/leery_dla/6_final.v build/dla_lane/6_final.v \
     build/leery_dla/reports/scan_chains.txt build/dla_lane/reports/scan_chains.txt
   step four_state_top tests/four_state/run.sh leery_dla build/leery_dla/6_final.v build/dla_lane/6_final.v
   step slvt_top tests/cells/count_cells.py build/leery_dla/6_final.v
+  step floorplan_top env LEVEL=leery_dla openroad -exit -no_init -no_splash flow/check_floorplan.tcl
 }
 
 own_part() {
@@ -70,8 +75,8 @@ own_part() {
 }
 
 summary() {
-  local expected="signoff_dla_lane scan_shift_lane four_state_lane slvt_lane signoff_leery_dla
-    scan_shift_top four_state_top slvt_top flat_timing"
+  local expected="signoff_dla_lane scan_shift_lane four_state_lane slvt_lane kept_flops_lane floorplan_lane
+    signoff_leery_dla scan_shift_top four_state_top slvt_top floorplan_top flat_timing"
   local passed=0
   local open=0
   local failed=0

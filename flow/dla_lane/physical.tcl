@@ -69,6 +69,14 @@ set scan_chain_plan {core_clk {0 1 2 3 4 5 6 7 8 9 10 11}}
 set scan_chain_max 400
 set async_inputs {}
 
+# Spare cells
+# Revision 1 rewrites the round increment (above | tie) as above | (tie & (half_up |
+# quotient_lsb)), so the spares stand beside the rounding stage: enough two-input gates,
+# AND-OR gates and inverters for that term and its select (AO22 stands in for a mux, which
+# the library lacks), and two flops. 24 cells and 4 tie cells, about 0.06% of the lane.
+set spare_mix {NAND2x1 4 NOR2x1 4 AOI21x1 2 AO21x1 2 OA21x2 2 INVx1 4 AO22x1 2 XOR2x1 2 DFFHQNx1 2}
+set spare_groups {round u_booth.u_round.* core_clk}
+
 # Placement
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -240,8 +240,10 @@ foreach name $feed_nets {
 # other registers were in the spine, with 312 ps of clock-pin slew at TT. A sink more than
 # stray_reach from its buffer moves to the nearest buffer of the same level of the same
 # tree, which the tree builder's names give (clkbuf_leaf_N_NET, or clkbuf_L_N__f_NET for
-# the last level of a small tree), so that it keeps its depth. This runs before the leaf
-# buffers move to their registers, and again after.
+# the last level of a small tree), so that it keeps its depth, and which drives fewer than
+# leaf_sink_limit registers. Without that bound, run 31 moved 59 fabric_clk registers onto
+# one buffer and read 70.6 ps of clock-pin slew at TT. This runs before the leaf buffers
+# move to their registers, and again after they are legalised.
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
@@ -265,6 +267,14 @@ proc move_strays {} {
       lappend leaves [list $inst $key]
     }
   }
+  # Register loads of each buffer, which a move may not take past leaf_sink_limit
+  set counts [dict create]
+  foreach entry $leaves {
+    set leaf [lindex $entry 0]
+    dict set counts $leaf [llength [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      expr {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential] ? $iterm : [continue]}
+    }]]
+  }
   set strays 0
   foreach entry $leaves {
     lassign $entry leaf key
@@ -285,7 +295,7 @@ proc move_strays {} {
       set best_distance $distance
       foreach other_entry $leaves {
         lassign $other_entry other other_key
-        if {$other eq $leaf || $other_key ne $key} {
+        if {$other eq $leaf || $other_key ne $key || [dict get $counts $other] >= $::leaf_sink_limit} {
           continue
         }
         lassign [inst_centre $other] other_x other_y
@@ -301,6 +311,8 @@ proc move_strays {} {
       }
       $iterm disconnect
       $iterm connect [[$best findITerm Y] getNet]
+      dict incr counts $best
+      dict incr counts $leaf -1
       incr strays
       puts [format "stray sink %s: %.1f um from %s, moved to %s at %.1f um" [[$iterm getInst] getName] $distance \
         [$leaf getName] [$best getName] $best_distance]
@@ -381,6 +393,38 @@ foreach inst [$block getInsts] {
 puts "$moved_buffers leaf buffers moved to their registers"
 detailed_placement
 move_strays
+
+# Load of every buffer that drives registers, on legal positions
+set fh [open $out/reports/cts_leaves.txt w]
+puts $fh [format "%-60s %-22s %9s %9s" buffer master registers "reach um"]
+set most 0
+set over {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  lassign [inst_centre $inst] leaf_x leaf_y
+  set registers 0
+  set reach 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    incr registers
+    lassign [inst_centre [$iterm getInst]] x y
+    set reach [expr {max($reach, abs($x - $leaf_x) + abs($y - $leaf_y))}]
+  }
+  if {$registers == 0} {
+    continue
+  }
+  puts $fh [format "%-60s %-22s %9d %9.1f" [$inst getName] [[$inst getMaster] getName] $registers $reach]
+  set most [expr {max($most, $registers)}]
+  if {$registers > $leaf_sink_limit} {
+    lappend over [$inst getName]
+  }
+}
+close $fh
+puts "leaf buffers: at most $most registers each, [llength $over] over $leaf_sink_limit [lrange $over 0 4]"
 
 # Lane mean register arrival: the clock pin's arrival plus the lane's own mean
 set_propagated_clock [all_clocks]
@@ -520,6 +564,17 @@ for {set chain 0} {$chain < 115} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
 set_input_delay {*}$scan_reference -min -20 [get_ports $core_scan_inputs]
+
+# Bus inputs
+# The AHB-Lite inputs, fabric_rst_n and scan_in[115] reach port registers at the south edge,
+# whose clock comes up to 53 ps after the mean register that their budget counts from, and
+# no common clock path is credited to them. fabric_rst_n to ahb_hreadyout passed at +1.7 ps
+# at FF in run 31 alone and missed by 1.7 ps in flat timing, so these inputs are padded
+# 15 ps, which keeps more than 5 ps for the flat analysis.
+set fabric_reference [at_mean_arrival fabric_clk]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* \
+  ahb_hwdata* ahb_hready fabric_rst_n scan_in\[115\]}]
+set_input_delay {*}$fabric_reference -min -15 $fabric_inputs
 
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose

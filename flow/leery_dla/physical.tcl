@@ -76,6 +76,14 @@ for {set chain 96} {$chain < 115} {incr chain} {
 set scan_chain_max 400
 set async_inputs {core_rst_n}
 
+# Spare cells
+# Revision 1 adds a CTRL bit that is copied into each command at the FIFO write, and
+# revision 2 adds sticky lane flags to the register block, so spares stand beside the
+# register block (fabric_clk) and the command FIFO (core_clk): two-input gates, AND-OR
+# gates, inverters and AO22 for a mux, with four flops each. 26 cells and 4 tie cells a group.
+set spare_mix {NAND2x1 4 NOR2x1 4 AOI21x1 2 AO21x1 2 OA21x2 2 INVx1 4 AO22x1 2 XOR2x1 2 DFFHQNx1 4}
+set spare_groups {regs u_regs.* fabric_clk cdc u_cdc.* core_clk}
+
 # Placement
 set signal_layers M2-M7
 set clock_layers M5-M7
@@ -105,8 +113,8 @@ set port_register_regions [list \
 
 # Clock tree
 # The trunk and H-tree carry the clock about 680 um from the southwest corner to the
-# farthest lane, so they are SLVT BUFx16f, the only SLVT cells, with a repeater every
-# 150 um at most on wires of twice the spacing. LVT took 420 ps to the lane pins.
+# farthest lane, so they are SLVT BUFx16f, the only SLVT cells besides the repair's, with a
+# repeater every 230 um at most on wide M6 and M7. LVT took 420 ps to the lane pins.
 # The top's registers and clock gates each get a stock tree from a tap at the spine's
 # centre, delayed by BUFx4 stages to the lanes' mean arrival.
 lappend flavours SL
@@ -115,13 +123,15 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set leaf_buffer BUFx12f_ASAP7_75t_SL
-set trunk_step 150.0
-# The trunk's wires keep the layers' own widths and get twice their spacing. The kit's vias
-# fit only 24 nm M5 wires and M5 takes rectangles only, so 48 nm M5 wires left 39
-# rectangle-only markers through 17 router passes; and the DRC deck bars line ends of an
-# even multiple of the minimum width on M5 to M7 (M6.W.3), which 64 nm M6 wires broke.
-# A wider wire gained little on this trunk, whose delay is mostly in its buffers.
-set trunk_ndr_width {M5 0.024 M6 0.032 M7 0.032}
+set trunk_step 230.0
+# The trunk's M6 and M7 wires are 160 nm wide, five times the minimum, the narrowest width
+# above it that the layers' width table allows, since the deck bars even multiples
+# (M6.W.3). Run 31 reached the lane pins 313 ps after the clock pin through seven buffer
+# stages on 32 nm wires, against the plan's 300. On the placement estimate, with the
+# wires' resistance a fifth and their capacitance half as much again, the lane pins came
+# 40 ps sooner with this width and step. M5 stays at its 24 nm, since the kit's vias fit
+# only that and M5 takes rectangles only (48 nm M5 wires left 39 markers).
+set trunk_ndr_width {M5 0.024 M6 0.16 M7 0.16}
 set trunk_ndr_spacing {M5 0.048 M6 0.064 M7 0.064}
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_buffer_ps {SS 20.0 FF 12.0}
@@ -129,6 +139,9 @@ set max_delay_buffers 24
 # A register further than this from its leaf buffer moves to a nearer leaf of the same
 # tap (um). The leaves' loads stood within 14 um of them in run 26, the one stray at 84 um.
 set stray_reach 40.0
+# A stray register moves only to a buffer that drives fewer registers than this. The tree
+# builder's leaves drove 20 to 30 in run 31, at up to 45 ps of clock-pin slew at TT.
+set leaf_sink_limit 32
 # A leaf buffer further than this from its registers' centroid moves to it (um).
 set leaf_reach 20.0
 
@@ -139,6 +152,11 @@ set hold_margin 10
 # port zone, as those of the earlier stages do. Left out, they were legalised outside the
 # zone, in the strip between the die's west edge and lane 0.
 set claim_at_global_route 1
+# Wires that run more than crossing_reach up or down a lane row get repeaters in a channel
+# at most crossing_step apart after global routing's repair (um).
+set crossing_buffer BUFx12f_ASAP7_75t_R
+set crossing_reach 60.0
+set crossing_step 45.0
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
