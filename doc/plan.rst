@@ -182,19 +182,16 @@ reserve                                               45 ps
 An earlier split of 25 ps driver, 330 ps top and 230 ps lane, with the 5%
 derate, came to 614 ps, which is why the shares are set on derated figures.
 The top's tree is our own. Its trunk of SLVT ``BUFx16f`` repeaters, at most
-230 um apart on M6 and M7 wires 160 nm wide (five times the minimum, the
-first width of the layers' width table above it) with twice the spacing,
-runs from the corner
+150 um apart on wires of twice the spacing, runs from the corner
 east along the south channel, north up the channel between the second and
 third lane columns, and along the spine to its centre. It keeps out of the
 ingress register zone at the spine's west end, which is the most crowded
 area of the top. An H-tree along the spine carries the clock on to the eight
-lane clock pins, which sit at the centre of each lane's spine edge. With
-32 nm wires and a repeater every 150 um, the lane pins came 313 ps after the
-clock pin (run 31), over the top's share. Most of that delay was in the
-wires between the repeaters, so the wider wire lets the repeaters stand
-further apart, and the placement estimate put the lane pins 40 ps sooner.
-The top's registers and clock gates hang on four taps, one each for registers
+lane clock pins, which sit at the centre of each lane's spine edge. The
+lane pins come about 313 ps after the clock pin (run 31), over the top's
+share of 300 ps, because about 700 um of 32 nm wire lies between the corner
+and the farthest lane. The total insertion and skew stay within their 595
+and 100 ps. The top's registers and clock gates hang on four taps, one each for registers
 and gates in each half of the spine, and each tap is delayed by ``BUFx4``
 stages to the lanes' mean arrival. Inside a lane, the SRAM clock pins are
 tapped about 25 ps early, so that their 50 ps hold is met by skew rather

@@ -114,8 +114,8 @@ set port_register_regions [list \
 # Clock tree
 # The trunk and H-tree carry the clock about 680 um from the southwest corner to the
 # farthest lane, so they are SLVT BUFx16f, the only SLVT cells besides the repair's, with a
-# repeater every 230 um at most on wide M6 and M7. LVT took 420 ps to the lane pins.
-# The top's registers and clock gates each get a stock tree from a tap at the spine's
+# repeater every 150 um at most on wires of twice the spacing. LVT took 420 ps to the lane
+# pins. The top's registers and clock gates each get a stock tree from a tap at the spine's
 # centre, delayed by BUFx4 stages to the lanes' mean arrival.
 lappend flavours SL
 lappend dont_use_cells *_ASAP7_75t_SL
@@ -123,15 +123,14 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set leaf_buffer BUFx12f_ASAP7_75t_SL
-set trunk_step 230.0
-# The trunk's M6 and M7 wires are 160 nm wide, five times the minimum, the narrowest width
-# above it that the layers' width table allows, since the deck bars even multiples
-# (M6.W.3). Run 31 reached the lane pins 313 ps after the clock pin through seven buffer
-# stages on 32 nm wires, against the plan's 300. On the placement estimate, with the
-# wires' resistance a fifth and their capacitance half as much again, the lane pins came
-# 40 ps sooner with this width and step. M5 stays at its 24 nm, since the kit's vias fit
-# only that and M5 takes rectangles only (48 nm M5 wires left 39 markers).
-set trunk_ndr_width {M5 0.024 M6 0.16 M7 0.16}
+set trunk_step 150.0
+# The trunk's wires keep the layers' own widths and get twice their spacing. The kit's vias
+# fit only 24 nm M5 wires and M5 takes rectangles only, so 48 nm M5 wires left 39
+# rectangle-only markers through 17 router passes; and the DRC deck bars line ends of an
+# even multiple of the minimum width on M5 to M7 (M6.W.3), which 64 nm M6 wires broke. The
+# next width that the layers' width table allows, 160 nm, stopped global routing at its
+# first step (GRT-0228, an edge usage of 65,460 against 3,300), on M6 and M7 and on M7 alone.
+set trunk_ndr_width {M5 0.024 M6 0.032 M7 0.032}
 set trunk_ndr_spacing {M5 0.048 M6 0.064 M7 0.064}
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_buffer_ps {SS 20.0 FF 12.0}
