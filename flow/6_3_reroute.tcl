@@ -43,6 +43,7 @@ proc find_object {kind name} {
   return $object
 }
 
+set edited {}
 set resized 0
 set added 0
 set moved_loads 0
@@ -58,6 +59,7 @@ foreach line [split [string trim [read $fh]] \n] {
       lassign $fields - name master_name
       set inst [find_object Inst $name]
       $inst swapMaster [$db findMaster $master_name]
+      lappend edited $inst
       touch_nets $inst
       dict unset placed_before $inst
       incr resized
@@ -70,6 +72,7 @@ foreach line [split [string trim [read $fh]] \n] {
       $new_net setSigType SIGNAL
       $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $inst setPlacementStatus PLACED
+      lappend edited $inst
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $new_net
       dict set touched $net 1
@@ -106,6 +109,46 @@ foreach inst [dict keys $placed_before] {
     touch_nets $inst
   }
 }
+
+# Neighbours of the new and resized cells
+# A kept wire beside a cell that changed can leave a neighbour's pin with no access point:
+# the lane's run 33 stopped with DRT-1231 on rd_data[5]'s SE pin, a net that no edit had
+# touched. Every signal net of a cell within reroute_halo of a new or resized cell is
+# routed again as well.
+set reroute_halo [ord::microns_to_dbu 1.0]
+set bin_size [ord::microns_to_dbu 5.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]" $inst
+}
+set neighbours 0
+foreach inst $edited {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reroute_halo}]
+  set y0 [expr {[$box yMin] - $reroute_halo}]
+  set x1 [expr {[$box xMax] + $reroute_halo}]
+  set y1 [expr {[$box yMax] + $reroute_halo}]
+  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+      if {![dict exists $bins "$bx $by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx $by"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+          continue
+        }
+        if {[[$other getMaster] isBlock] || [[$other getMaster] getType] ne "CORE"} {
+          continue
+        }
+        touch_nets $other
+        incr neighbours
+      }
+    }
+  }
+}
+puts "[llength $edited] new or resized cells, $neighbours cells beside them"
 
 # The router keeps every wire that it finds, so the touched nets lose theirs first.
 foreach net [dict keys $touched] {

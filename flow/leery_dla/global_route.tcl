@@ -80,15 +80,29 @@ foreach net [$block getNets] {
         lappend far $iterm
       }
     }
-    if {[llength $far]} {
-      lappend groups [list $net $row $far]
+    # Far loads more than crossing_step apart in x take chains of their own, in the
+    # channel nearest each group, so that no chain ends on a wire along the spine.
+    set group {}
+    set group_x 0.0
+    foreach entry [lsort -real -index 1 [lmap iterm $far {list $iterm [lindex [point_um $iterm] 0]}]] {
+      lassign $entry iterm x
+      if {[llength $group] && $x - $group_x > $crossing_step} {
+        lappend groups [list $net $row $group]
+        set group {}
+      }
+      if {[llength $group] == 0} {
+        set group_x $x
+      }
+      lappend group $iterm
+    }
+    if {[llength $group]} {
+      lappend groups [list $net $row $group]
     }
   }
 }
-puts "[llength $groups] wires cross a lane row away from its channels"
+puts "[llength $groups] load groups cross a lane row away from its channels"
 
 if {[llength $groups]} {
-  set_max_transition 320.0 [current_design]
   proc net_slew {net} {
     set worst 0.0
     tee -quiet -variable report [list report_check_types -max_slew -corner SS -net [$net getName]]
@@ -166,6 +180,15 @@ if {[llength $groups]} {
   global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_crossings.rpt
+  estimate_parasitics -global_routing
+
+  # The chains' last spans can still be long where a lane's pin stands far along the spine
+  # from the channel, so the new nets are repaired like the rest, with 20 ps to spare.
+  global_route -start_incremental
+  repair_design -slew_margin 20
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_crossings_repair.rpt
   estimate_parasitics -global_routing
 
   foreach group $groups {
