@@ -43,7 +43,6 @@ proc find_object {kind name} {
   return $object
 }
 
-set edited {}
 set resized 0
 set added 0
 set moved_loads 0
@@ -59,7 +58,6 @@ foreach line [split [string trim [read $fh]] \n] {
       lassign $fields - name master_name
       set inst [find_object Inst $name]
       $inst swapMaster [$db findMaster $master_name]
-      lappend edited $inst
       touch_nets $inst
       dict unset placed_before $inst
       incr resized
@@ -72,7 +70,6 @@ foreach line [split [string trim [read $fh]] \n] {
       $new_net setSigType SIGNAL
       $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $inst setPlacementStatus PLACED
-      lappend edited $inst
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $new_net
       dict set touched $net 1
@@ -110,11 +107,11 @@ foreach inst [dict keys $placed_before] {
   }
 }
 
-# Neighbours of the new and resized cells
-# A kept wire beside a cell that changed can leave a neighbour's pin with no access point:
-# the lane's run 33 stopped with DRT-1231 on rd_data[5]'s SE pin, a net that no edit had
-# touched. Every signal net of a cell within reroute_halo of a new or resized cell is
-# routed again as well.
+# Cells beside a pin that the router cannot reach
+# A kept wire can leave a pin with no access point once the nets about it change: the lane's
+# run 33 stopped with DRT-1231 on rd_data[5]'s SE pin, 10 um from every edited cell. The
+# router is then run again with the wires of every signal net of the cells within
+# reroute_halo of each such pin removed.
 set reroute_halo [ord::microns_to_dbu 1.0]
 set bin_size [ord::microns_to_dbu 5.0]
 set bins [dict create]
@@ -122,13 +119,15 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend bins "[expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]" $inst
 }
-set neighbours 0
-foreach inst $edited {
+
+proc clear_around {inst} {
+  global bins bin_size reroute_halo
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reroute_halo}]
   set y0 [expr {[$box yMin] - $reroute_halo}]
   set x1 [expr {[$box xMax] + $reroute_halo}]
   set y1 [expr {[$box yMax] + $reroute_halo}]
+  set nets {}
   for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
     for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
       if {![dict exists $bins "$bx $by"]} {
@@ -139,16 +138,18 @@ foreach inst $edited {
         if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
           continue
         }
-        if {[[$other getMaster] isBlock] || [[$other getMaster] getType] ne "CORE"} {
-          continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend nets $net
+          }
         }
-        touch_nets $other
-        incr neighbours
       }
     }
   }
+  return [llength [lsort -unique $nets]]
 }
-puts "[llength $edited] new or resized cells, $neighbours cells beside them"
 
 # The router keeps every wire that it finds, so the touched nets lose theirs first.
 foreach net [dict keys $touched] {
@@ -158,7 +159,20 @@ foreach net [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_reroute.rpt
 
-detailed_route -output_drc $reports/reroute_drc.rpt -droute_end_iter 64 -verbose 1
+set attempts 0
+while {[catch {tee -variable route_log [list detailed_route -output_drc $reports/reroute_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || [llength $pins] == 0 || [incr attempts] > 3} {
+    fail "detailed routing stopped: $message"
+  }
+  foreach {- pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      fail "detailed routing stopped at $pin, whose cell is not found"
+    }
+    puts "no access point on $pin: [clear_around $inst] nets about it routed again"
+  }
+}
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
   fail "$markers router violations, see $reports/reroute_drc.rpt"
