@@ -401,6 +401,26 @@ def rescale_operand(rng, k):
     return random_value(rng)
 
 
+def rounding_limit_pair(rng, k, limit, negative):
+    """Operands whose product over 10^K lies in [limit - 1/2, limit), where
+    table T gives a quotient of limit - 2, so correction and rounding add two.
+
+    This needs K at which 10^K * M_K falls well short of 2^S_K, such as 6 or 9.
+    """
+    table = model.table_entries()
+    power = 10 ** k
+    low = limit * power - power // 2
+    smallest = low // INT_MAX + 1
+    while True:
+        y = rng.randint(smallest, 4 * smallest)
+        x = -(-low // y)
+        product = x * y
+        if product < limit * power and (product * table[64 + k]) >> table[128 + k] == limit - 2:
+            x = random_sign(rng, x)
+            y = y if (x < 0) == negative else -y
+            return x, y
+
+
 def mulr_pair(rng, k):
     power = 10 ** k
     choice = rng.random()
@@ -780,6 +800,15 @@ def test_mulr():
         program.flagged(MULR, normal, flags, k=k)
 
     run_random(program, MULR, 39, 3, k_values=list(range(39)))
+
+    # Quotients that reach the range limit only through correction and rounding
+    for k in (6, 9):
+        quiet = [rounding_limit_pair(rng, k, 1 << 127, True)]
+        flags = [rounding_limit_pair(rng, k, 1 << 127, False),
+                 rounding_limit_pair(rng, k, (1 << 127) + 1, True)]
+        program.operate(MULR, [x for x, _ in quiet], [y for _, y in quiet], k=k)
+        normal = [ordinary_pair(MULR, rng, k), ordinary_pair(MULR, rng, k)]
+        program.flagged(MULR, normal, flags, k=k)
     return program
 
 
@@ -809,6 +838,9 @@ def test_divmod():
 
     run_random(program, DIV, 8, 16)
     run_random(program, MOD, 6, 16)
+
+    # The largest quotient, the only one whose uncorrected value can be out of range
+    program.operate(DIV, [INT_MAX, -INT_MAX], [1, -1])
     return program
 
 
