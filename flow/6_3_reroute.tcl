@@ -111,7 +111,7 @@ foreach inst [dict keys $placed_before] {
 # A kept wire can leave a pin with no access point once the nets about it change: the lane's
 # run 33 stopped with DRT-1231 on rd_data[5]'s SE pin, 10 um from every edited cell. The
 # router is then run again with the wires of every signal net of the cells within
-# reroute_halo of each such pin removed.
+# reroute_halo of each such pin removed, and from the second try with every signal wire removed.
 set reroute_halo [ord::microns_to_dbu 1.0]
 set bin_size [ord::microns_to_dbu 5.0]
 set bins [dict create]
@@ -171,6 +171,19 @@ while {[catch {tee -variable route_log [list detailed_route -output_drc $reports
       fail "detailed routing stopped at $pin, whose cell is not found"
     }
     puts "no access point on $pin: [clear_around $inst] nets about it routed again"
+  }
+
+  # In run 33 a second miss came on another scan-enable pin after the first was cleared, so
+  # the second try also removes every signal wire and routes the whole level on its guides.
+  if {$attempts == 1} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "every signal wire removed ($cleared nets), routed again on the global routes"
   }
 }
 set markers [detailed_route_num_drvs]

@@ -177,18 +177,16 @@ if {[llength $groups]} {
     puts [format "crossing %s: driver at (%.1f, %.1f) um, %d loads about x %.1f um, row %.1f to %.1f um, %d repeaters in the channel at x %.1f um" \
       [$net getName] $driver_x $driver_y [llength $far] $load_x $bottom $top $count $best]
   }
-  global_connect
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_crossings.rpt
-  estimate_parasitics -global_routing
 
   # The chains' last spans can still be long where a lane's pin stands far along the spine
-  # from the channel, so the new nets are repaired like the rest, with 20 ps to spare.
-  global_route -start_incremental
+  # from the channel, so the new nets are repaired like the rest, with 20 ps to spare. The
+  # new nets have no global route yet, so the repair reads placement parasitics (on global
+  # routing parasitics it stops with EST-0104).
+  estimate_parasitics -placement
   repair_design -slew_margin 20
   global_connect
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_crossings_repair.rpt
+  global_route -end_incremental -congestion_report_file $reports/congestion_crossings.rpt
   estimate_parasitics -global_routing
 
   foreach group $groups {
