@@ -1,7 +1,5 @@
 # Cone copy: a revision's logic brought into the previous revision's routed database
-# Run as: openroad -python -exit flow/eco/cones.py, with LEVEL, START (the previous revision's
-# folder), BUILD_DIR (the revision's folder, which holds its 1_synth.v) and REVISION in the
-# environment. ECO_SPARES=1 lets the patch use spare gates.
+# Run as: openroad -python -exit flow/eco/cones.py, with LEVEL, START, BUILD_DIR and REVISION set.
 
 import collections
 import os
@@ -27,8 +25,8 @@ def escaped(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
+# Cell name without drive size and flavour
 def family(cell):
-    """A cell's logic function family, without drive size and threshold flavour."""
     match = re.match(r"(.*?)(x\d+(p\d+)?f?)?_ASAP7_75t_(L|R|SL)$", cell)
     return match.group(1) if match else cell
 
@@ -175,7 +173,6 @@ class Patch:
         return best[1] if best else None
 
     def create(self, cell, inputs, dry):
-        """A new gate on the given input nets, or a free spare of the same function."""
         if dry:
             return None
         output = self.name("net")
@@ -201,8 +198,8 @@ class Patch:
             self.old.loads.setdefault(net, []).append((inst, pin))
         return output
 
+    # Database net with a revision net's function, made from the gates it lacks
     def realize(self, net, forbidden, dry, memo, cost):
-        """The database net that carries the revision net's function, with the gates it needs."""
         if net in memo:
             return memo[net]
         result = self.realize_uncached(net, forbidden, dry, memo, cost)
@@ -224,7 +221,7 @@ class Patch:
             if parity == 0:
                 return old_net
             inverted = inverted or old_net
-        if net in self.realized and self.realized[net] not in forbidden:
+        if net in self.realized and self.realized[net] not in forbidden and self.realized[net] not in self.tainted:
             return self.realized[net]
         if net in self.new_sources:
             key = self.new_sources[net]
@@ -273,10 +270,13 @@ class Patch:
         return len(pins)
 
     # Search
+    # ABC maps the flat netlist afresh, and a three-gate change of the RTL moved a tenth of the
+    # lane's gates, so we match by function. We look for a database net whose loads towards the
+    # changed registers can take one revision net, which lands the rounding change on the tie
+    # flop's output and not on the adder behind it. Simulation proposes and ABC proves.
 
+    # Both netlists for some endpoints, with a trial's loads on its revision net
     def miter(self, keys, trial=None):
-        """A graph of both netlists with the given endpoints. A trial moves some loads of a database
-        net onto a net that carries the function of a revision net."""
         moved = []
         if trial:
             net, stand_in, parity, moving = trial
@@ -318,7 +318,6 @@ class Patch:
         return [pattern for pattern in found if pattern is not None]
 
     def candidates(self, pending, patterns):
-        """Database nets whose replacement by one revision net mends the endpoints behind them on every pattern."""
         old_sources, old_endpoints = logic.sources_and_endpoints(self.old, INSERTED_PORTS)
         simulation = logic.Simulator(self.old, old_sources, tag="old", patterns=patterns)
         values = simulation.run()
@@ -356,8 +355,8 @@ class Patch:
                 return None
             return f"box:{logic.register_name(inst.name) if cell.sequential else inst.name}/{pin}"
 
+        # Loads behind a net's buffers
         def tree(net):
-            """The loads behind a net's buffers, as (instance name, pin), with the buffers."""
             terminals = []
             buffers = []
             stack = [net]
@@ -526,7 +525,6 @@ class Patch:
         return [net for net in seen if net in self.new.driver]
 
     def sweep(self, nets):
-        """Gates whose every output lost its loads, and the gates that fed only them."""
         self.old.index()
         stack = list(nets)
         while stack:
@@ -556,8 +554,8 @@ class Patch:
         self.old.index()
 
 
+# Endpoints missing or not proved equal
 def prove_endpoints(old, new, library, scratch):
-    """Revision endpoints that the database lacks or that ABC cannot prove equal."""
     sources, endpoints = logic.sources_and_endpoints(old, INSERTED_PORTS)
     new_sources, new_endpoints = logic.sources_and_endpoints(new, INSERTED_PORTS)
     aig = logic.Aig()
@@ -573,8 +571,8 @@ def prove_endpoints(old, new, library, scratch):
     return missing + [key for index, key in enumerate(keys) if swept[2 * index] != swept[2 * index + 1]], len(keys)
 
 
+# Database edits, and wires off every touched net
 def apply(block, db, patch):
-    """Makes the database match the patched model, and strips the wires of every net it touches."""
     nets = {}
     for net in block.getNets():
         nets[logic.plain_name(net.getName())] = net
@@ -587,6 +585,19 @@ def apply(block, db, patch):
         return nets[name]
 
     insts = {logic.plain_name(inst.getName()): inst for inst in block.getInsts()}
+
+    # A spare and its tie net are dont_touch, which bars any new connection. The spare
+    # becomes logic, and the tie net is held again once its load has left.
+    held_nets = []
+    for inst in patch.spares_used:
+        db_inst = insts[inst.name]
+        db_inst.setDoNotTouch(False)
+        for iterm in db_inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and net.isDoNotTouch():
+                net.setDoNotTouch(False)
+                held_nets.append(net)
+
     for inst in patch.removed:
         db_inst = insts.pop(inst.name)
         for iterm in db_inst.getITerms():
@@ -634,6 +645,10 @@ def apply(block, db, patch):
         bterm.connect(target)
         touched.add(target.getName())
 
+    for net in held_nets:
+        if net.getITermCount() > 0:
+            net.setDoNotTouch(True)
+
     rerouted = 0
     emptied = 0
     for name in touched:
@@ -658,6 +673,8 @@ def main():
     os.makedirs(f"{out}/reports", exist_ok=True)
 
     library = logic.kit_liberty(os.environ.get("KIT_LIB_DIR", "build/kit"))
+    # A top reads its hardened lane's timing view for the lane's pins.
+    library.update(logic.read_liberty(os.environ.get("ECO_EXTRA_LIBERTY", "").split()))
     db = odb.dbDatabase.create()
     odb.read_db(db, f"{start}/6_final.odb")
     block = db.getChip().getBlock()
@@ -676,7 +693,7 @@ def main():
         if name.startswith("spare_") and not inst.getMaster().isSequential() and \
                 not inst.getMaster().getName().startswith("TIE"):
             spares.append(name)
-    # Spares and the cells that hold the tree are kept out of the model's changes.
+    # Spares and dont_touch cells are never swept
     old = logic.read_block(block, library)
     flavour = re.search(r"_ASAP7_75t_(L|R|SL)$", next(inst.cell for inst in new.instances.values()
                                                        if inst.cell.startswith("DFFHQN"))).group(1)

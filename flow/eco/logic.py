@@ -156,8 +156,6 @@ class Instance:
 
 
 class Netlist:
-    """A flat netlist: instances with pin-to-net maps, and ports by name."""
-
     def __init__(self, library):
         self.library = library
         self.instances = {}
@@ -200,8 +198,8 @@ class Netlist:
                     raise RuntimeError(f"{inst.cell} has no pin {pin} ({inst.name})")
 
 
+# Names without Verilog or odb escapes
 def plain_name(name):
-    """An instance or net name without Verilog escapes or odb bracket escapes."""
     name = name.strip()
     if name.startswith("\\"):
         name = name[1:]
@@ -221,7 +219,8 @@ def read_verilog(path, library):
     body = modules[0]
     netlist = Netlist(library)
 
-    statements = split_statements(body)
+    # The first statement is the module's name and port list.
+    statements = split_statements(body)[1:]
     ranges = {}
     directions = {}
     for statement in statements:
@@ -280,8 +279,10 @@ def read_verilog(path, library):
                 aliases[target] = source
             continue
         match = re.match(r"(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)$", statement, flags=re.S)
-        if not match or match.group(1) in ("input", "output", "wire", "inout", "assign", "reg"):
+        if re.match(r"(input|output|wire)\b", statement):
             continue
+        if not match:
+            raise RuntimeError(f"{path}: statement not parsed: '{statement[:80]}'")
         cell_name = match.group(1)
         cell = library.get(cell_name)
         if cell is None:
@@ -401,13 +402,13 @@ def read_block(block, library):
 
 # Free variables and compared points, keyed alike in both netlists
 
+# Yosys appends the flop's kind to a register's name, and an enable or reset that the revision
+# adds changes it, so registers are matched without it.
 def register_name(name):
-    """A flop's RTL name, without the cell kind that Yosys appends, which an enable or reset can change."""
     return re.sub(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$", "", name)
 
 
 def sources_and_endpoints(netlist, inserted_ports):
-    """Nets that enter the logic as free variables, and the pins and ports that it feeds."""
     sources = {}
     endpoints = {}
     keys = set()
@@ -547,8 +548,6 @@ class Aig:
 
 
 class Logic:
-    """Literals of every net of one netlist in a shared graph."""
-
     def __init__(self, netlist, aig, sources, tag, overrides=None):
         self.netlist = netlist
         self.aig = aig
@@ -606,8 +605,8 @@ class Logic:
         return self.literals[net]
 
 
+# SAT sweeping by ABC, which gives each output its representative literal
 def equivalence_classes(aig, outputs, work_dir, conflicts=2000, abc="yosys-abc"):
-    """SAT sweeping by ABC. Returns, for each output, its representative literal."""
     with tempfile.TemporaryDirectory(dir=work_dir) as scratch:
         source = os.path.join(scratch, "miter.aig")
         result = os.path.join(scratch, "swept.aig")
@@ -630,8 +629,8 @@ def equivalence_classes(aig, outputs, work_dir, conflicts=2000, abc="yosys-abc")
         return swept
 
 
+# Input values that set each output to 1, by ABC's SAT solver
 def counterexamples(aig, outputs, work_dir, conflicts=200000, abc="yosys-abc"):
-    """Source values that set each output to 1, by ABC's SAT solver, keyed as the graph's inputs."""
     keys = {literal: key for key, literal in aig.inputs.items()}
     names = [keys[literal] for literal in aig.input_order]
     results = []
@@ -678,8 +677,6 @@ def source_pattern(key, width):
 
 
 class Simulator:
-    """Values of every net of a netlist for a set of random source patterns."""
-
     def __init__(self, netlist, sources, width=2048, tag="sim", patterns=()):
         self.netlist = netlist
         self.sources = sources
@@ -785,8 +782,8 @@ class Simulator:
             values[net] = self.leaf(net)
         return values[net]
 
+    # Gates after some input pins, in evaluation order, and their nets
     def fanout(self, pins):
-        """Combinational instances after some input pins, in evaluation order, and the nets they drive."""
         found = {}
         stack = [self.netlist.instances[name] for name, pin in pins
                  if name != "port" and name in self.netlist.instances]
@@ -806,8 +803,8 @@ class Simulator:
                     stack.append(load)
         return sorted(found.values(), key=lambda inst: self.position[inst.name]), seen
 
+    # The cone again, with some input pins forced
     def rerun(self, values, cone, pins, forced):
-        """Values of the cone's nets with some input pins forced, the rest taken from a full run."""
         changed = {}
         for inst in cone:
             cell = self.netlist.cell_type(inst)

@@ -1,0 +1,126 @@
+# ECO placement: the patch's new cells beside their logic, every other cell where it stands
+source flow/common.tcl
+
+read_views SS
+read_db $out/eco_1_cones.odb
+set block [ord::get_db_block]
+set reports $out/reports
+
+# The final stage fills the rows again.
+remove_fillers
+
+set start_locations [dict create]
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    dict set start_locations $inst [$inst getLocation]
+  } else {
+    lappend new_cells $inst
+  }
+}
+
+# Start points
+# Each new cell goes to the mean of the cells on its signal nets, skipping the clock, the
+# scan enable and nets of more than 16 pins, which would pull it to the middle of the die.
+# A few passes settle chains of new cells.
+proc neighbour_centres {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] > 16} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && ([$neighbour isPlaced] || [info exists ::start_point($neighbour)])} {
+        lappend points [neighbour_centre $neighbour]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $points
+}
+
+proc neighbour_centre {inst} {
+  if {[info exists ::start_point($inst)]} {
+    return $::start_point($inst)
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $new_cells {
+    set points [neighbour_centres $inst]
+    if {[llength $points] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set ::start_point($inst) [list [expr {round($x)}] [expr {round($y)}]]
+  }
+}
+foreach inst $new_cells {
+  if {![info exists ::start_point($inst)]} {
+    fail "new cell [$inst getName] has no placed neighbour"
+    continue
+  }
+  lassign $::start_point($inst) x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalisation with the start cells locked
+set locked {}
+dict for {inst location} $start_locations {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  fail "$violations placement violations"
+}
+check_supplies
+
+# Cells moved against the start, without fill and taps
+set moved 0
+set counted 0
+dict for {inst location} $start_locations {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr counted
+  if {[$inst getLocation] ne $location} {
+    incr moved
+    puts "moved: [$inst getName] from $location to [$inst getLocation]"
+  }
+}
+set fh [open $reports/eco_place.txt w]
+puts $fh "new cells [llength $new_cells], start cells moved $moved of $counted"
+foreach inst $new_cells {
+  set distance [expr {abs([lindex [$inst getLocation] 0] - [lindex $::start_point($inst) 0])
+    + abs([lindex [$inst getLocation] 1] - [lindex $::start_point($inst) 1])}]
+  puts $fh "[$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {ord::dbu_to_microns $value}],\
+    [format %.2f [ord::dbu_to_microns $distance]] um from its start point"
+}
+close $fh
+if {$moved > 0.01 * $counted} {
+  fail "$moved start cells moved, more than 1% of $counted"
+}
+
+write_db $out/eco_2_place.odb
+stage_summary eco_place "[llength $new_cells] new cells placed, $moved of $counted start cells moved"
