@@ -184,6 +184,9 @@ if {[llength $groups]} {
   # routing parasitics it stops with EST-0104).
   estimate_parasitics -placement
   repair_design -slew_margin 20
+  # That repair cost 20 ps of hold at FF on short scan paths in the east spine, which the
+  # hold repair then takes back.
+  repair_timing -hold -hold_margin $hold_margin -verbose
   global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_crossings.rpt
