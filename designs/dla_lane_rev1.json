@@ -32,7 +32,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/vectors"
+      "tests/cases/vectors",
+      "tests/cases/rev1"
     ],
     "plusargs": [
       "+test=workload",
@@ -45,7 +46,8 @@
       "+test=divmod",
       "+test=mask",
       "+test=illegal",
-      "+test=timing"
+      "+test=timing",
+      "+test=round_even"
     ]
   },
   "spec": "doc/interface.rst",

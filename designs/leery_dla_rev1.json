@@ -52,7 +52,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/vectors"
+      "tests/cases/vectors",
+      "tests/cases/rev1"
     ],
     "plusargs": [
       "+test=workload",
@@ -63,7 +64,8 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_short",
+      "+test=reset_short,round,round_resets",
+      "+test=reset_stagger",
       "+test=mix1 +seed=1",
       "+test=mix2 +seed=2"
     ]

@@ -52,7 +52,9 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/vectors"
+      "tests/cases/vectors",
+      "tests/cases/rev1",
+      "tests/cases/rev2"
     ],
     "plusargs": [
       "+test=workload",
@@ -63,7 +65,8 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_short",
+      "+test=reset_short,round,round_resets,sticky,sticky_resets",
+      "+test=reset_stagger",
       "+test=mix1 +seed=1",
       "+test=mix2 +seed=2"
     ]

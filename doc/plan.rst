@@ -273,7 +273,12 @@ clocks, both resets and ``scan_*`` are on the south edge near the southwest
 corner, on M5 and M7, and reach the spine on M7 over lane 0. They are spread
 evenly along lane 0's south edge (330 pins about 0.41 um apart), because
 packed at its east end they filled the bottom row and the mouth of the
-channel between lanes 0 and 1, where global routing overflowed. The spine holds
+channel between lanes 0 and 1, where global routing overflowed. No cell can
+stand over a lane, so a wire from the south channel to the spine over lane 0
+would run 135 um of thin M7 unbuffered, which read up to 466 ps of slew at
+SS in run 31. After global routing's repair, every such span of more than
+60 um is moved into the nearest channel between lane columns, through
+repeaters at most 45 um apart. The spine holds
 the ingress and the AHB side at the west, the sequencer at the centre and
 the egress at the east.
 
