@@ -83,9 +83,16 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 # after the request has passed u_sync_report_req. Each is bounded by one core period without
 # clock latency, which keeps the bits of a Gray pointer within one source cycle of each other.
 # Hold is not checked, since the receiving side reads the value only after synchronisation.
-set core_stages [get_pins {u_cdc.u_sync_fabric_req.meta*/D u_cdc.u_sync_fabric_ack.meta*/D u_cdc.u_sync_write_gray.meta*/D u_cdc.u_sync_report_ack.meta*/D u_cdc.u_sync_ctrl.meta*/D u_cdc.u_sync_fabric_reset.meta*/D}]
+set core_stages [get_pins {u_cdc.u_sync_fabric_req.meta*/D u_cdc.u_sync_fabric_ack.meta*/D u_cdc.u_sync_write_gray.meta*/D u_cdc.u_sync_report_ack.meta*/D u_cdc.u_sync_ctrl.meta*/D}]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fabric_clk] -to $core_stages
 set_false_path -hold -from [get_clocks fabric_clk] -to $core_stages
+# fabric_rst_n reaches the core side's reset-level synchroniser straight from its port, whose
+# budget already takes 1.1 ns of the fabric cycle, so one core period cannot bound it (run 33
+# missed by 643 ps). It is bounded by the fabric period instead, which still brings the
+# level across within a fabric cycle of the reset's edge.
+set fabric_reset_stage [get_pins u_cdc.u_sync_fabric_reset.meta*/D]
+set_max_delay -ignore_clock_latency 2500 -from [get_ports fabric_rst_n] -to $fabric_reset_stage
+set_false_path -hold -from [get_ports fabric_rst_n] -to $fabric_reset_stage
 set_max_delay -ignore_clock_latency 1000 -from [get_cells u_cdc.fifo_mem*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells u_cdc.fifo_mem*] -to [get_clocks core_clk]
 

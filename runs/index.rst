@@ -80,6 +80,8 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 31  52fda25 leery_dla GDS, sign-off +25.9    0        +1.7   0        0   5,329 (76.2%) R016 top zones
 31f d003a60 both      flat timing   +10.0    0        -1.7                              R016 top zones
 32l 0e047db dla_lane  GDS, sign-off +10.3    0        +9.1   0        0   5,835 (64.4%) R017 lane slew
+33l 1dafd22 dla_lane  sign-off      +12.2             +9.9   0        0   see R018      R018 closing
+33  bd3c89e leery_dla sign-off      -642.6            +5.3   0        0   see R018      R018 closing
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed

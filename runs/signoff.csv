@@ -11,15 +11,31 @@ dla_lane,bench_mul_cycles_per_entry,20
 dla_lane,bench_mulr_cycles_per_entry,75
 dla_lane,bench_rescale_cycles_per_entry,41
 dla_lane,bench_sub_cycles_per_entry,1
-dla_lane,cell_area_um2,5835.25
+dla_lane,cell_area_um2,5843.42
 dla_lane,core_area_um2,17904.7
 dla_lane,die_area_um2,18385.7
 dla_lane,excepted_endpoints,0
 dla_lane,exceptions,4
-dla_lane,hold_slack_ns,0.009071
+dla_lane,hold_slack_ns,0.00992
 dla_lane,period_ns,1
-dla_lane,power_mw,36.9046
-dla_lane,setup_slack_ns,0.010279
+dla_lane,power_mw,36.9667
+dla_lane,setup_slack_ns,0.012201
 dla_lane,synth_cells,37884
 dla_lane,timed_endpoints,15558
-dla_lane,wire_length_um,468272
+dla_lane,wire_length_um,467165
+leery_dla,bench_add_rows_per_cycle,7.73
+leery_dla,bench_div_cycles_per_row,86
+leery_dla,bench_mulr_cycles_per_row,86
+leery_dla,cell_area_um2,5656.68
+leery_dla,core_area_um2,200572
+leery_dla,die_area_um2,201510
+leery_dla,excepted_endpoints,568
+leery_dla,exceptions,16
+leery_dla,hold_slack_ns,0.005339
+leery_dla,max_delays_ns,1
+leery_dla,period_ns,1
+leery_dla,power_mw,306.202
+leery_dla,setup_slack_ns,-0.6426
+leery_dla,synth_cells,18148
+leery_dla,timed_endpoints,35603
+leery_dla,wire_length_um,638523

@@ -14,15 +14,18 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 ## Targets and results
 
-The lane is signed off: run 32l of `runs/index.rst` (record R017) read
-SIGNOFF PASS, with the post-route slew repair of `1139f42` and `0e047db`
-run on the routed lane of run 29 (`688d97a`). Top figures come from run 31
-(record R016), rebuilt from the tree stage on `52fda25` on run 29's lane
-views, before that repair; its `signoff` part and flat timing ran on
-`d003a60` with the pending list of this commit. The top reads SIGNOFF OPEN
-and is not signed off: slew on 16 pins, clock-pin slew at TT on 21
-registers, and `levels`, which needs a lane run that passes on the GDS
-that the top was built with. Each is listed in `signoff/pending`.
+Run 33 (R018, begun on `28a0824` from an empty build folder, resumed on
+later commits as R018 lists, the top built and signed off on `bd3c89e`'s
+tree) gave SIGNOFF PASS for the lane (setup +12.2 ps at SS, hold +9.9 ps at
+FF, 27 passed) and SIGNOFF FAIL for the top: one endpoint misses setup by
+642.6 ps because the constraints bounded `fabric_rst_n` to its new
+synchroniser by one core period (fixed in the constraints of this commit,
++19.4 ps in a check of run 33's top, not rebuilt), port skew on `core_clk`
+reads 64.7 ps and two pins miss slew. The top's `levels` and `record` now
+pass, flat hold passes (+5.3 ps at FF), and flat skew (113.9 ps) and the
+top's share (348.8 ps) miss. The design is not signed off; each miss is in
+`signoff/pending`. The table below still gives runs 31 and 32l, which R018
+compares with run 33.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -50,16 +53,24 @@ that the top was built with. Each is listed in `signoff/pending`.
 
 ## Status
 
-The RTL is frozen at commit `f4797ea`. It was first frozen at `e0e95c3`.
-Two changes have come since, each for a report: the SRT unit's next-digit
-select, for the top's gate-level simulation (R011, R013), and the egress
-data register's own clock gate, for the setup miss from `m_axis_tready`
-(R016).
+The lane's RTL is frozen at commit `f4797ea`, and the top's at `017a354`.
+The RTL was first frozen at `e0e95c3`. Three changes have come since, each
+for a failing run: the SRT unit's next-digit select, for the top's
+gate-level simulation (R011, R013), the egress data register's own clock
+gate, for the setup miss from `m_axis_tready` (R016), and at `017a354` the
+command FIFO's crossing, which now tells the ingress and egress of a fabric
+reset by the synchronised level of `fabric_rst_n`: the top bench's run
+`test=reset_stagger` failed in its last trial, a core reset two fabric
+cycles after a fabric reset, which the old joint-reset request still showed
+as both resets together, so both open-packet records were lost.
 
 `make -j2 signoff` runs through both levels' GDS, both `signoff` runs and
 the project's checks. Run 28 ran it once from an empty build folder (R015);
-runs 29 to 32l were built stage by stage with make, and have not been
-repeated as one `make -j2 signoff` from a clean checkout. The post-route
+runs 29 to 32l were built stage by stage with make. Run 33, the closing
+run, was started from an empty build folder and rebuilt the lane, but its
+lane reroute stage failed three times and was fixed and resumed each time,
+and the top was not built in it before this commit (R018). So no single
+run on one commit covers both levels yet. The post-route
 repair ends with threshold-flavour swaps at both levels, which keep every
 cell in place and every wire as routed (R010, R012). At the lane, two
 stages before the swaps size or buffer the nets near the slew limit and
@@ -130,26 +141,58 @@ Weaknesses found and not fixed:
 - The top's input hold checks set the reference register's early arrival
   against the capturing register's late arrival with no common path
   credited, so the stream inputs still carry hold cells.
-- The top's counters in `dla_seq` and its datapath registers have no reset.
-  They are written before they are read, so no port shows them, but this
-  does not meet the interface specification's literal rule that every flop
-  has a defined value after reset.
-- The joint reset's argument that no stale echo can end a new request rests
-  on the minimum reset lengths and the clock ratio, not on the handshake
-  alone. The four-state cases always start both resets together, so a core
-  reset that ends well before a fabric reset starts was not simulated.
-- Mutants survive at each level: in run 28 two at the top and one in the
-  lane (with one more proved equivalent); those of run 28 were not read one
-  by one. In earlier runs three survived at each level. At the top, one was
-  an unreachable booth state and two were SRT digit-selection changes that
-  a bit-level model shows to give the same quotient for every input. In the
-  lane, one inverted the clock of a clock gate, which a zero-delay
-  simulation cannot see, and two changed a divider and a rounding register
-  in states where no port shows them; for those two this was reasoned from
-  the RTL, not proved.
-- The SLVT share counts fillers and taps among the cells.
+- Flops that only hold data or command fields have no reset at the top
+  (the counters of `dla_seq` and its datapath registers among them). The
+  interface specification now states the rule as built: which state each
+  reset defines, and which flops are written before they are read, read from
+  the RTL of every top module; the lanes' own state was not read for it.
+- The top bench varies the gap and phase between a core and a fabric reset
+  (`test=reset_stagger`), but not the clock ratio, which stays at 2.5.
 - Every SRAM figure rests on its typical-only model, derated by 10%, so it
   is an estimate.
+
+## Surviving mutants
+
+Every survivor of the latest mutant runs was read against the RTL. None is
+a test gap: each is equivalent, proved or reasoned as stated.
+
+At the top (default draw, 28 of 30 caught and 20 of 20 in control):
+
+- Mutant 22 (`lane_booth.sv` line 322, `state_q[2]` stuck at 0 in
+  `state_q == S_XFER`) also matches state code 7, which is never reached:
+  every assignment to `state_q` is one of codes 0 to 6, and reset loads
+  `S_IDLE`. Proved: Yosys `sat -tempinduct` on `lane_booth` at `MUL_BITS` = 8
+  shows that `state_q` never equals 7.
+- Mutant 26 (`lane_srt.sv` line 269, `divisor_band[0]` inverted in the
+  compare for band 4) gives band 4 the default limit of -8 in place of -7,
+  so the digit is 0 rather than -1 for estimates of -8 and -7 (in 1/32). An
+  exhaustive check in exact rational arithmetic over all 8 bands and 128
+  estimates shows that both tables keep the partial remainder within 2D/3
+  at every step, so both give the exact quotient and remainder. Proved for
+  the digit-selection algorithm, with the estimate bound taken from reading
+  the RTL rather than proved on it.
+
+In the lane (default draw, 28 of 30 caught, one more proved equivalent by
+the tool, 19 of 20 in control):
+
+- Mutant 25 (`lane_srt.sv` line 471, the `S_NORM_DIVIDEND` match for
+  `rem_sum_q` inverted) moves the load of the remainder's low half by one
+  state, where nothing reads it. Proved by k-induction with sby (depth 4) on
+  a miter of `lane_srt` against a copy with the change.
+- Mutant 109 (`lane_round.sv` line 63, `start` inverted for `still_high_q`)
+  loads the same comparison one cycle later from unchanged inputs, before
+  `round_valid` reads it. Proved by k-induction with sby (depth 2) on
+  `lane_booth` at `MUL_BITS` = 8.
+- Mutant 7 (the clock of the `pow10` gate inverted) captures the table
+  word half a cycle early, and the bench is zero-delay. Reasoned only:
+  bounded proofs reached 40 cycles and PDR did not converge. In silicon it
+  is a half-cycle path that only timing analysis judges.
+
+A second draw (`--seed 2`) missed the lane's bar (25 of 30) until new MULR
+vectors reached the range limit through correction and rounding (now 26 of
+30). Its other survivors (6, 10, 16, 18, 107) were reasoned equivalent and
+not proved. The miters for 25 and 109 were written by hand after the
+mutation tool's netlist change.
 
 ## Building and testing
 
