@@ -17,7 +17,10 @@ name = "shift"
 sdc = ["constraints/leery_dla_shift.sdc"]
 
 [timing]
-max_delay_ns = 1.0
+# The longest set_max_delay: one core period on every crossing, and the fabric period on
+# fabric_rst_n, a single-bit level that reaches its synchroniser straight from a port whose
+# budget already takes 1.1 ns of the fabric cycle (see the SDC's crossing section).
+max_delay_ns = 2.5
 
 # Budgets beyond the locked stream and bus budgets
 [[timing.port]]
