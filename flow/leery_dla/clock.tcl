@@ -190,6 +190,60 @@ foreach {kind sinks} [list register $register_sinks gate $gate_sinks] {
   }
 }
 
+# Fabric clock feed
+# fabric_clk enters at the south edge under lane 0, and the tree builder put its root
+# buffer in the spine, so that the port's net ran about 160 um up over lane 0, where no
+# cell can stand, and read 339 ps of slew at the root buffer's input at SS in run 33
+# (limit 320 ps). A buffer at the pin and repeaters along the south channel and up the
+# channel east of lane 0, at most trunk_step apart, feed the tree instead. They are kept
+# from repair like the trunk, and the tree builder starts from the last one's net.
+set fabric_source [clock_source_net fabric_clk]
+set fabric_loads [lmap iterm [$fabric_source getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+foreach iterm $fabric_loads {
+  $iterm disconnect
+}
+set fabric_pin_box [[$block findBTerm fabric_clk] getBBox]
+set fabric_pin_x [expr {[$fabric_pin_box xCenter] / double($dbu)}]
+set lane0_box [[[dict get $lane_pins 0] getInst] getBBox]
+set lane1_box [[[dict get $lane_pins 1] getInst] getBBox]
+set fabric_channel_x [expr {([$lane0_box xMax] + [$lane1_box xMin]) / 2.0 / $dbu}]
+set fabric_corners [list [list $fabric_pin_x 1.0] [list $fabric_pin_x $south_y] [list $fabric_channel_x $south_y] \
+  [list $fabric_channel_x $spine_y]]
+set fabric_legs {}
+set fabric_length 0.0
+foreach from [lrange $fabric_corners 0 end-1] to [lrange $fabric_corners 1 end] {
+  set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  lappend fabric_legs [list $from $to $leg]
+  set fabric_length [expr {$fabric_length + $leg}]
+}
+set fabric_steps [expr {int(ceil($fabric_length / $trunk_step))}]
+set fabric_points [list [lindex $fabric_corners 0]]
+for {set step 1} {$step <= $fabric_steps} {incr step} {
+  set distance [expr {$fabric_length * $step / $fabric_steps}]
+  foreach leg $fabric_legs {
+    lassign $leg from to leg_length
+    if {$distance <= $leg_length || $leg eq [lindex $fabric_legs end]} {
+      set fraction [expr {$leg_length > 0 ? min(1.0, $distance / $leg_length) : 1.0}]
+      lappend fabric_points [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
+        [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
+      break
+    }
+    set distance [expr {$distance - $leg_length}]
+  }
+}
+set net $fabric_source
+set index 0
+foreach point $fabric_points {
+  set net [clock_buffer clock_fabric_feed_$index $trunk_buffer {*}$point $net]
+  incr index
+}
+foreach iterm $fabric_loads {
+  $iterm connect $net
+}
+set fabric_tree_net $net
+puts [format "fabric clock feed: %d buffers over %.1f um, to (%.1f, %.1f) um" [llength $fabric_points] $fabric_length \
+  {*}[lindex $fabric_points end]]
+
 # Supplies are connected first, since a cell kept from repair takes no global connection.
 global_connect
 
@@ -205,10 +259,19 @@ foreach inst [$block getInsts] {
       $net setDoNotTouch 1
     }
   }
+  # The fabric feed's last net is the tree builder's root and stays open to it.
+  if {[regexp {^clock_fabric_feed_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne $fabric_tree_net} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      $net setDoNotTouch 1
+    }
+  }
 }
 
 set tree_nets [concat [lmap name $taps {[[[$block findInst $name] findITerm Y] getNet] getName}] \
-  [list [[clock_source_net fabric_clk] getName]]]
+  [list [$fabric_tree_net getName]]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -321,6 +384,62 @@ proc move_strays {} {
   puts "$strays stray sinks moved to a nearer buffer"
 }
 
+# Clones of a tap
+# The tree builder gave clock_east_gate_tap a clone of its own for one of its gates, the
+# egress data gate, fed straight from the H-tree's pair net and so ahead of the tap's
+# delay buffers, which the balance below did not count. In run 33 the 1,024 registers
+# behind that gate came 65 ps before the port registers' mean (port skew 64.7 ps against
+# 50 ps), and the clone's 152 um branch on the pair net made lanes 3 and 7 36 ps later than
+# lanes 2 and 6 (top share 348.8 ps). Each clone's loads move to the nearest last-level
+# buffer of its tap's tree, at the depth of the tap's other gates, and the clone goes.
+proc remove_tap_clones {} {
+  set removed 0
+  foreach inst [$::block getInsts] {
+    if {![regexp {^clone_\d+_(clock_\w+_tap)$} [$inst getName] -> tap_name]} {
+      continue
+    }
+    set tree [[[[$::block findInst $tap_name] findITerm Y] getNet] getName]
+    set leaves {}
+    foreach other [$::block getInsts] {
+      set key [last_level_key [$other getName]]
+      if {$key ne "" && [lindex $key end] eq $tree} {
+        lappend leaves $other
+      }
+    }
+    if {[llength $leaves] == 0} {
+      fail "[$inst getName]: no last-level buffer of $tree to take its loads"
+    }
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [inst_centre [$iterm getInst]] x y
+      set best ""
+      set best_distance 1e9
+      foreach leaf $leaves {
+        lassign [inst_centre $leaf] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      puts [format "tap clone %s: %s moved to %s at %.1f um" [$inst getName] [[$iterm getInst] getName] \
+        [$best getName] $best_distance]
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "$removed tap clones removed"
+}
+
+remove_tap_clones
 move_strays
 
 # Leaf buffers beside their registers
@@ -572,8 +691,12 @@ set_input_delay {*}$scan_reference -min -20 [get_ports $core_scan_inputs]
 # at FF in run 31 alone and missed by 1.7 ps in flat timing, so these inputs are padded
 # 15 ps, which keeps more than 5 ps for the flat analysis.
 set fabric_reference [at_mean_arrival fabric_clk]
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* \
-  ahb_hwdata* ahb_hready fabric_rst_n scan_in\[115\]}]
+# scan_in[115] joins the list as the core scan inputs do above: written in braces, its
+# escaped brackets matched no port in run 33 (STA-0366), and it went unpadded.
+set fabric_input_names {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* \
+  ahb_hready fabric_rst_n}
+lappend fabric_input_names "scan_in\[115\]"
+set fabric_inputs [get_ports $fabric_input_names]
 set_input_delay {*}$fabric_reference -min -15 $fabric_inputs
 
 unset_dont_use $hold_delay_cells

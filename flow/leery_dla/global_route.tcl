@@ -204,3 +204,19 @@ if {[llength $groups]} {
   }
   puts [format "%d repeaters on %d crossing wires, worst slew on their nets %.1f ps at SS" $repeaters [llength $groups] $worst_chain]
 }
+
+# Slew with a margin on the global routes
+# A wire that runs along a lane row over a lane, such as place11261 to place11260 in run 33
+# (148 um at y 127 um over lane 2, BUFx3), passes the shared stage's repair on the global
+# route and then read 336.5 ps at SS after detailed routing (limit 320 ps). Every net now
+# has a global route, so repair reads its parasitics and keeps 15% of the limit in hand; the
+# hold repair after it takes back what the new cells cost.
+global_route -start_incremental
+repair_design -slew_margin 15
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+estimate_parasitics -global_routing
+puts [format "slew on the global routes: %d violations left, setup WNS %.1f ps (SS), hold WNS %.1f ps (FF)" \
+  [sta::max_slew_violation_count] [worst_slack -max -corner SS] [worst_slack -min -corner FF]]

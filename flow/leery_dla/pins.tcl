@@ -19,8 +19,13 @@ if {[llength [lsort -unique $placed_ports]] != [llength $all_ports]} {
   fail "pin groups cover [llength [lsort -unique $placed_ports]] of [llength $all_ports] ports"
 }
 
-# core_clk stands in the middle of the west channel's south end, where the trunk starts.
-set clock_pin_x [expr {0.012 + round(($channel_x / 2 - 0.012) / 0.048) * 0.048}]
+# core_clk stands at the east end of the control pins, where lane 0's column ends and the
+# south channel leads east to the trunk's climb. From the west channel's south end (run 33
+# and before) the trunk ran 461 um to the H-tree's centre in five BUFx16f stages of about
+# 35 ps, and the top's share read 313 ps in run 31 against the plan's 300 ps; from here it
+# runs about 320 um in four. The pin keeps a quarter micron inside lane 0's column, the
+# control pins' span in the plan.
+set clock_pin_x [expr {0.012 + round(($channel_x + $lane_width - 0.25 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_pin_x 0] -pin_size {0.024 0.084} -force_to_die_boundary
 
 # Control and test pins
