@@ -68,3 +68,6 @@ eco-synth: rev1-synth rev2-synth
 
 clean-eco:
 	rm -rf build/rev1 build/rev2
+
+# Their physical stages
+include eco/physical.mk

@@ -3,6 +3,7 @@
 
 import collections
 import os
+import random
 import re
 import sys
 import time
@@ -14,6 +15,30 @@ import logic  # noqa: E402
 
 # Scan ports are added after synthesis and are not compared.
 INSERTED_PORTS = [r"scan_in\[\d+\]", r"scan_out\[\d+\]"]
+
+
+def describe(trial):
+    net, kind, operand, moving = trial
+    term = describe_operand(operand)
+    return term if kind == "net" else f"{net} {kind.upper()} {term}"
+
+
+def describe_operand(operand):
+    if operand[0] == "net":
+        return f"{'inverted ' if operand[2] else ''}revision net {operand[1]}"
+    parts = [f"{'!' if parity else ''}{stand_in}" for stand_in, parity in operand[1:]]
+    return f"({f' {operand[0].upper()} '.join(parts)}) of revision nets"
+
+
+def operand_parts(operand):
+    return [operand[1:]] if operand[0] == "net" else list(operand[1:])
+
+
+def operand_literal(aig, new_logic, operand):
+    if operand[0] == "net":
+        return new_logic.literal(operand[1]) ^ operand[2]
+    first, second = [new_logic.literal(stand_in) ^ parity for stand_in, parity in operand[1:]]
+    return aig.conj(first, second) if operand[0] == "and" else aig.disj(first, second)
 
 
 def fail(message):
@@ -56,7 +81,9 @@ class Patch:
         self.spares_used = []
         self.substitutions = []
         self.tainted = set()
+        self.renamed = {}
         self.realized = {}
+        self.support_keys = {}
         self.locations = settings["locations"]
         self.protected = settings["protected"]
         self.spares = settings["spares"]
@@ -110,6 +137,19 @@ class Patch:
         added = [inst for name, inst in new_names.items() if name not in old_names]
         removed = [inst for name, inst in old_names.items() if name not in new_names]
         return added, removed
+
+    # A register that synthesis named afresh keeps its flop: the database's flop takes the
+    # revision's name here, and keeps its own in the database, if its next state is then proved
+    # equal. The revision's cmd_op_q[4] became u_booth.half_even, which would otherwise have
+    # cost a new flop on the clock tree and a scan chain.
+    def rename_register(self, inst, name):
+        del self.old.instances[inst.name]
+        self.renamed[name] = self.renamed.pop(inst.name, inst.name)
+        if self.renamed[name] == name:
+            del self.renamed[name]
+        inst.name = name
+        self.old.instances[name] = inst
+        self.old.index()
 
     def add_flop(self, new_inst):
         cell = self.library[new_inst.cell]
@@ -257,6 +297,43 @@ class Patch:
         self.realize(net, forbidden, True, {}, cost)
         return cost[0]
 
+    # An operand, and the gate that qualifies the database net with it. OR of a net with an
+    # AND of two, or AND with an OR of two, is one AO21 or OA21.
+    def realize_trial(self, trial, forbidden, dry, cost):
+        net, kind, operand, moving = trial
+        if operand[0] == "net":
+            parts = [operand[1:]]
+        else:
+            parts = operand[1:]
+        nets = []
+        memo = {}
+        for stand_in, parity in parts:
+            part = self.realize(stand_in, forbidden, dry, memo, cost)
+            if parity:
+                cost[0] += 1
+                part = self.create(self.settings["inverter"], {"A": part}, dry)
+            nets.append(part)
+        cost[0] += 1
+        if operand[0] == "net":
+            if kind == "net":
+                cost[0] -= 1
+                return nets[0]
+            return self.create(self.settings[kind], {"A": net, "B": nets[0]}, dry)
+        if kind == "net":
+            return self.create(self.settings[operand[0]], {"A": nets[0], "B": nets[1]}, dry)
+        if (kind, operand[0]) == ("or", "and"):
+            return self.create(self.settings["ao21"], {"A1": nets[0], "A2": nets[1], "B": net}, dry)
+        if (kind, operand[0]) == ("and", "or"):
+            return self.create(self.settings["oa21"], {"A1": nets[0], "A2": nets[1], "B": net}, dry)
+        cost[0] += 1
+        inner = self.create(self.settings[operand[0]], {"A": nets[0], "B": nets[1]}, dry)
+        return self.create(self.settings[kind], {"A": net, "B": inner}, dry)
+
+    def trial_cost(self, trial, forbidden):
+        cost = [0]
+        self.realize_trial(trial, forbidden, True, cost)
+        return cost[0]
+
     def move_pins(self, pins, new_net):
         for inst, pin in pins:
             if inst == "port":
@@ -279,7 +356,7 @@ class Patch:
     def miter(self, keys, trial=None):
         moved = []
         if trial:
-            net, stand_in, parity, moving = trial
+            net, kind, operand, moving = trial
             for inst, pin in moving:
                 if inst == "port":
                     moved.append(("port", pin, self.old.outputs[pin]))
@@ -292,10 +369,14 @@ class Patch:
             old_sources, old_endpoints = logic.sources_and_endpoints(self.old, INSERTED_PORTS)
             aig = logic.Aig()
             new_logic = logic.Logic(self.new, aig, self.new_sources, "new")
-            overrides = {}
+            old_logic = logic.Logic(self.old, aig, old_sources, "old")
             if trial:
-                overrides["trial:stand_in"] = new_logic.literal(stand_in) ^ parity
-            old_logic = logic.Logic(self.old, aig, old_sources, "old", overrides)
+                literal = operand_literal(aig, new_logic, operand)
+                if kind == "and":
+                    literal = aig.conj(old_logic.literal(net), literal)
+                elif kind == "or":
+                    literal = aig.disj(old_logic.literal(net), literal)
+                old_logic.literals["trial:stand_in"] = literal
             pairs = [(old_logic.literal(old_endpoints[key]), new_logic.literal(self.new_endpoints[key])) for key in keys]
         finally:
             for inst, pin, net in moved:
@@ -315,7 +396,43 @@ class Patch:
     def counterexamples(self, keys, trial=None):
         aig, pairs = self.miter(keys, trial)
         found = logic.counterexamples(aig, [aig.xor(old, new) for old, new in pairs], self.settings["scratch"])
-        return [pattern for pattern in found if pattern is not None]
+        return [pattern for pattern in found if pattern is not None] + self.neighbours(found, keys)
+
+    # Sources that a revision net reads
+    def support(self, net):
+        if net not in self.support_keys:
+            keys = set()
+            for inner in self.fan_in([net]):
+                inst, pin = self.new.driver[inner]
+                if inst == "port":
+                    continue
+                cell = self.library[inst.cell]
+                for name in cell.inputs:
+                    source = inst.pins.get(name)
+                    if source in self.new_sources:
+                        keys.add(self.new_sources[source])
+            if net in self.new_sources:
+                keys.add(self.new_sources[net])
+            self.support_keys[net] = sorted(keys)
+        return self.support_keys[net]
+
+    # Counter-examples with one source of the endpoint's support flipped
+    # A counter-example of a rounding tie sets 256 register bits just so, and random patterns
+    # never do. Without its neighbours every candidate that is 1 on the few counter-examples
+    # passes simulation, and the search spends its tries one counter-example at a time.
+    def neighbours(self, patterns, keys):
+        found = []
+        for pattern, key in zip(patterns, keys):
+            if pattern is None:
+                continue
+            support = self.support(self.new_endpoints[key])
+            if len(support) > self.settings["neighbours"]:
+                support = random.Random(key).sample(support, self.settings["neighbours"])
+            for source in support:
+                flipped = dict(pattern)
+                flipped[source] = 1 - pattern.get(source, 0)
+                found.append(flipped)
+        return found
 
     def candidates(self, pending, patterns):
         old_sources, old_endpoints = logic.sources_and_endpoints(self.old, INSERTED_PORTS)
@@ -327,6 +444,29 @@ class Patch:
         bit = {key: 1 << index for index, key in enumerate(endpoint_keys)}
         pending_mask = sum(bit[key] for key in pending)
         full = simulation.mask
+
+        # Logic levels, buffers and inverters aside: from the sources in both netlists, and to
+        # the endpoints in the database
+        def levels(simulation):
+            level = {}
+            for inst in simulation.order:
+                cell = self.library[inst.cell]
+                inputs = [level.get(inst.pins.get(name), 0) for name in cell.inputs]
+                level[inst.pins.get(next(iter(cell.outputs)))] = (buffer_function(cell) is None) + max(inputs, default=0)
+            return level
+
+        new_level = levels(new_simulation)
+        old_level = levels(simulation)
+        height = collections.defaultdict(int)
+        for inst in reversed(simulation.order):
+            cell = self.library[inst.cell]
+            output = inst.pins.get(next(iter(cell.outputs)))
+            step = buffer_function(cell) is None
+            for name in cell.inputs:
+                net = inst.pins.get(name)
+                if net is not None:
+                    height[(inst.name, name)] = (height[output] if output not in old_sources else 0) + step
+                    height[net] = max(height[net], height[(inst.name, name)])
 
         # Endpoints behind each net
         reach = collections.defaultdict(int)
@@ -342,10 +482,45 @@ class Patch:
                 if net is not None:
                     reach[net] |= reach[output]
 
+        # Revision nets of the changed cones, and the registers and inputs that they read
         pool = self.fan_in([self.new_endpoints[key] for key in pending])
+        pool += sorted({inst.pins[name] for inst, pin in (self.new.driver[net] for net in pool) if inst != "port"
+                        for name in self.library[inst.cell].inputs if inst.pins.get(name) in self.new_sources})
         by_value = collections.defaultdict(list)
         for net in pool:
             by_value[new_values[net]].append(net)
+            by_value[new_values[net] ^ full].append(net)
+        pool_values = [(net, parity, new_values[net] ^ (full if parity else 0)) for net in pool for parity in (0, 1)]
+
+        # Revision nets, or one gate of two of them, that equal a target where it matters
+        def operands(target, care):
+            if care == full:
+                found = [("net", stand_in, int(new_values[stand_in] != target)) for stand_in in by_value.get(target, [])]
+            else:
+                found = [("net", stand_in, parity) for stand_in, parity, value in pool_values
+                         if not (value ^ target) & care]
+            for kind, inside in (("or", lambda value: not value & ~target & care),
+                                 ("and", lambda value: not ~value & target & care)):
+                parts = [(stand_in, parity, value) for stand_in, parity, value in pool_values if inside(value)]
+                # The parts that cover the most of the target first, and the cheaper of those
+                parts.sort(key=lambda part: (-bin((part[2] if kind == "or" else ~part[2] & full) & care).count("1"),
+                                             stand_in_depth(part[0])))
+                parts = parts[:self.settings["divisors"]]
+                for first in range(len(parts)):
+                    for second in range(first + 1, len(parts)):
+                        a, b = parts[first][2], parts[second][2]
+                        value = a | b if kind == "or" else a & b
+                        if not (value ^ target) & care:
+                            found.append((kind, parts[first][:2], parts[second][:2]))
+            # With few patterns in care, many operands fit, and the shallow ones are the cheap ones.
+            found.sort(key=lambda operand: sum(stand_in_depth(part[0]) for part in operand_parts(operand)))
+            return found[:16]
+
+        # Logic levels that a revision net would bring, none where the database has its function
+        def stand_in_depth(stand_in):
+            if stand_in in self.new_sources or self.equivalents(stand_in):
+                return 0
+            return new_level.get(stand_in, 0)
 
         def load_key(inst, pin):
             if inst == "port":
@@ -419,21 +594,31 @@ class Patch:
                 continue
             care = ok_low ^ ok_high
             required = ok_high & care
-            if care == full:
-                matches = [(stand_in, 0) for stand_in in by_value.get(required, [])]
-                matches += [(stand_in, 1) for stand_in in by_value.get(required ^ full, [])]
-            else:
-                matches = []
-                for stand_in in pool:
-                    difference = (new_values[stand_in] ^ required) & care
-                    if difference == 0:
-                        matches.append((stand_in, 0))
-                    elif difference == care:
-                        matches.append((stand_in, 1))
-            for stand_in, parity in matches:
-                cost = self.realization_cost(stand_in, cone_nets) + parity
-                found.append(((cost / len(reached), -len(reached), cost), net, stand_in, parity, cone_nets,
-                              reached, moving))
+
+            # A change that qualifies the old function takes one gate on the net itself.
+            current = values.get(net, 0)
+            forms = [("net", care)]
+            if not required & ~current & care:
+                forms.append(("and", care & current))
+            if not ~required & current & care & full:
+                forms.append(("or", care & ~current & full))
+            # A stand-in that would put its own depth in front of the old logic's, well past
+            # the revision's depth at these endpoints, is left out. Taking one input of the
+            # lane's tie comparator for a copy of the revision's comparator missed setup by
+            # 797 ps at SS.
+            behind = max(height.get(pin, 0) for pin in moving)
+            limit = max(max(new_level.get(self.new_endpoints[key], 0), old_level.get(old_endpoints[key], 0))
+                        for key in reached) + self.settings["depth_margin"]
+            for kind, form_care in forms:
+                if form_care == 0 or (kind != "net" and form_care == care):
+                    continue
+                for operand in operands(required, form_care):
+                    depth = max(new_level.get(part[0], 0) for part in operand_parts(operand)) + (operand[0] != "net")
+                    if depth + (kind != "net") + behind > limit:
+                        continue
+                    trial = (net, kind, operand, moving)
+                    cost = self.trial_cost(trial, cone_nets)
+                    found.append(((cost / len(reached), -len(reached), cost), trial, cone_nets, reached))
         found.sort(key=lambda item: item[0])
         return found
 
@@ -450,27 +635,27 @@ class Patch:
             if not found:
                 break
             accepted = False
-            for score, net, stand_in, parity, cone_nets, reached, moving in found[:3]:
+            for score, trial, cone_nets, reached in found[:3]:
                 tries += 1
-                trial = (net, stand_in, parity, moving)
+                net, kind, operand, moving = trial
                 failing = self.unproved(reached, trial)
                 if failing:
                     new_patterns = self.counterexamples(failing[:8], trial)
-                    print(f"  {net} by {stand_in}: {len(failing)} of {len(reached)} endpoints not proved, "
-                          f"{len(new_patterns)} counter-examples added")
+                    print(f"  {net} by {describe(trial)}: {len(failing)} of {len(reached)} endpoints not proved, "
+                          f"{len(new_patterns)} patterns added")
                     patterns += new_patterns
                     if not new_patterns:
                         break
                     continue
                 before = len(self.added)
-                new_net = self.realize(stand_in, cone_nets, False, {}, [0])
-                if parity:
-                    new_net = self.create(self.settings["inverter"], {"A": new_net}, False)
+                spares_before = len(self.spares_used)
+                new_net = self.realize_trial(trial, cone_nets, False, [0])
                 self.tainted |= cone_nets
                 loads = self.move_pins(moving, new_net)
-                self.substitutions.append((net, stand_in, parity, len(reached), len(self.added) - before, loads))
-                print(f"  {net} takes revision net {stand_in}{' inverted' if parity else ''}: "
-                      f"{len(reached)} endpoints, {len(self.added) - before} cells, {loads} loads moved")
+                spares = len(self.spares_used) - spares_before
+                self.substitutions.append((net, describe(trial), len(reached), len(self.added) - before, spares, loads))
+                print(f"  {net} takes {describe(trial)}: "
+                      f"{len(reached)} endpoints, {len(self.added) - before} cells and {spares} spares, {loads} loads moved")
                 pending = [key for key in pending if key not in reached]
                 accepted = True
                 break
@@ -494,7 +679,7 @@ class Patch:
         else:
             inst_name, pin = key[len("box:"):].rsplit("/", 1)
             self.move_pins({(self.find_box(inst_name).name, pin)}, net)
-        self.substitutions.append((key, self.new_endpoints[key], 0, 1, len(self.added) - before, 1))
+        self.substitutions.append((key, f"copy of {self.new_endpoints[key]}", 1, len(self.added) - before, 0, 1))
         print(f"  {key} copied: {len(self.added) - before} cells")
 
     def find_box(self, name):
@@ -585,6 +770,8 @@ def apply(block, db, patch):
         return nets[name]
 
     insts = {logic.plain_name(inst.getName()): inst for inst in block.getInsts()}
+    for name, original in patch.renamed.items():
+        insts[name] = insts.pop(original)
 
     # A spare and its tie net are dont_touch, which bars any new connection. The spare
     # becomes logic, and the tie net is held again once its load has left.
@@ -702,16 +889,26 @@ def main():
         "scratch": out,
         "locations": locations,
         "protected": protected,
-        "spares": spares if os.environ.get("ECO_SPARES", "0") == "1" else [],
-        "use_spares": os.environ.get("ECO_SPARES", "0") == "1",
+        "spares": spares if os.environ.get("ECO_SPARES", "1") == "1" else [],
+        "use_spares": os.environ.get("ECO_SPARES", "1") == "1",
+        # A spare may stand at most 30 um from the logic that it joins. Revision 1's decode
+        # change on a spare NOR2 75 um away missed setup by 149 ps at SS, on a path that
+        # had 243 ps of slack in run 33.
         "spare_reach": float(os.environ.get("ECO_SPARE_REACH", "30")),
         "tries": 30,
         "first_patterns": 64,
+        "divisors": 48,
+        "neighbours": 256,
+        "depth_margin": int(os.environ.get("ECO_DEPTH_MARGIN", "3")),
         "scan_flop": "SDFHx1_",
         "scan_enable": "scan_en",
         "tie_low": f"TIELOx1_ASAP7_75t_{flavour}",
         "tie_high": f"TIEHIx1_ASAP7_75t_{flavour}",
         "inverter": "INVx1_ASAP7_75t_R",
+        "and": "AND2x2_ASAP7_75t_R",
+        "or": "OR2x2_ASAP7_75t_R",
+        "ao21": "AO21x1_ASAP7_75t_R",
+        "oa21": "OA21x2_ASAP7_75t_R",
         "buffer": "BUFx2_ASAP7_75t_R",
     }
     cell_limit = int(os.environ.get("ECO_CELL_LIMIT", "150"))
@@ -721,13 +918,27 @@ def main():
     # Registers
     loaded = {net for net, loads in old.loads.items() if loads}
     added, removed = patch.registers()
+
+    # Registers that only changed name, paired in order and kept where the next state proves
+    pairs = [(old_inst, new_inst, old_inst.name) for old_inst, new_inst in zip(removed, added)]
+    for old_inst, new_inst, name in pairs:
+        patch.rename_register(old_inst, new_inst.name)
+    proved, aig = patch.prove()
+    renamed = []
+    for old_inst, new_inst, name in pairs:
+        if f"box:{logic.register_name(new_inst.name)}/D" in proved:
+            renamed.append((name, new_inst.name))
+            added.remove(new_inst)
+            removed.remove(old_inst)
+        else:
+            patch.rename_register(old_inst, name)
+
     for inst in removed:
         patch.remove_flop(inst)
     new_flops = [patch.add_flop(inst) for inst in added]
-    print(f"registers: {len(added)} new, {len(removed)} removed")
-
-    # Functions
-    proved, aig = patch.prove()
+    print(f"registers: {len(added)} new, {len(removed)} removed, {len(renamed)} renamed")
+    if added or removed or len(renamed) < len(pairs):
+        proved, aig = patch.prove()
     print(f"equivalence: {len(proved)} of {len(patch.new_endpoints)} endpoints proved unchanged, "
           f"{len(aig.ands)} AND nodes, {time.time() - started:.0f} s")
 
@@ -758,6 +969,10 @@ def main():
 
     # Proof of the result, read back from the database
     checked = logic.read_block(block, library)
+    for name, original in patch.renamed.items():
+        inst = checked.instances.pop(original)
+        inst.name = name
+        checked.instances[name] = inst
     different, compared = prove_endpoints(checked, new, library, out)
 
     # Report
@@ -767,13 +982,13 @@ def main():
     with open(f"{out}/reports/eco_cones.txt", "w") as fh:
         fh.write(f"Cone copy of {out}/1_synth.v into {start}/6_final.odb\n\n")
         fh.write(f"endpoints compared {len(patch.new_endpoints)}, changed {len(patch.first_changed)}\n")
-        fh.write(f"registers added {len(added)}, removed {len(removed)}\n")
+        fh.write(f"registers added {len(added)}, removed {len(removed)}, kept under their database name {len(renamed)}\n")
         fh.write(f"cells added {len(patch.added)}, removed {len(patch.removed)}, resized 0, spares used {len(patch.spares_used)}\n")
         fh.write(f"nets stripped of their wires {rerouted}, nets deleted {emptied}\n")
         fh.write(f"endpoints proved equal after the patch {compared - len(different)} of {len(patch.new_endpoints)}\n\n")
-        fh.write("substitutions (database net, revision net, endpoints mended, cells, loads moved)\n")
-        for net, stand_in, parity, fixed, cells, loads in patch.substitutions:
-            fh.write(f"  {net} {stand_in}{' inverted' if parity else ''} {fixed} {cells} {loads}\n")
+        fh.write("substitutions\n")
+        for net, stand_in, fixed, cells, spares, loads in patch.substitutions:
+            fh.write(f"  {net}: {stand_in}, {fixed} endpoints, {cells} cells, {spares} spares, {loads} loads\n")
         fh.write("\nchanged endpoints\n")
         for key in patch.first_changed:
             fh.write(f"  {key}\n")
@@ -789,6 +1004,9 @@ def main():
         fh.write("\nremoved registers\n")
         for inst in removed:
             fh.write(f"  {inst.name}\n")
+        fh.write("\nregisters that keep their database name\n")
+        for name, revision_name in renamed:
+            fh.write(f"  {name} for {revision_name}\n")
         if different:
             fh.write("\nendpoints that differ after the patch\n")
             for key in different:

@@ -1,8 +1,9 @@
 # ECO placement: the patch's new cells beside their logic, every other cell where it stands
 source flow/common.tcl
 
-read_views SS
-read_db $out/eco_1_cones.odb
+set ::clock_tree_built 1
+open_checkpoint $out/eco_1_cones.odb SS
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $out/reports
 
@@ -90,6 +91,44 @@ foreach inst $locked {
 }
 global_connect
 
+# Timing of the new cells
+# The patch's cells come as synthesis mapped them, weak and unbuffered, where repair had
+# sized the logic they replace. Repair on the placement estimate may size and buffer them
+# only: every start cell is dont_touch meanwhile, and new buffers are legalised with the
+# start cells locked again. SLVT is open to them, as the base's post-route swaps open it to
+# late paths.
+estimate_parasitics -placement
+set before_setup [worst_slack -max]
+# A patch made of spares alone has no new cell to size, and repair would only reach for the
+# locked start cells' nets (ODB-0370).
+set repaired {}
+if {[llength $new_cells] > 0} {
+  set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
+  set held [lmap inst [dict keys $start_locations] {
+    expr {[$inst isDoNotTouch] ? [continue] : $inst}
+  }]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  set repaired [lmap inst [$block getInsts] {expr {[dict exists $start_locations $inst] ? [continue] : $inst}}]
+  dict for {inst location} $start_locations {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}
+estimate_parasitics -placement
+set after_setup [worst_slack -max]
+
 set violations [check_placement -verbose]
 if {$violations > 0} {
   fail "$violations placement violations"
@@ -110,7 +149,10 @@ dict for {inst location} $start_locations {
   }
 }
 set fh [open $reports/eco_place.txt w]
-puts $fh "new cells [llength $new_cells], start cells moved $moved of $counted"
+puts $fh "new cells [llength $new_cells], [expr {[llength $repaired] - [llength $new_cells]}] buffers from repair,\
+  start cells moved $moved of $counted"
+puts $fh "setup WNS on the placement estimate (SS): [format %.1f $before_setup] ps before repair,\
+  [format %.1f $after_setup] ps after"
 foreach inst $new_cells {
   set distance [expr {abs([lindex [$inst getLocation] 0] - [lindex $::start_point($inst) 0])
     + abs([lindex [$inst getLocation] 1] - [lindex $::start_point($inst) 1])}]
@@ -123,4 +165,6 @@ if {$moved > 0.01 * $counted} {
 }
 
 write_db $out/eco_2_place.odb
-stage_summary eco_place "[llength $new_cells] new cells placed, $moved of $counted start cells moved"
+stage_summary eco_place "[llength $repaired] new cells placed ([expr {[llength $repaired] - [llength $new_cells]}] from repair),\
+  $moved of $counted start cells moved, setup WNS [format %.0f $before_setup] ps before repair and\
+  [format %.0f $after_setup] ps after on the placement estimate (SS)"

@@ -58,9 +58,14 @@ proc renew {net} {
   }
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
+  # Unused spares on a tie net are dont_touch, which bars the move, so it is lifted meanwhile.
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $fresh
+    $inst setDoNotTouch $kept
   }
   foreach bterm [$net getBTerms] {
     $bterm disconnect
