@@ -37,7 +37,8 @@ define eco_run
 endef
 
 # Stages of one level of one revision
-# The top reads its revision's lane views through LANE_DIR, in its physical settings.
+# The top reads its revision's lane views through LANE_DIR: the ECO stages in
+# flow/eco/lane_views.tcl, and the final stage in the top's physical settings.
 # $(1) revision, $(2) level
 define eco_physical_rules
 ECO_LANE_VIEWS_$(1)_$(2) := $(if $(filter leery_dla,$(2)),$$(addprefix $$(ECO_LANE_$(1))/,dla_lane.lef dla_lane_SS.lib dla_lane_FF.lib))
@@ -50,29 +51,31 @@ build/$(1)/$(2)/eco_1_cones.odb: build/$(1)/$(2)/stamps/eco_1_cones
 	$$(call eco_run,$(2),build/$(1)/$(2),eco_1_cones,START=$$(ECO_START_$(1)_$(2)) REVISION=$(1) \
 	  ECO_EXTRA_LIBERTY="$$(filter %_SS.lib,$$(ECO_LANE_VIEWS_$(1)_$(2)))" openroad -python -exit -no_splash flow/eco/cones.py)
 
-build/$(1)/$(2)/stamps/eco_2_place: build/$(1)/$(2)/eco_1_cones.odb flow/eco/place.tcl $(COMMON) $(call SETTINGS,$(2)) \
+build/$(1)/$(2)/stamps/eco_2_place: build/$(1)/$(2)/eco_1_cones.odb flow/eco/place.tcl flow/eco/lane_views.tcl $(COMMON) $(call SETTINGS,$(2)) \
   $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE
 	$$(stamp)
 build/$(1)/$(2)/eco_2_place.odb: build/$(1)/$(2)/stamps/eco_2_place
 	$$(call eco_run,$(2),build/$(1)/$(2),eco_2_place,$$(ECO_ENV_$(1)_$(2)) $(OPENROAD) flow/eco/place.tcl)
 
 build/$(1)/$(2)/stamps/eco_3_flops: build/$(1)/$(2)/eco_2_place.odb $(call eco_start_deps,$(1),$(2),reports/scan_chains.txt) \
-  flow/eco/flops.tcl $(COMMON) $(call SETTINGS,$(2)) $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE
+  flow/eco/flops.tcl flow/eco/lane_views.tcl $(COMMON) $(call SETTINGS,$(2)) $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE
 	$$(call eco_stamp,$(call eco_start_hash,$(1),$(2),reports/scan_chains.txt))
 build/$(1)/$(2)/eco_3_flops.odb build/$(1)/$(2)/reports/scan_chains.txt &: build/$(1)/$(2)/stamps/eco_3_flops
 	$$(call eco_run,$(2),build/$(1)/$(2),eco_3_flops,START=$$(ECO_START_$(1)_$(2)) $$(ECO_ENV_$(1)_$(2)) \
 	  $(OPENROAD) flow/eco/flops.tcl)
 
-build/$(1)/$(2)/stamps/eco_4_route: build/$(1)/$(2)/eco_3_flops.odb flow/eco/route.tcl flow/eco/route.sh $(COMMON) \
+build/$(1)/$(2)/stamps/eco_4_route: build/$(1)/$(2)/eco_3_flops.odb flow/eco/route.tcl flow/eco/route.sh flow/eco/lane_views.tcl $(COMMON) \
   $(call SETTINGS,$(2)) $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE
 	$$(stamp)
 build/$(1)/$(2)/eco_4_route.odb: build/$(1)/$(2)/stamps/eco_4_route
 	$$(call eco_run,$(2),build/$(1)/$(2),eco_4_route,$$(ECO_ENV_$(1)_$(2)) flow/eco/route.sh)
 
-# The final stage applies no flavour swaps here.
-build/$(1)/$(2)/6_3_eco_swaps.txt:
-	@mkdir -p $$(@D)
-	@touch $$@
+# Flavour swaps on the routed database, which the final stage applies
+build/$(1)/$(2)/stamps/eco_swaps: build/$(1)/$(2)/eco_4_route.odb $(call SDC_FILES,$(2)) flow/eco/swaps.tcl \
+  flow/eco/lane_views.tcl $(COMMON) $(call SETTINGS,$(2)) $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE
+	$$(stamp)
+build/$(1)/$(2)/6_3_eco_swaps.txt: build/$(1)/$(2)/stamps/eco_swaps
+	$$(call eco_run,$(2),build/$(1)/$(2),eco_swaps,$$(ECO_ENV_$(1)_$(2)) $(OPENROAD) flow/eco/swaps.tcl)
 
 build/$(1)/$(2)/stamps/6_final: build/$(1)/$(2)/eco_4_route.odb build/$(1)/$(2)/6_3_eco_swaps.txt $(call SDC_FILES,$(2)) \
   flow/6_final.tcl $(COMMON) $(call SETTINGS,$(2)) $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE

@@ -1,5 +1,6 @@
 # ECO flops: new registers onto a leaf of the built tree and into a scan chain
 source flow/common.tcl
+source flow/eco/lane_views.tcl
 
 read_views SS
 read_db $out/eco_2_place.odb

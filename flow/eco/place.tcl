@@ -1,5 +1,6 @@
 # ECO placement: the patch's new cells beside their logic, every other cell where it stands
 source flow/common.tcl
+source flow/eco/lane_views.tcl
 
 set ::clock_tree_built 1
 open_checkpoint $out/eco_1_cones.odb SS

@@ -1,5 +1,6 @@
 # ECO routing: new wires for the nets that the earlier ECO stages stripped, every other wire kept
 source flow/common.tcl
+source flow/eco/lane_views.tcl
 
 read_views SS
 read_db $out/eco_3_flops.odb
