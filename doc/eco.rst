@@ -146,7 +146,9 @@ straight from their ports, past their input buffers (448 ps of slew, and
 ``port_buffers``). Both come from the cone copy and the flops stage, which
 take a port's own net for a revision input. The fix is to take the SE net of
 the flop that the new one is stitched ahead of, and the buffered copy of a
-port, but it has not been made or run. Routing stopped once on DRT-1231 at a pin that the ECO had not
+port, but it has not been made or run. ``clocks`` failed on the base's port
+skew (64.4 ps against 50 ps), and ``routing``, ``drc``, ``ir``, ``levels``,
+``goals`` and ``record`` had not run when the sign-off was stopped. Routing stopped once on DRT-1231 at a pin that the ECO had not
 touched (``column_rd_data[2][89]``), and the second try with that net's wires
 removed routed clean, 54 minutes in all at four threads.
 
