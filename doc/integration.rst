@@ -44,8 +44,9 @@ ports               clock        outside input delay   outside output delay
 
 Every data input is assumed driven by a ``BUFx4_ASAP7_75t_R`` and every
 output loaded with 5 fF. The clocks are assumed driven by a
-``BUFx8_ASAP7_75t_R``. The clock root is ``core_clk`` at the southwest
-corner, where the chip spine drops it. Insertion from that pin to every
+``BUFx8_ASAP7_75t_R``. The clock root is ``core_clk`` on the south edge at x = 147.1 um, the
+east end of the control pins near the southwest corner, where the chip
+spine drops it. Insertion from that pin to every
 register and SRAM of the block is at most 595 ps and skew at most 100 ps at
 SS, so that the block balances with the query engines that share its
 streams.

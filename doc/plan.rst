@@ -181,17 +181,19 @@ reserve                                               45 ps
 
 An earlier split of 25 ps driver, 330 ps top and 230 ps lane, with the 5%
 derate, came to 614 ps, which is why the shares are set on derated figures.
-The top's tree is our own. Its trunk of SLVT ``BUFx16f`` repeaters, at most
-150 um apart on wires of twice the spacing, runs from the corner
-east along the south channel, north up the channel between the second and
-third lane columns, and along the spine to its centre. It keeps out of the
-ingress register zone at the spine's west end, which is the most crowded
-area of the top. An H-tree along the spine carries the clock on to the eight
-lane clock pins, which sit at the centre of each lane's spine edge. The
-lane pins come about 313 ps after the clock pin (run 31), over the top's
-share of 300 ps, because about 700 um of 32 nm wire lies between the corner
-and the farthest lane. The total insertion and skew stay within their 595
-and 100 ps. The top's registers and clock gates hang on four taps, one each for registers
+The top's tree is our own. The clock pin stands at the east end of the
+control pins, under the east edge of lane 0, which still counts as the
+southwest corner but lies 134 um nearer the spine's centre than the west
+channel. Its trunk of SLVT ``BUFx16f`` repeaters, at most 150 um apart on
+wires of twice the spacing, runs from the pin east along the south channel,
+north up the channel between the second and third lane columns, and along
+the spine to its centre. An H-tree along the spine carries the clock on to
+the eight lane clock pins, which sit at the centre of each lane's spine
+edge. With the pin in the west channel the trunk had five stages and the
+lane pins came about 313 ps after the clock pin (run 31), over the top's
+share of 300 ps. From the new pin it has four. ``fabric_clk`` is fed by a
+buffer at its pin and repeaters up the channel between lanes 0 and 1, so
+that its tree's root is not driven over lane 0 from the port. The top's registers and clock gates hang on four taps, one each for registers
 and gates in each half of the spine, and each tap is delayed by ``BUFx4``
 stages to the lanes' mean arrival. Inside a lane, the SRAM clock pins are
 tapped about 25 ps early, so that their 50 ps hold is met by skew rather

@@ -82,6 +82,10 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 32l 0e047db dla_lane  GDS, sign-off +10.3    0        +9.1   0        0   5,835 (64.4%) R017 lane slew
 33l 1dafd22 dla_lane  sign-off      +12.2             +9.9   0        0   see R018      R018 closing
 33  bd3c89e leery_dla sign-off      -642.6            +5.3   0        0   see R018      R018 closing
+34t 97e442f leery_dla final stage   +22.0             +8.0   0            not kept      R019 closing
+34l 97e442f dla_lane  GDS, sign-off +12.2    0        +9.9   0        0   5,843 (64.4%) R019 closing
+34  f03253c leery_dla GDS, sign-off +19.0    0        +6.5   0        0   5,609 (76.3%) R019 closing
+34f f03253c both      flat timing   +12.2    0        +6.5                              R019 closing
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
@@ -151,3 +155,11 @@ timing ran on ``d003a60`` with the pending list of this commit; in that
 clone, which has no lock folder beside it, ``signoff`` reported its lock
 check as not applicable.
 
+Run 34 is the closing run (R019): one ``make -j2 signoff`` with
+``RECORD=1`` from an empty build folder, begun on ``97e442f``. The kernel
+stopped the lane's reroute stage for memory, and make was started again in
+the same folder on ``f03253c``, which differs from ``97e442f`` in the
+pending list and the ECO scripts only. Row 34l names the commit of the
+lane's first stages, and rows 34 and 34f the commit of the rest. Row 34t is
+a trial of the top's fixes on run 33's lane, built by hand in a scratch
+folder at four to six threads; its hold figure is the final stage's own.

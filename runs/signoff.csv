@@ -26,16 +26,16 @@ dla_lane,wire_length_um,467165
 leery_dla,bench_add_rows_per_cycle,7.73
 leery_dla,bench_div_cycles_per_row,86
 leery_dla,bench_mulr_cycles_per_row,86
-leery_dla,cell_area_um2,5656.68
+leery_dla,cell_area_um2,5608.53
 leery_dla,core_area_um2,200572
 leery_dla,die_area_um2,201510
 leery_dla,excepted_endpoints,568
-leery_dla,exceptions,16
-leery_dla,hold_slack_ns,0.005339
-leery_dla,max_delays_ns,1
+leery_dla,exceptions,18
+leery_dla,hold_slack_ns,0.006492
+leery_dla,max_delays_ns,3.5
 leery_dla,period_ns,1
-leery_dla,power_mw,306.202
-leery_dla,setup_slack_ns,-0.6426
+leery_dla,power_mw,306.204
+leery_dla,setup_slack_ns,0.018985
 leery_dla,synth_cells,18148
 leery_dla,timed_endpoints,35603
-leery_dla,wire_length_um,638523
+leery_dla,wire_length_um,637975

@@ -14,100 +14,77 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 ## Targets and results
 
-Run 33 (R018, begun on `28a0824` from an empty build folder, resumed on
-later commits as R018 lists, the top built and signed off on `bd3c89e`'s
-tree) gave SIGNOFF PASS for the lane (setup +12.2 ps at SS, hold +9.9 ps at
-FF, 27 passed) and SIGNOFF FAIL for the top: one endpoint misses setup by
-642.6 ps because the constraints bounded `fabric_rst_n` to its new
-synchroniser by one core period (fixed in the constraints of this commit,
-+19.4 ps in a check of run 33's top, not rebuilt), port skew on `core_clk`
-reads 64.7 ps and two pins miss slew. The top's `levels` and `record` now
-pass, flat hold passes (+5.3 ps at FF), and flat skew (113.9 ps) and the
-top's share (348.8 ps) miss. The design is not signed off; each miss is in
-`signoff/pending`. The table below still gives runs 31 and 32l, which R018
-compares with run 33.
+Run 34 (R019) is the closing run: `RECORD=1 make -j2 signoff NUM_THREADS=8`
+in a fresh clone whose build folder was empty, begun on `97e442f`. The
+kernel stopped the lane's reroute stage for memory 40 minutes in, and make
+was started again in the same folder on `f03253c`, which differs from
+`97e442f` only in `signoff/pending` and the ECO scripts, none of them read
+by a base stage. The lane's reroute and every later stage, both `signoff`
+runs and the project's checks ran on `f03253c`. Both levels read SIGNOFF
+PASS, the lane with 27 checks passed and the top with 28. Every figure
+below comes from run 34.
 
-| target | specification | measured | source |
+| target | specification | lane | top |
 |---|---|---|---|
-| setup at SS, extracted | 1.0 GHz | lane +10.3 ps (TT +140.3 ps, FF +181.3 ps); top +25.9 ps (TT +148.7 ps, FF +201.4 ps) | sign-off |
-| hold at FF, extracted | no miss | lane +9.1 ps (+15.7 ps at SS); top +1.7 ps at FF and +26.2 ps at SS, in both modes | sign-off |
-| flat timing across both levels | no miss | func SS setup +10.0 ps and hold +14.7 ps; func FF setup +200.7 ps and hold +1.7 ps; shift setup +228.4 ps (SS); shift hold +14.7 ps at SS and -1.7 ps at FF (`fabric_rst_n` to `ahb_hreadyout`) | `tests/timing/run.sh` |
-| clock insertion and skew | at most 595 ps and 100 ps at SS, over both levels | insertion 567.4 ps and skew 75.6 ps; the plan's shares read 313.4 ps for the top (300), which misses, and 245.8 ps inside a lane (250) | `tests/timing/run.sh clock` |
-| port skew | at most 50 ps | lane 25.2 ps; top 15.7 ps on `core_clk` (26.7 ps on `fabric_clk`, limit 125 ps) | sign-off |
-| ADD throughput | at least 7.5 rows per cycle | 7.73 (`OP_CYCLES` 265 for 2,048 rows) | top bench, `test=workload` |
-| lane size | about 24,000 cells, `MUL_BITS` set to the value nearest | 37,884 cells at `MUL_BITS` = 8, 58% over | synthesis |
-| top size | about 15,000 cells | 18,147 cells, 7,858 flops (the egress data register behind its own clock gate since `f4797ea`; 18,798 before) | synthesis |
-| MULR | about 56 cycles at `MUL_BITS` = 16, scaling inversely | 75 cycles per entry at 8 in the lane bench; 86 cycles per row at the top | lane and top benches |
-| ADD tile read to result write | at most 6 cycles | six pipeline stages; 7 cycles from command to done for one entry at the ports (limit 8) | lane bench |
-| scan chains | at most 400 flops | lane 12 chains, longest 295; top 116 chains, longest 394 | `tests/scan_shift`, final netlists |
-| four-state after reset | no control output unknown | lane PASS; top PASS | `tests/four_state`, final netlists |
-| SLVT | at most 25% of cells | lane 667 logic cells from the post-route repair (2,656 of 234,354 netlist cells with fillers and taps, 1.1%); top 64 logic cells from the repair's swaps, and the trunk (2,645 of 1,369,771 netlist cells with fillers and taps, 0.2%) | final netlists |
-| static IR drop | at most 0.5% lane, 2.5% top | lane 0.40% (2.79 mV); top 2.31% (16.2 mV) on VDD and 2.27% on VSS | sign-off |
-| DRC, LVS | clean | lane 0 and pass; top 0 in the 415 of 2,074 windows that the deck samples, and pass | sign-off |
-| power | (reported) | lane 36.9 mW, 27.4 mW of it SRAMs; top 305.6 mW with the eight lanes | sign-off |
-| lane outline | start at 46% utilisation | die 135.6 x 135.5 um (18,386 um²), core 134.8 x 132.8 um (17,905 um²), 64.4% at sign-off | sign-off |
-| top outline | about 1.8:1, channels at most 12 um | die 600.9 x 335.3 um (201,510 um²), core 600.0 x 334.3 um (200,570 um²), 1.79:1, channels 11.66 and 11.88 um, spine 40.5 um, 76.2% at sign-off with the lanes counted as macros | sign-off |
-| bench | every run passes | lane 14 of 14, top 15 of 15 | `signoff --only bench` |
-| coverage | 90% of lines and branches | lane 99.2% and 98.6%, top 99.4% and 98.5% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | lane 28 and 19 (one more proved equivalent), top 28 and 20 | `signoff --only mutants` |
+| setup, func, extracted | 1.0 GHz | SS +12.2 ps, TT +117.7 ps, FF +168.7 ps | SS +19.0 ps, TT +145.5 ps, FF +191.2 ps |
+| setup, shift | 10 ns scan clock | SS +9,012 ps | SS +314.7 ps, TT +518.9 ps, FF +630.6 ps |
+| hold, both modes | no miss | SS +18.0 ps, TT +12.5 ps, FF +9.9 ps | SS +24.5 ps, TT +15.2 ps, FF +6.5 ps |
+| TNS, setup and hold | 0 | 0 in every mode and corner | 0 in every mode and corner |
+| flat timing across both levels | no miss | func: SS setup +12.2 ps, hold +17.0 ps; FF setup +168.7 ps, hold +6.5 ps | shift: SS setup +314.7 ps, hold +17.0 ps; FF setup +630.6 ps, hold +6.5 ps |
+| clock insertion and skew over both levels | at most 595 ps and 100 ps at SS | insertion 529.9 ps, skew 85.9 ps; shares: top 268.2 ps (plan 300), lane 246.4 ps (plan 250) | |
+| skew and port skew inside a level | port skew at most 50 ps | skew 56.2 ps, port skew 26.6 ps | skew 42.8 ps, port skew 24.1 ps |
+| clock-pin slew | at most 60 ps | 31.3 ps | 27.2 ps |
+| static IR drop | at most 0.5% lane, 2.5% top | VDD 0.41% (2.89 mV), VSS 0.40% (2.79 mV) | VDD 2.38% (16.7 mV), VSS 2.04% (14.3 mV) |
+| DRC, LVS | clean | 0, pass | 0 in the windows that the deck samples, pass |
+| power | (reported) | 36.97 mW, 27.35 mW of it SRAMs | 306.2 mW with the eight lanes |
+| SLVT | at most 25% of logic cells | 615 of 46,038 (1.34%) | 26 of 32,314 (0.08%) |
+| cells | lane about 24,000, top about 15,000 | 37,884 synthesised at `MUL_BITS` = 8 (58% over), 46,038 logic cells at sign-off, 28 spares apart | 18,148 synthesised (7,860 flops), 32,314 logic cells at sign-off, 60 spares apart |
+| outline | lane from 46% utilisation; top about 1.8:1, channels at most 12 um | die 135.6 x 135.5 um (18,386 um², limit 18,390), core 134.8 x 132.8 um, 64.5% at sign-off | die 600.9 x 335.3 um (201,510 um², limit 201,520), 1.79:1, channels 11.66 and 11.88 um, 76.3% at sign-off with the lanes counted as macros |
+| ADD throughput | at least 7.5 rows per cycle | | 7.73 (`OP_CYCLES` 265 for 2,048 rows) |
+| ADD tile read to result write | at most 6 cycles | 7 cycles from command to done for one entry at the ports (limit 8) | |
+| scan chains | at most 400 flops | 12 chains, longest 295 | 116 chains, longest 394 |
+| four-state after reset | no control output unknown | pass | pass |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30, 14 of 20 in control | pass | pass |
 
 ## Status
 
-The lane's RTL is frozen at commit `f4797ea`, and the top's at `017a354`.
-The RTL was first frozen at `e0e95c3`. Three changes have come since, each
-for a failing run: the SRT unit's next-digit select, for the top's
-gate-level simulation (R011, R013), the egress data register's own clock
-gate, for the setup miss from `m_axis_tready` (R016), and at `017a354` the
-command FIFO's crossing, which now tells the ingress and egress of a fabric
-reset by the synchronised level of `fabric_rst_n`: the top bench's run
-`test=reset_stagger` failed in its last trial, a core reset two fabric
-cycles after a fabric reset, which the old joint-reset request still showed
-as both resets together, so both open-packet records were lost.
+Both levels are signed off in run 34. The lane's RTL is frozen at commit
+`f4797ea`, and the top's at `017a354`. The RTL was first frozen at
+`e0e95c3`. Three changes have come since, each for a failing run: the SRT
+unit's next-digit select, for the top's gate-level simulation (R011, R013),
+the egress data register's own clock gate, for the setup miss from
+`m_axis_tready` (R016), and at `017a354` the command FIFO's crossing, which
+now tells the ingress and egress of a fabric reset by the synchronised level
+of `fabric_rst_n`, after the top bench's run `test=reset_stagger` lost both
+open-packet records when a core reset came two fabric cycles after a fabric
+reset.
 
-`make -j2 signoff` runs through both levels' GDS, both `signoff` runs and
-the project's checks. Run 28 ran it once from an empty build folder (R015);
-runs 29 to 32l were built stage by stage with make. Run 33, the closing
-run, was started from an empty build folder and rebuilt the lane, but its
-lane reroute stage failed three times and was fixed and resumed each time,
-and the top was not built in it before this commit (R018). So no single
-run on one commit covers both levels yet. The post-route
-repair ends with threshold-flavour swaps at both levels, which keep every
-cell in place and every wire as routed (R010, R012). At the lane, two
-stages before the swaps size or buffer the nets near the slew limit and
-route only those again (R017).
+Run 33 left the top with one setup miss from a constraint, port skew on
+`core_clk`, two slew misses and a top share of 348.8 ps. Each was traced on
+its databases and fixed at its cause (R019): `fabric_rst_n` to its
+synchroniser is bounded by the fabric period; a clone of a clock tap that
+the tree builder made ahead of the tap's delay buffers is removed and its
+gate joins the tap's tree; `fabric_clk` is fed by a buffer at its pin and
+repeaters through the channel between lanes 0 and 1; slew repair on the
+global routes keeps 15% of the limit in hand; and the `core_clk` pin now
+stands at the east end of the control pins, which takes one stage out of
+the trunk.
 
-The top's stream zones now hold the buffers in front of their registers,
-including those that each stage's repair adds, and the egress data register
-loads through its own clock gate, so `m_axis_tready` drives one gate enable.
-Together they took the top's global routing from -632 ps to +13.7 ps and its
-setup at sign-off from -55.5 ps to +12.9 ps (run 30, R016). The top's M8
-and M9 straps stand every 12.5 um, which brought its IR drop within 2.5% on
-both rails. The top's tree moves its leaf buffers to their registers and
-moves registers that stand far from their buffer to a nearer one at the
-same level, and pads the scan inputs for hold; with these run 31 passed
-setup and hold in both modes at every corner (+25.9 ps and +1.7 ps).
+Open:
 
-The lane passes every sign-off check (run 32l). In run 31 the top passed
-setup and hold, equivalence, the RTL proof, gate-level simulation,
-crossings, DRC in the sampled windows, LVS, routing, the power grid, IR
-drop, port skew and its throughput goal.
-
-Open, each listed in `signoff/pending` with its figure or reason:
-
-- Slew on 16 top pins at SS (worst 466 ps): repeater nets that climb
-  between the south channel and the spine, over or round lane 0, where no
-  buffer can stand on the way.
-- Clock-pin slew at TT on 21 top registers (70.6 ps against 60): the tree
-  stage's stray-sink step first ran on the tree builder's unlegalised
-  positions and gave one last-level `fabric_clk` buffer 59 registers (R016).
-- Flat timing: hold at FF in shift mode from `fabric_rst_n` to
-  `ahb_hreadyout` (-1.7 ps), which the top's own run passes.
-- The top's share of the clock insertion (313.4 ps against 300): eight
-  BUFx16f stages of about 27 ps each stand between the clock pin and the
-  lane pins. Flat insertion (567.4 ps) and skew (75.6 ps) pass.
-- The top's `levels` check: the top of run 31 was built on run 29's lane,
-  whose run ended SIGNOFF OPEN on slew. The lane now passes, but the top has
-  not been built on its GDS and views, whose arcs the repair moved.
+- Both ECO revisions, the hand-off views and release 1.0. The ECO stages
+  and the three revision configurations are in `flow/eco/`, `eco/` and
+  `signoff/` (see `doc/eco.rst`). Tried on run 33's databases, the lane's
+  revision 1 added 2 cells, moved none and passed every check but `record`.
+  The top's revision 1 added 5 cells and fails `electrical`: the new flop's
+  scan enable hangs on the `scan_en` port net (531 ps of slew at SS), and a
+  new gate reads three ports past their input buffers (448 ps). Revision 2
+  has not been built; its synthesis has 248 more cells and 49 more flops
+  than revision 1, close to the 150-cell limit. No revision has been run on
+  run 34's databases.
+- The top's physical settings name the lane's views under `build/dla_lane`,
+  so a revision's top reads its lane views only once those settings take
+  the lane folder from the environment.
 - The lane is 58% over its planned cell count at the smallest `MUL_BITS`,
   and the top 21% over its corrected estimate (R001, R003). The locked
   `cells` figures (48,000 for the lane and 24,000 for the top) are twice the
@@ -116,15 +93,19 @@ Open, each listed in `signoff/pending` with its figure or reason:
 
 Weaknesses found and not fixed:
 
-- Runs 30 and 31 built the top in the build folder of run 29, whose lane
-  stages had run before `797339f` changed a shared script; make was told to
-  keep the lane's files, since that change acts at the top alone. Run 32l
-  ran the lane's new stages on run 29's routed lane. A clean
-  `make -j2 signoff` on the current commit has not been run, and the top
-  and the lane it was built on do not come from the same commit.
-- The scan shift and four-state simulations had models of the clock gate's
-  R flavour only, and failed to build on run 31's netlist, where the swap
-  stage had made one gate L; both files now model all three flavours.
+- Run 34 is one make on one build folder, but it was started twice, on two
+  commits, because the kernel stopped the lane's reroute stage for memory
+  while the project's flat timing of a trial ran beside it.
+- The `core_clk` pin stands at x = 147.1 um on the south edge, the east end
+  of the control pins, not at the die's corner, so that the trunk has four
+  stages; the integration notes give the position.
+- The tap-clone step finds a clone by the name that the tree builder gives
+  it (`clone_N_<tap>`); run 34's tree made none, so the step ran only on
+  run 33's case.
+- The ECO cone copy weighs no timing: on run 33's lane it qualified the
+  far end of the tie comparator, and flavour swaps took back the setup that
+  cost. The names under `except` in the revision configurations come from
+  run 33's ECO and are still to be checked against run 34's.
 - The port-zone fix of `797339f` and the claim at global routing of
   `520104d` are set for the top alone. The lane's input and output buffers
   in front of its port registers still stand outside its port band, as they
