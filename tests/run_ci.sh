@@ -40,6 +40,7 @@ step model python3 model/check_model.py
 step vectors make check-vectors
 step function_lane signoff run signoff/dla_lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-dla_lane"
 step function_top signoff run signoff/leery_dla.toml --only lock,design,bench,coverage,mutants --out "$out/function-leery_dla"
+step eco_bad_inputs tests/cases/eco/bad_inputs.sh
 
 wait $flow_job
 cat "$out/flow.summary"

@@ -124,8 +124,11 @@ class Patch:
         literal = self.representative.get(("new", net))
         if literal is None or literal < 2:
             return []
-        return [(old_net, (literal & 1) ^ parity) for old_net, parity in self.classes[literal >> 1]
-                if old_net not in self.tainted and old_net in self.old.driver]
+        # A port's own net comes last, so that a revision input is read from the copy behind
+        # the port's input buffer, as the base's logic reads it, and not from the port's pin.
+        found = [(old_net, (literal & 1) ^ parity) for old_net, parity in self.classes[literal >> 1]
+                 if old_net not in self.tainted and old_net in self.old.driver]
+        return sorted(found, key=lambda item: self.old.driver[item[0]][0] == "port")
 
     # Registers
 
@@ -162,9 +165,10 @@ class Patch:
         old_clock = [net for net, key in old_sources.items() if key == clock_key]
         if not old_clock:
             fail(f"the clock of new register {new_inst.name} ({clock}) has no counterpart in the database")
-        # The clock stays on its root net until the flops stage finds its leaf, and SI stays
-        # open until the flop joins a chain.
-        pins = {"CLK": old_clock[0], "SE": self.old.inputs[self.settings["scan_enable"]], "SI": None,
+        # The clock stays on its root net until the flops stage finds its leaf, and SI and SE
+        # stay open until the flop joins a chain, where it takes the scan enable of the flop
+        # that it is stitched ahead of, a leaf of the enable's buffer tree.
+        pins = {"CLK": old_clock[0], "SE": None, "SI": None,
                 "QN": self.name("net"), "D": None}
         inst = self.old.add_instance(new_inst.name, scan_cell, pins)
         self.added.append(inst)

@@ -190,17 +190,26 @@ foreach flop $new_flops {
   $next_si disconnect
   $next_si connect $qn
   [$flop findITerm SI] connect $previous
-  if {[[$flop findITerm SE] getNet] ne $scan_enable} {
-    fail "new flop [$flop getName] has SE on [[[$flop findITerm SE] getNet] getName]"
+  # The new flop takes the scan enable of the flop that it goes ahead of, whose net is a
+  # leaf of the enable's buffer tree near it, and never the scan_en port's own net.
+  set se [$flop findITerm SE]
+  if {[$se getNet] ne "NULL"} {
+    fail "new flop [$flop getName] has SE on [[$se getNet] getName] before stitching"
   }
-  foreach net [list $previous $qn] {
+  set enable [[$next findITerm SE] getNet]
+  if {$enable eq "NULL" || $enable eq $scan_enable} {
+    fail "flop [$next getName] has no buffered scan enable for [$flop getName]"
+    continue
+  }
+  $se connect $enable
+  foreach net [list $previous $qn $enable] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   dict incr lengths $chain
   lappend stitched "[plain [$flop getName]] into chain $chain ahead of [plain [$next getName]],\
-    [format %.1f [ord::dbu_to_microns $gap]] um"
+    [format %.1f [ord::dbu_to_microns $gap]] um, SE on [$enable getName]"
 }
 
 # Chain report, traced from the database
