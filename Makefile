@@ -231,7 +231,16 @@ signoff-leery_dla: build/leery_dla/6_final.gds signoff-dla_lane
 	tests/run_signoff.sh leery_dla
 signoff-own: route signoff-leery_dla
 	tests/run_signoff.sh own
-signoff: signoff-own
+# The revisions: each top after its lane, and revision 2 after revision 1, whose databases
+# it starts from.
+.PHONY: signoff-rev1-dla_lane signoff-rev1-leery_dla signoff-rev2-leery_dla
+signoff-rev1-dla_lane: rev1-dla_lane-gds rev1-dla_lane-abstract signoff-leery_dla
+	tests/run_signoff.sh rev1_lane
+signoff-rev1-leery_dla: rev1-leery_dla-gds signoff-rev1-dla_lane
+	tests/run_signoff.sh rev1_top
+signoff-rev2-leery_dla: rev2-leery_dla-gds signoff-rev1-leery_dla
+	tests/run_signoff.sh rev2_top
+signoff: signoff-own signoff-rev2-leery_dla
 	tests/run_signoff.sh summary
 
 # The lane through global placement, with every check fatal
@@ -258,3 +267,39 @@ clean:
 
 # ECO revisions: patched sources and their synthesis
 include eco/eco.mk
+
+# Hand-off views of the base and of both revisions, in build/handoff/REVISION/LEVEL:
+# GDS, final netlist, SPEF for each corner, SDC for each mode, and the lane's LEF and
+# Liberty for SS, TT and FF. ASAP7 has one extraction rule set, so the three SPEF files
+# hold the same extraction. Revision 2 keeps revision 1's lane, whose views are copied
+# into its folder too, so that each revision's folder stands alone.
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_LANE_base := build/dla_lane
+HANDOFF_LANE_rev1 := build/rev1/dla_lane
+HANDOFF_LANE_rev2 := build/rev1/dla_lane
+HANDOFF_TOP_base := build/leery_dla
+HANDOFF_TOP_rev1 := build/rev1/leery_dla
+HANDOFF_TOP_rev2 := build/rev2/leery_dla
+
+# $(1) revision, $(2) level, $(3) its build folder, $(4) the lane folder whose views the level reads
+define handoff_rules
+build/handoff/$(1)/$(2)/stamp: $(3)/6_final.gds $(3)/6_final.odb $(3)/6_final.v $(3)/6_final.spef flow/handoff.tcl \
+  $(call SDC_FILES,$(2)) $(addprefix $(4)/,dla_lane.lef dla_lane_SS.lib dla_lane_TT.lib dla_lane_FF.lib)
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	cp $(3)/6_final.gds $$(@D)/$(2).gds
+	cp $(3)/6_final.v $$(@D)/$(2).v
+	$$(foreach corner,$(HANDOFF_CORNERS),cp $(3)/6_final.spef $$(@D)/$(2)_$$(corner).spef &&) true
+	$$(foreach mode,$(HANDOFF_MODES),LEVEL=$(2) BUILD_DIR=$(3) CHECKS=fatal LANE_DIR=$(4) SDC=constraints/$(2)_$$(mode).sdc \
+	  HANDOFF_SDC=$$(@D)/$(2)_$$(mode).sdc $(OPENROAD) flow/handoff.tcl > $$(@D)/$(2)_$$(mode).log 2>&1 \
+	  && grep -h "^SUMMARY" $$(@D)/$(2)_$$(mode).log &&) true
+	$(if $(filter dla_lane,$(2)),cp $(addprefix $(4)/,dla_lane.lef dla_lane_SS.lib dla_lane_TT.lib dla_lane_FF.lib) $$(@D)/)
+	@touch $$@
+endef
+
+$(foreach revision,base rev1 rev2,$(eval $(call handoff_rules,$(revision),dla_lane,$(HANDOFF_LANE_$(revision)),$(HANDOFF_LANE_$(revision)))))
+$(foreach revision,base rev1 rev2,$(eval $(call handoff_rules,$(revision),leery_dla,$(HANDOFF_TOP_$(revision)),$(HANDOFF_LANE_$(revision)))))
+
+.PHONY: handoff
+handoff: $(foreach revision,base rev1 rev2,$(foreach level,dla_lane leery_dla,build/handoff/$(revision)/$(level)/stamp))
