@@ -1,8 +1,11 @@
 # Top floorplan, scan and placement settings
 
 # Views of hardened blocks
-set extra_lefs {build/dla_lane/dla_lane.lef}
-set extra_liberty_by_corner {SS build/dla_lane/dla_lane_SS.lib FF build/dla_lane/dla_lane_FF.lib}
+# The base top reads the base lane's views; an ECO revision's top reads its own revision's
+# lane views from LANE_DIR.
+set lane_dir [expr {[info exists ::env(LANE_DIR)] ? $::env(LANE_DIR) : "build/dla_lane"}]
+set extra_lefs [list $lane_dir/dla_lane.lef]
+set extra_liberty_by_corner [list SS $lane_dir/dla_lane_SS.lib FF $lane_dir/dla_lane_FF.lib]
 
 # Floorplan
 # Eight lanes stand in two rows of four about a horizontal spine. The lane outline (W x H)
