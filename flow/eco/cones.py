@@ -923,8 +923,26 @@ def main():
     loaded = {net for net, loads in old.loads.items() if loads}
     added, removed = patch.registers()
 
-    # Registers that only changed name, paired in order and kept where the next state proves
-    pairs = [(old_inst, new_inst, old_inst.name) for old_inst, new_inst in zip(removed, added)]
+    # Registers that only changed name, kept where the next state proves. A removed register
+    # is paired first with an added one of the same leaf name (revision 2 makes u_seq's
+    # arith_report a port, and synthesis names its flop arith_report), then of the same leaf
+    # name without its index (synthesis keeps another copy of merged equal registers, as
+    # column_rst_n[3] for column_rst_n[2]), and the rest in order.
+    def leaf(inst, indexed=True):
+        name = logic.register_name(inst.name).split(".")[-1]
+        return name if indexed else re.sub(r"\[\d+\]$", "", name)
+
+    pairs = []
+    free_added = list(added)
+    free_removed = list(removed)
+    for indexed in (True, False):
+        for old_inst in list(free_removed):
+            match = [inst for inst in free_added if leaf(inst, indexed) == leaf(old_inst, indexed)]
+            if match:
+                pairs.append((old_inst, match[0], old_inst.name))
+                free_added.remove(match[0])
+                free_removed.remove(old_inst)
+    pairs += [(old_inst, new_inst, old_inst.name) for old_inst, new_inst in zip(free_removed, free_added)]
     for old_inst, new_inst, name in pairs:
         patch.rename_register(old_inst, new_inst.name)
     proved, aig = patch.prove()
