@@ -50,10 +50,10 @@ reason = "cmd_entries runs from 1 to 256 and the lane keeps only its last entry,
 start = "build/dla_lane/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["_37410_"]
-reason = "_37410_ decoded the old illegal rule from cmd_op[4], and the spare NOR2 that takes over its three loads leaves it without one, so the cone copy removes it"
+reason = "_37410_ decoded the old illegal rule from cmd_op[4]; the new NOR2 that takes the revision's rule over its loads leaves it without one, so the cone copy removes it"
 
-# At most 1% of the lane's instances may move: 46,069 cells in run 33, fill and taps left out
-# as eco_compare counts them, gives 460.
+# At most 1% of the lane's instances may move: 46,070 cells in the base of run 34, fill and taps
+# left out as eco_compare counts them, gives 460.
 [[goal]]
 figure = "cells_added"
 max = 150

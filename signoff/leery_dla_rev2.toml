@@ -98,6 +98,13 @@ from = ["u_cdc.held_count", "u_cdc.held_flags", "u_cdc.held_cycles"]
 to = ["report_count", "report_flags", "report_cycles"]
 reason = "the completion report is held until the request toggle has passed u_sync_report_req, and only then loaded into fabric_clk"
 
+# Revision 2's one new crossing
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_lane_flags"]
+to = ["u_regs.lane_flags"]
+reason = "the lane flags travel with the completion report: the held word is written on the core edge that toggles the report request and stays unchanged until the acknowledge returns, and LANE_FLAGS takes it only in the fabric cycle in which the request has passed u_sync_report_req"
+
 [[crossing]]
 scheme = "static"
 from = ["scan_in"]
