@@ -7,6 +7,9 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.py model/*.py))
 ECO_LEVELS_rev1 := dla_lane leery_dla
 ECO_LEVELS_rev2 := leery_dla
 
+# Revision 2's reference keeps the structure of the nets that its RTL keeps for the cone copy.
+ECO_SYNTH_ENV_rev2 := ABC_KEEP_STRUCTURE=1
+
 eco_patches = $(wildcard $(foreach kind,rtl tb model,eco/$(1)/$(kind).patch))
 
 # Builds one revision's source tree beside the old one and swaps it in only when every
@@ -46,12 +49,13 @@ $(addprefix build/rev2/src/,$(ECO_SOURCES)): build/rev2/src/manifest.txt ;
 define eco_synth_rules
 ECO_RTL_$(1)_$(2) := $$(addprefix build/$(1)/src/,$$(RTL_$(2)))
 
-build/$(1)/$(2)/stamps/1_synth: $$(ECO_RTL_$(1)_$(2)) flow/1_synth.tcl flow/kit.tcl flow/$(2)/synthesis.tcl build/kit/stamp FORCE
+build/$(1)/$(2)/stamps/1_synth: $$(ECO_RTL_$(1)_$(2)) flow/1_synth.tcl flow/kit.tcl flow/$(2)/synthesis.tcl build/kit/stamp \
+  eco/eco.mk FORCE
 	$$(stamp)
 build/$(1)/$(2)/1_synth.v: build/$(1)/$(2)/stamps/1_synth
 	@mkdir -p build/$(1)/$(2)/logs
 	@echo "$(1) $(2) 1_synth ..."
-	@LEVEL=$(2) BUILD_DIR=build/$(1)/$(2) RTL_FILES="$$(ECO_RTL_$(1)_$(2))" $(YOSYS) -c flow/1_synth.tcl \
+	@LEVEL=$(2) BUILD_DIR=build/$(1)/$(2) RTL_FILES="$$(ECO_RTL_$(1)_$(2))" $(ECO_SYNTH_ENV_$(1)) $(YOSYS) -c flow/1_synth.tcl \
 	  > build/$(1)/$(2)/logs/1_synth.log 2>&1 \
 	  || { grep -E "ERROR|Error" build/$(1)/$(2)/logs/1_synth.log | head -20; \
 	       echo "$(1) $(2) 1_synth failed, see build/$(1)/$(2)/logs/1_synth.log"; exit 1; }

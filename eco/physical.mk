@@ -48,7 +48,7 @@ build/$(1)/$(2)/stamps/eco_1_cones: build/$(1)/$(2)/1_synth.v $(call eco_start_d
   flow/eco/logic.py build/kit/stamp $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE
 	$$(call eco_stamp,$(call eco_start_hash,$(1),$(2),6_final.odb))
 build/$(1)/$(2)/eco_1_cones.odb: build/$(1)/$(2)/stamps/eco_1_cones
-	$$(call eco_run,$(2),build/$(1)/$(2),eco_1_cones,START=$$(ECO_START_$(1)_$(2)) REVISION=$(1) \
+	$$(call eco_run,$(2),build/$(1)/$(2),eco_1_cones,PYTHONHASHSEED=0 START=$$(ECO_START_$(1)_$(2)) REVISION=$(1) \
 	  ECO_EXTRA_LIBERTY="$$(filter %_SS.lib,$$(ECO_LANE_VIEWS_$(1)_$(2)))" openroad -python -exit -no_splash flow/eco/cones.py)
 
 build/$(1)/$(2)/stamps/eco_2_place: build/$(1)/$(2)/eco_1_cones.odb flow/eco/place.tcl flow/eco/lane_views.tcl $(COMMON) $(call SETTINGS,$(2)) \

@@ -92,6 +92,11 @@ foreach lib $libs {
 # and dc2 steps of its default script are left out, because they dominate the run time
 # at this size and gain little.
 set abc_script "+strash;&get,-n;&st;&dch;&nf,-D,$abc_delay;&put;buffer,-c;topo;upsize,-c,-D,$abc_delay;dnsize,-c,-D,$abc_delay;stime,-p"
+# An ECO revision's reference can be mapped without structural choices and sizing, so that
+# the nets that its RTL keeps for the cone copy stay in the structure that the RTL gives them.
+if {[info exists ::env(ABC_KEEP_STRUCTURE)] && $::env(ABC_KEEP_STRUCTURE)} {
+  set abc_script "+strash;&get,-n;&st;&nf;&put;topo;stime,-p"
+}
 abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraint_file
 
 splitnets

@@ -1,5 +1,5 @@
 diff --git a/rtl/dla_cdc.sv b/rtl/dla_cdc.sv
-index 3b62419..10177b8 100644
+index 02e8a19..2240077 100644
 --- a/rtl/dla_cdc.sv
 +++ b/rtl/dla_cdc.sv
 @@ -1,11 +1,11 @@
@@ -59,7 +59,7 @@ index 3b62419..10177b8 100644
    // Status levels
    sync_2ff #(.WIDTH(3)) u_sync_status (
      .clk   (fabric_clk),
-@@ -366,11 +378,29 @@ module dla_cdc (
+@@ -374,6 +386,28 @@ module dla_cdc (
      end
    end
  
@@ -70,30 +70,26 @@ index 3b62419..10177b8 100644
 +  // command that a flush left uncounted.
 +  assign lane_flags = {lane_dbz, lane_ovf};
 +
++  // The two words are written as AND-OR terms on kept strobes, so that the ECO maps each
++  // bit to one AO22 instead of a mux and a reset gate.
++  (* keep *) logic pending_hold;
++  (* keep *) logic held_load;
++  (* keep *) logic held_hold;
++
++  assign pending_hold = arith_report && !report_send;
++  assign held_load = report_send;
++  assign held_hold = !report_send;
++
 +  always_ff @(posedge core_clk) begin
-+    if (!arith_report) begin
-+      pending_lane_flags <= '0;
-+    end else if (report_send) begin
-+      pending_lane_flags <= lane_flags;
-+    end else begin
-+      pending_lane_flags <= pending_lane_flags | lane_flags;
-+    end
++    pending_lane_flags <= (lane_flags & {16{arith_report}}) | (pending_lane_flags & {16{pending_hold}});
++    held_lane_flags <= (pending_lane_flags & {16{held_load}}) | (held_lane_flags & {16{held_hold}});
 +  end
 +
    always_ff @(posedge core_clk) begin
      if (report_send) begin
--      held_count  <= pending_count;
--      held_flags  <= pending_flags;
--      held_cycles <= pending_cycles;
-+      held_count      <= pending_count;
-+      held_flags      <= pending_flags;
-+      held_cycles     <= pending_cycles;
-+      held_lane_flags <= pending_lane_flags;
-     end
-   end
- 
+       held_count  <= pending_count;
 diff --git a/rtl/dla_regs.sv b/rtl/dla_regs.sv
-index d5df57c..39b7cc0 100644
+index d5df57c..6361774 100644
 --- a/rtl/dla_regs.sv
 +++ b/rtl/dla_regs.sv
 @@ -31,7 +31,8 @@ module dla_regs (
@@ -179,14 +175,30 @@ index d5df57c..39b7cc0 100644
      end
    end
  
-@@ -155,6 +170,7 @@ module dla_regs (
-       WORD_FLAGS:  read_value = {26'd0, flags_next};
-       WORD_DONE:   read_value = {16'd0, done_count_next};
-       WORD_CYCLES: read_value = {8'd0, op_cycles_next};
-+      WORD_LANES:  read_value = {16'd0, lane_flags_next};
-       default:     read_value = 32'd0;
+@@ -159,12 +174,18 @@ module dla_regs (
      endcase
    end
+ 
++  // LANE_FLAGS is ORed into the read data of the earlier revisions, which stays a kept net,
++  // so that the ECO adds one gate a bit to the read logic and keeps the rest as it is.
++  (* keep *) logic [31:0] read_data_base;
++  (* keep *) logic        lanes_load;
++  (* keep *) logic [15:0] lanes_shown;
++
++  assign read_data_base = !fabric_rst_n ? 32'd0 : (good && !ahb_hwrite) ? read_value : ahb_hrdata;
++  assign lanes_load = fabric_rst_n && good && !ahb_hwrite && word == WORD_LANES;
++  assign lanes_shown = lane_flags_next;
++
+   always_ff @(posedge fabric_clk) begin
+-    if (!fabric_rst_n) begin
+-      ahb_hrdata <= '0;
+-    end else if (good && !ahb_hwrite) begin
+-      ahb_hrdata <= read_value;
+-    end
++    ahb_hrdata <= read_data_base | {16'd0, lanes_shown & {16{lanes_load}}};
+   end
+ 
+ endmodule
 diff --git a/rtl/dla_seq.sv b/rtl/dla_seq.sv
 index c03cdc5..40bc1bb 100644
 --- a/rtl/dla_seq.sv

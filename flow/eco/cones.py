@@ -899,7 +899,9 @@ def main():
         # change on a spare NOR2 75 um away missed setup by 149 ps at SS, on a path that
         # had 243 ps of slack in run 33.
         "spare_reach": float(os.environ.get("ECO_SPARE_REACH", "30")),
-        "tries": 30,
+        # Revision 2's sixteen read-data bits each needed a few failed proposals before
+        # the one that proves, which 30 tries did not reach.
+        "tries": 300,
         "first_patterns": 64,
         "divisors": 48,
         "neighbours": 256,
