@@ -9,6 +9,12 @@ ECO_START_rev2_leery_dla := build/rev1/leery_dla
 ECO_LANE_rev1 := build/rev1/dla_lane
 ECO_LANE_rev2 := build/rev1/dla_lane
 
+# The cone copy stops above 150 new cells, the revisions' goal. Revision 2's patch is over
+# it (*Leery-DLA ECO revisions*, section Results), so its stage stops only above 250, and
+# the goals check judges the count against 150.
+ECO_CELL_LIMIT_rev1 := 150
+ECO_CELL_LIMIT_rev2 := 250
+
 # The base databases are read, never rebuilt from here, so their content goes into the stamps
 # of the stages that read them without making them prerequisites, which would let make rebuild
 # build/dla_lane or build/leery_dla. A later revision's start is a prerequisite as usual.
@@ -48,7 +54,7 @@ build/$(1)/$(2)/stamps/eco_1_cones: build/$(1)/$(2)/1_synth.v $(call eco_start_d
   flow/eco/logic.py build/kit/stamp $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE
 	$$(call eco_stamp,$(call eco_start_hash,$(1),$(2),6_final.odb))
 build/$(1)/$(2)/eco_1_cones.odb: build/$(1)/$(2)/stamps/eco_1_cones
-	$$(call eco_run,$(2),build/$(1)/$(2),eco_1_cones,PYTHONHASHSEED=0 START=$$(ECO_START_$(1)_$(2)) REVISION=$(1) \
+	$$(call eco_run,$(2),build/$(1)/$(2),eco_1_cones,PYTHONHASHSEED=0 ECO_CELL_LIMIT=$(ECO_CELL_LIMIT_$(1)) START=$$(ECO_START_$(1)_$(2)) REVISION=$(1) \
 	  ECO_EXTRA_LIBERTY="$$(filter %_SS.lib,$$(ECO_LANE_VIEWS_$(1)_$(2)))" openroad -python -exit -no_splash flow/eco/cones.py)
 
 build/$(1)/$(2)/stamps/eco_2_place: build/$(1)/$(2)/eco_1_cones.odb flow/eco/place.tcl flow/eco/lane_views.tcl $(COMMON) $(call SETTINGS,$(2)) \
