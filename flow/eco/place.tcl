@@ -24,15 +24,16 @@ foreach inst [$block getInsts] {
 # Start points
 # Each new cell goes to the mean of the cells on its signal nets, skipping the clock, the
 # scan enable and nets of more than 16 pins, which would pull it to the middle of the die.
-# A few passes settle chains of new cells.
-proc neighbour_centres {inst} {
+# A cell whose nets are all larger (revision 2's OR of two decodes of 22 and 26 pins, with
+# 17 loads) takes nets of up to 64 pins. A few passes settle chains of new cells.
+proc neighbour_centres {inst {max_pins 16}} {
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
       continue
     }
-    if {[$net getITermCount] + [$net getBTermCount] > 16} {
+    if {[$net getITermCount] + [$net getBTermCount] > $max_pins} {
       continue
     }
     foreach other [$net getITerms] {
@@ -60,6 +61,9 @@ proc neighbour_centre {inst} {
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_cells {
     set points [neighbour_centres $inst]
+    if {[llength $points] == 0} {
+      set points [neighbour_centres $inst 64]
+    }
     if {[llength $points] == 0} {
       continue
     }
@@ -92,6 +96,10 @@ foreach inst $locked {
 }
 global_connect
 
+# New flops onto their clock leaves, so that repair times them as they will be clocked. On
+# the clock root, revision 2's flops read 500 ps early and repair saw -817 ps.
+source flow/eco/leaves.tcl
+
 # Timing of the new cells
 # The patch's cells come as synthesis mapped them, weak and unbuffered, where repair had
 # sized the logic they replace. Repair on the placement estimate may size and buffer them
@@ -111,7 +119,8 @@ if {[llength $new_cells] > 0} {
   foreach inst $held {
     $inst setDoNotTouch 1
   }
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  # Pin swaps reach into the locked start cells (ODB-0370).
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
   foreach inst $held {
     $inst setDoNotTouch 0
   }
