@@ -65,6 +65,7 @@ TCL
 }
 expect pass buffered_port "read test_eco_cell_2/B c_buffered" reads_of
 expect pass renamed "0 new, 0 removed, 1 renamed" cone_copy renamed $cases/rev_renamed.v
+expect pass merged_copy "0 new, 0 removed, 0 renamed, 2 equal" cone_copy merged_copy $cases/rev_merged_copy.v
 expect pass renamed_changed "1 new, 1 removed, 0 renamed" cone_copy renamed_changed $cases/rev_renamed_changed.v
 expect fail over_limit "the patch adds 1 cells, more than 0" cone_copy over_limit $cases/rev_good.v 0
 expect fail no_twin "is a DFFHQx4_ASAP7_75t_L, which has no scan twin" cone_copy no_twin $cases/rev_no_twin.v
