@@ -134,15 +134,15 @@ reason = "only ID has bits above 23, and its top byte, 0x44, holds 0 in these si
 [frozen]
 start = "build/leery_dla/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["place12786", "push_word[4]$_SDFF_PN0_"]
-reason = "place12786 buffered ahb_hwdata[4] to the FIFO words, which now take CTRL.ROUND_EVEN instead, so the cone copy removes it; push_word[4] is CTRL.ROUND_EVEN, the revision's one new register, which joins the nearest fabric_clk leaf"
+except = ["push_word[4]$_SDFF_PN0_"]
+reason = "push_word[4] is CTRL.ROUND_EVEN, the revision's one new register, which joins the nearest fabric_clk leaf and scan chain 115"
 
-# At most 1% of the top's instances may move: 33,068 cells in run 33, fill and taps left out
-# as the placement stage counts them, gives 330.
+# At most 1% of the top's instances may move: 32,382 cells in the base of run 34, fill and
+# taps left out as the placement stage counts them, gives 323.
 [[goal]]
 figure = "cells_added"
 max = 150
 
 [[goal]]
 figure = "cells_moved"
-max = 330
+max = 323

@@ -144,12 +144,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The cone copy's new flops join the clock tree, so they go under except once the patch is
 # known; none is listed yet because revision 2 has not been built.
 
-# At most 1% of the top's instances may move: 33,068 cells in run 33, fill and taps left out
-# as the placement stage counts them, gives 330.
+# At most 1% of the top's instances may move: 32,387 cells in revision 1's top of run 35, fill
+# and taps left out as the placement stage counts them, gives 323.
 [[goal]]
 figure = "cells_added"
 max = 150
 
 [[goal]]
 figure = "cells_moved"
-max = 330
+max = 323
