@@ -24,7 +24,9 @@ or ``eco/rev2/`` (``rtl.patch``, ``tb.patch``, ``model.patch``, applied with
 ``build/rev2/src`` for revision 2's. Each changed level is then synthesised
 from its copy with the base flow's synthesis script. That netlist is the
 reference of the cone copy and of sign-off's equivalence check (``[files]
-synth``). The design files ``designs/*_rev1.json`` and ``designs/*_rev2.json``
+synth``). Revision 2's reference is mapped without ABC's structural choices
+and sizing (``ABC_KEEP_STRUCTURE``), so that the nets that its RTL keeps for
+the cone copy keep the structure that the RTL gives them (see Cone copy). The design files ``designs/*_rev1.json`` and ``designs/*_rev2.json``
 point the benches, the model and the RTL checks at the same copies.
 
 Building a revision
@@ -42,9 +44,10 @@ stage           script                  work
 ``eco_1_cones`` ``flow/eco/cones.py``   cone copy into the start database, wires taken off
                                         every net whose pins change
 ``eco_2_place`` ``flow/eco/place.tcl``  new cells beside their logic, legalised with every
-                                        start cell locked, timing repair of the new cells
-``eco_3_flops`` ``flow/eco/flops.tcl``  new flops onto the nearest leaf of their clock, and
-                                        into the nearest chain of their domain
+                                        start cell locked, new flops onto the nearest leaf
+                                        of their clock, timing repair of the new cells
+``eco_3_flops`` ``flow/eco/flops.tcl``  new flops into the nearest chain of their domain,
+                                        with the scan enable of the flop they go ahead of
 ``eco_4_route`` ``flow/eco/route.sh``   incremental global routing of the stripped nets,
                                         detailed routing, antenna check and repair
 ``eco_swaps``   ``flow/eco/swaps.tcl``  flavour swaps on failing paths, clock cells kept
@@ -64,21 +67,48 @@ sweeps both netlists together, which proves most endpoints unchanged and pairs
 every revision net with any database net of the same function. Registers are
 matched by name, and a register that synthesis named afresh (revision 1's
 ``cmd_op_q[4]`` became ``u_booth.half_even``) keeps its database flop when its
-next state then proves equal. For the endpoints that differ, bit-parallel
+next state then proves equal. Synthesis also merges equal registers, and which
+copy it keeps changes from run to run: the base keeps ``column_rst_n[0]`` to
+``[2]`` and drives lanes 3 and 7 from ``core_rst_n_q``, while revision 2's
+synthesis keeps ``column_rst_n[3]`` and drives lanes 0 and 4 from
+``core_rst_n_q``. Registers of the two netlists with the same next state and
+clock therefore share one source, and none of them is added or removed. Left
+to the name pairing, revision 2 rewired four lanes' resets across the die
+(-575 ps on the placement estimate). For the endpoints that differ, bit-parallel
 simulation looks for a database net whose loads towards them can take either
 a revision net or the old net qualified by one gate of two revision nets, and
 ABC proves each proposal before it is taken. Counter-examples come with
 their one-flip neighbours, so that a rounding tie, which random patterns
-never reach, is seen with and without its mode. What the search cannot mend
+never reach, is seen with and without its mode. The search may make 300
+proposals in all, since each of revision 2's sixteen read-data bits took a few
+that failed their proof before the one that held. What the search cannot mend
 is copied endpoint by endpoint from the revision, and gates left without a
 load are swept.
+
+A revision net has many copies in the database (a port and its input buffer,
+a net and its repeaters). A new gate reads a port through its input buffer,
+never from the port's own net, and a gate that would read an input from
+farther than 30 um takes the nearest copy instead. Revision 1's AND4 had read
+``ahb_haddr[2]`` from its input buffer at the die's south edge, 150 um away,
+with 409 ps of slew at SS. A new flop's scan enable is the one of the flop
+that it is stitched ahead of, a leaf of the enable's buffer tree.
+
+Revision 2's RTL is written for a small patch. The read data of the earlier
+revisions, the load term of LANE_FLAGS and the flags shown are kept nets, so
+that the search finds each read-data bit as the old bit ORed with one new
+term, and the pending and held words are AND-OR terms on kept strobes. These
+took revision 2's trial on run 34 from 233 new cells to 189. The cone copy and
+its comparison run with a fixed Python hash seed, so that a run repeats
+exactly.
 
 A new gate is taken from a spare of the same kind within 30 um of its inputs
 where there is one, so a change that fits the spares is made in metal alone.
 Farther spares cost too much wire. Revision 1's decode change on a spare NOR2
 75 um from its logic missed setup by 149 ps at SS, so the lane's revision 1
-has two new cells beside one spare XOR2. The stage fails on more than 150 new
-cells, and on any endpoint that ABC does not prove equal after the patch.
+has two new cells beside one spare XOR2. The stage fails on any endpoint that
+ABC does not prove equal after the patch, and on more than 150 new cells
+(250 for revision 2, whose patch is over the goal and is built so that the
+miss is measured; the goals check still judges it against 150).
 
 Checking a revision
 -------------------
@@ -93,66 +123,73 @@ placement to the previous revision's final database, and lists by name the
 cells that the revision removes or adds to the clock tree, with the reason.
 The goals bound ``cells_added`` at 150 and ``cells_moved`` at 1% of the
 level's instances, fill and taps left out as ``eco_compare`` counts them:
-460 of the lane's 46,070 and 330 of the top's 33,068 in run 33.
+460 of the lane's 46,070 and 323 of the top's 32,382 in run 34's base, and
+323 of revision 1's 32,387 for revision 2.
 
 The cone copy's own failures are tested on small netlists by
 ``tests/cases/eco/bad_inputs.sh``: a patch over the cell limit, a register
 with no scan twin, a new port, a loop, a garbled netlist and a missing one
-must each stop the stage with its message, and a renamed register must keep
-its flop only while its next state proves equal.
+must each stop the stage with its message, a renamed register must keep
+its flop only while its next state proves equal, a register replaced by an
+equal copy of another name must stay, and a new gate must read a port through
+its input buffer.
 
-Results on run 33
------------------
+Results
+-------
 
-The figures below come from trial runs of these rules on run 33's databases,
-read by sign-off where it ran. Revision 1's lane patch is two new cells and
-one spare: an OA21 qualifies one input of the tie comparator with the mode
-and the quotient's parity (``tie & (half_up | quotient_lsb)``), a spare XOR2
-gives the parity, and a NOR2 takes the new illegal rule, which sweeps one
-OAI21. The mode register stays the database's ``cmd_op_q[4]``, so the lane
-gets no new flop and its chains are unchanged. Twelve flavour swaps took the
-tie path from -5.7 ps to +11.5 ps at SS.
+The figures below come from run 35, the ECO runs on the base databases of
+run 34 (see the runs index), and are sign-off's unless named. The lane's
+revision 1 is two new cells and one spare: an OA21 qualifies one input of
+the tie comparator with the mode and the quotient's parity (``tie &
+(half_up | quotient_lsb)``), the spare XOR2 gives the parity, and a NOR2
+takes the new illegal rule, which leaves one OAI21 without a load. The mode
+register stays the database's ``cmd_op_q[4]``, so the lane gets no new flop
+and its chains are unchanged. The path through the new OA21 into
+``round_tie_q`` has 194.7 ps of setup slack at SS in the final stage's
+extracted timing, and twelve flavour swaps took the lane's worst path from
+-6 ps back to +12.2 ps.
 
-=========================== ================= ================= =================
-figure                      lane, revision 1  top, revision 1   top, revision 2
-=========================== ================= ================= =================
-cells added                 2                 5 (1 flop)        not run
-cells removed               1                 1                 not run
-spares used                 1                 6                 not run
-cells moved                 0 of 46,070       0 of 33,069       not run
-nets rerouted or new        45                148               not run
-setup WNS at SS             +12.2 ps          +19.3 ps          not run
-hold WNS at FF              +9.5 ps           +5.3 ps           not run
-sign-off                    record*             TOP1_SIGNOFF      not run
-=========================== ================= ================= =================
+The top's revision 1 is patched at the register block. The CTRL.ROUND_EVEN
+flop (named ``push_word[4]`` by synthesis) joins the nearest ``fabric_clk``
+leaf and scan chain 115 ahead of ``u_cdc.fifo_mem[58]``, whose scan enable
+it shares, and an AO221 with four spares puts it into the FIFO word in place
+of ``ahb_hwdata[4]``.
 
-Setup and hold TNS are 0 wherever the WNS is positive. The lane's figures
-are sign-off's, the top's are the final stage's. The base lane of run 33 read
-+12.2 ps of setup and +9.9 ps of hold in sign-off. The base top read +5 ps of hold at FF in its final stage, and
-+19.4 ps of setup at SS once fabric_rst_n was bounded by the fabric period,
-so neither revision loses slack.
+=========================== ========================== ==========================
+figure                      lane, revision 1           top, revision 1
+=========================== ========================== ==========================
+cells added                 2                          5 (1 flop)
+cells removed               1                          0
+spares used                 1                          6
+cells moved                 0 of 46,070                0 of 32,382
+nets rerouted or new        44                         135
+setup WNS at SS             +12.2 ps                   +18.7 ps
+hold WNS at FF              +9.5 ps                    +6.6 ps
+static IR drop, VDD         0.41%                      2.38%
+DRC, LVS                    0, pass                    0, pass
+sign-off                    SIGNOFF PASS (29 checks)   SIGNOFF PASS (30 checks)
+=========================== ========================== ==========================
 
-The lane's sign-off passed every check but ``record``, which wants a row of
-``signoff run --record`` in ``runs/signoff.csv``. The top's revision 1 is
-patched at the register block. The CTRL.ROUND_EVEN flop (named
-``push_word[4]`` by synthesis) joins the nearest ``fabric_clk`` leaf and
-scan chain 115, an AO221 with four spares puts it into the FIFO word in place
-of ``ahb_hwdata[4]``, and the buffer that carried that bit is removed. Its
-sign-off passed frozen, equiv, rtl, slack and the rest of what it reached,
-but failed ``electrical``. The new flop's SE was wired to the ``scan_en``
-port's net and not to a leaf of its buffer tree (530 ps of slew at SS,
-against 320), and the new AND4 reads ``ahb_haddr[2]``, ``ahb_hwdata[2]`` and ``fabric_rst_n``
-straight from their ports, past their input buffers (448 ps of slew, and
-``port_buffers``). Both come from the cone copy and the flops stage, which
-take a port's own net for a revision input. The fix is to take the SE net of
-the flop that the new one is stitched ahead of, and the buffered copy of a
-port, but it has not been made or run. ``clocks`` failed on the base's port
-skew (64.4 ps against 50 ps), and ``routing``, ``drc``, ``ir``, ``levels``,
-``goals`` and ``record`` had not run when the sign-off was stopped. Routing stopped once on DRT-1231 at a pin that the ECO had not
-touched (``column_rd_data[2][89]``), and the second try with that net's wires
-removed routed clean, 54 minutes in all at four threads.
+Setup and hold TNS are 0 wherever the WNS is positive. The base of run 34
+read +12.2 ps and +9.9 ps in the lane and +19.0 ps and +6.5 ps at the top,
+so neither level of revision 1 loses slack beyond 0.4 ps. Flat timing of
+revision 1's top with its lane reads +12.2 ps of setup and +16.9 ps of hold
+at SS, and +6.6 ps of hold at FF, with clock insertion 530.0 ps and skew
+86.0 ps. Both tops' ECO routing stopped once on ``DRT-1231`` at a spare
+flop's scan enable, a pin that the ECO had not touched, and routed clean on
+the second try.
 
-Revision 2's top was not built. Its synthesis has 248 cells and 49 flops
-more than revision 1's, so the cone copy must add at least the 48 new
-registers of the lane flags and their next-state logic, close to the
-150-cell limit. It runs on revision 1's final top, which is ready.
+Revision 2's top was not finished. Its cone copy on revision 1's top adds
+184 cells (49 flops), against the goal of 150, with 9 spares used and 12
+cells removed. The 48 registers of the lane flags cost one flop each, and
+their next state and the read data about 2.8 gates a bit, because the
+revision's mapping keeps the QN-only flops' inversions and the search finds
+the read-data bits but not cheaper forms of the new registers' cones. The
+placement stage then stopped, in a trial from the first build of revision
+1's top: repair timing saw -545 ps at SS on the
+placement estimate into ``pending_lane_flags``, whose sources are the eight
+lanes' status registers along the spine, and its first rebuffering move
+reached a locked start cell (``ODB-0370``). Ways to the goal that were not
+tried: the held word on a clock gate of its own, as the FIFO entries are,
+which would save about sixteen cells; new flops that store the inverse where their
+output is used inverted; and repair that may buffer the new nets only.

@@ -86,6 +86,10 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 34l 97e442f dla_lane  GDS, sign-off +12.2    0        +9.9   0        0   5,843 (64.4%) R019 closing
 34  f03253c leery_dla GDS, sign-off +19.0    0        +6.5   0        0   5,609 (76.3%) R019 closing
 34f f03253c both      flat timing   +12.2    0        +6.5                              R019 closing
+35l 722b26d dla_lane  ECO, sign-off +12.2    0        +9.5   0        0   5,843 (64.5%) R020 ECO
+35  047d3f3 leery_dla ECO, sign-off +18.7    0        +6.6   0        0   5,609 (76.3%) R020 ECO
+35f 047d3f3 both      flat timing   +12.2    0        +6.6                              R020 ECO
+35r 5249362 leery_dla ECO placement -545                                  not kept      R020 ECO
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
@@ -163,3 +167,9 @@ pending list and the ECO scripts only. Row 34l names the commit of the
 lane's first stages, and rows 34 and 34f the commit of the rest. Row 34t is
 a trial of the top's fixes on run 33's lane, built by hand in a scratch
 folder at four to six threads; its hold figure is the final stage's own.
+
+Run 35 is the ECO revisions on run 34's base databases (R020). Row 35l is
+revision 1's lane, row 35 revision 1's top on that lane's views, and row
+35f their flat timing. Row 35r is revision 2's top, stopped at its ECO
+placement on the placement estimate, in a trial from the first build of
+revision 1's top at six threads.

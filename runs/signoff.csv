@@ -23,6 +23,30 @@ dla_lane,setup_slack_ns,0.012201
 dla_lane,synth_cells,37884
 dla_lane,timed_endpoints,15558
 dla_lane,wire_length_um,467165
+dla_lane_rev1,bench_add_cycles_256,262
+dla_lane_rev1,bench_add_cycles_per_entry,1
+dla_lane_rev1,bench_add_latency_cycles,7
+dla_lane_rev1,bench_align_cycles_per_entry,20
+dla_lane_rev1,bench_cmp_cycles_per_entry,1
+dla_lane_rev1,bench_cycles,6067
+dla_lane_rev1,bench_div_cycles_per_entry,77
+dla_lane_rev1,bench_mod_cycles_per_entry,77
+dla_lane_rev1,bench_mul_cycles_per_entry,20
+dla_lane_rev1,bench_mulr_cycles_per_entry,75
+dla_lane_rev1,bench_rescale_cycles_per_entry,41
+dla_lane_rev1,bench_sub_cycles_per_entry,1
+dla_lane_rev1,cell_area_um2,5843.49
+dla_lane_rev1,core_area_um2,17904.7
+dla_lane_rev1,die_area_um2,18385.7
+dla_lane_rev1,excepted_endpoints,0
+dla_lane_rev1,exceptions,4
+dla_lane_rev1,hold_slack_ns,0.009462
+dla_lane_rev1,period_ns,1
+dla_lane_rev1,power_mw,36.9671
+dla_lane_rev1,setup_slack_ns,0.012186
+dla_lane_rev1,synth_cells,38007
+dla_lane_rev1,timed_endpoints,15558
+dla_lane_rev1,wire_length_um,467291
 leery_dla,bench_add_rows_per_cycle,7.73
 leery_dla,bench_div_cycles_per_row,86
 leery_dla,bench_mulr_cycles_per_row,86
@@ -39,3 +63,19 @@ leery_dla,setup_slack_ns,0.018985
 leery_dla,synth_cells,18148
 leery_dla,timed_endpoints,35603
 leery_dla,wire_length_um,637975
+leery_dla_rev1,bench_add_rows_per_cycle,7.73
+leery_dla_rev1,bench_div_cycles_per_row,86
+leery_dla_rev1,bench_mulr_cycles_per_row,86
+leery_dla_rev1,cell_area_um2,5609.28
+leery_dla_rev1,core_area_um2,200572
+leery_dla_rev1,die_area_um2,201510
+leery_dla_rev1,excepted_endpoints,568
+leery_dla_rev1,exceptions,18
+leery_dla_rev1,hold_slack_ns,0.006556
+leery_dla_rev1,max_delays_ns,3.5
+leery_dla_rev1,period_ns,1
+leery_dla_rev1,power_mw,306.208
+leery_dla_rev1,setup_slack_ns,0.018738
+leery_dla_rev1,synth_cells,18138
+leery_dla_rev1,timed_endpoints,35607
+leery_dla_rev1,wire_length_um,638131

@@ -46,6 +46,38 @@ below comes from run 34.
 | four-state after reset | no control output unknown | pass | pass |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30, 14 of 20 in control | pass | pass |
 
+## ECO revisions
+
+Two functional changes reach the routed databases by ECO (*Leery-DLA ECO
+revisions*): revision 1 adds round-half-even at both levels, and revision 2
+adds the per-lane sticky flags at the top on revision 1's lane. Run 35 built
+them on run 34's base databases (R020). Release 1.0, one `make signoff` from
+an empty build folder over the base and both revisions, has not been run.
+
+| figure | lane, revision 1 | top, revision 1 | top, revision 2 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | not run |
+| cells added (goal at most 150) | 2 | 5 (1 flop) | 184 (49 flops) in the cone copy, not built further |
+| cells removed, spares used | 1, 1 | 0, 6 | 12, 9 |
+| cells moved (goal at most 1%) | 0 of 46,070 | 0 of 32,382 | |
+| nets rerouted or new | 44 | 135 | |
+| setup WNS, func | SS +12.2 ps, TT +117.7 ps, FF +168.7 ps | SS +18.7 ps, TT +146.8 ps, FF +191.4 ps | |
+| setup WNS, shift | SS +9,012 ps | SS +314.7 ps, TT +518.9 ps, FF +630.6 ps | |
+| hold WNS, both modes | SS +18.0 ps, TT +12.4 ps, FF +9.5 ps | SS +24.3 ps, TT +15.1 ps, FF +6.6 ps | |
+| ECO path in the lane | +194.7 ps setup at SS through the new OA21 into `round_tie_q` | | |
+| flat timing with revision 1's lane | | func SS +12.2 ps setup, +16.9 ps hold; FF +168.7, +6.6 ps; shift SS +314.7, +16.9 ps; FF +630.6, +6.6 ps | |
+| static IR drop | VDD 0.41%, VSS 0.40% | VDD 2.38%, VSS 2.04% | |
+| DRC, LVS | 0, pass | 0 in the windows that the deck samples, pass | |
+| power | 36.97 mW | 306.2 mW | |
+| SLVT over logic cells | 620 of 46,039 (1.35%) | 26 of 32,319 (0.08%) | |
+| scan shift, four-state, kept rounding flops | pass | pass (no kept-flop check at the top) | |
+
+Setup and hold TNS are 0 wherever the WNS is positive. The goals are at
+most 150 cells added and at most 1% of the level's instances moved (460 in
+the lane, 323 at the top, fill and taps left out). Revision 2 is not built:
+its cone copy adds 184 cells against 150, and its placement stage stops on
+a repair move that reaches a locked start cell (R020).
+
 ## Status
 
 Both levels are signed off in run 34. The lane's RTL is frozen at commit
@@ -72,19 +104,19 @@ the trunk.
 
 Open:
 
-- Both ECO revisions, the hand-off views and release 1.0. The ECO stages
-  and the three revision configurations are in `flow/eco/`, `eco/` and
-  `signoff/` (see `doc/eco.rst`). Tried on run 33's databases, the lane's
-  revision 1 added 2 cells, moved none and passed every check but `record`.
-  The top's revision 1 added 5 cells and fails `electrical`: the new flop's
-  scan enable hangs on the `scan_en` port net (531 ps of slew at SS), and a
-  new gate reads three ports past their input buffers (448 ps). Revision 2
-  has not been built; its synthesis has 248 more cells and 49 more flops
-  than revision 1, close to the 150-cell limit. No revision has been run on
-  run 34's databases.
-- The top's physical settings name the lane's views under `build/dla_lane`,
-  so a revision's top reads its lane views only once those settings take
-  the lane folder from the environment.
+- Release 1.0: the one `make signoff` over the base and both revisions from
+  an empty build folder, and `signoff run --release` on each configuration,
+  have not been run. `make signoff` now builds and signs off the revisions
+  after the base, and stops at revision 2's ECO placement.
+- Revision 2 (R020): 184 cells added against the goal of 150, and the ECO
+  placement stage stops with `ODB-0370` after repair sees -545 ps on the
+  placement estimate into `pending_lane_flags`. Its sign-off has not run,
+  and `make handoff` builds the base's and revision 1's views only.
+- Revision 1 was built in two makes on two commits: the lane on `722b26d`
+  and the top on `047d3f3` on that lane's views. A rerun of the lane's cone
+  copy on `047d3f3` gave the same report; the later placement changes act
+  only on new flops and on repair moves, and the lane's patch has neither,
+  which was reasoned and not rerun.
 - The lane is 58% over its planned cell count at the smallest `MUL_BITS`,
   and the top 21% over its corrected estimate (R001, R003). The locked
   `cells` figures (48,000 for the lane and 24,000 for the top) are twice the
@@ -102,10 +134,12 @@ Weaknesses found and not fixed:
 - The tap-clone step finds a clone by the name that the tree builder gives
   it (`clone_N_<tap>`); run 34's tree made none, so the step ran only on
   run 33's case.
-- The ECO cone copy weighs no timing: on run 33's lane it qualified the
-  far end of the tie comparator, and flavour swaps took back the setup that
-  cost. The names under `except` in the revision configurations come from
-  run 33's ECO and are still to be checked against run 34's.
+- The ECO cone copy weighs no timing beyond keeping a new gate's inputs
+  within 30 um: on the lane it qualified the far end of the tie comparator,
+  and flavour swaps took back the setup that cost (-6 ps to +12.2 ps). Its
+  ECO routing stopped on `DRT-1231` at a spare flop's scan enable in both
+  builds of the top's revision 1, and routed clean on the second try, 33
+  minutes in all.
 - The port-zone fix of `797339f` and the claim at global routing of
   `520104d` are set for the top alone. The lane's input and output buffers
   in front of its port registers still stand outside its port band, as they
@@ -185,10 +219,12 @@ fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 7 minutes): model self-check, bench vectors up to date, `signoff --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with every flow check fatal, the kept rounding flops, the floorplan and scan check, `signoff --early` at both levels |
+| `make ci` | the test command (about 8 to 11 minutes): model self-check, bench vectors up to date, `signoff --only lock,design,bench,coverage,mutants` at both levels, the ECO cone copy's cases, the lane through global placement with every flow check fatal, the kept rounding flops, the floorplan and scan check, `signoff --early` at both levels |
 | `make place` | both levels through detailed placement, with the lane abstract for the top (about 20 minutes on 8 threads) |
 | `make route` | both levels to GDS, each through the post-route repair stage (at the lane, sizing and rerouting of the nets near the slew limit, then flavour swaps), the lane's views written from its final database (the lane took about 70 minutes before its resize and reroute stages, which took 23 more in run 32l; the top took about 100 in run 28, 37 of them in detailed routing, beside other work) |
-| `make -j2 signoff` | `make route`, then `signoff run` at each level and the project's own checks on the final netlists (`tests/run_signoff.sh`); with `-j2` the lane's sign-off runs beside the top's build. Its summary counts SIGNOFF OPEN apart from a pass and fails unless every verdict passes |
+| `make -j2 signoff` | `make route`, then `signoff run` at each level and the project's own checks on the final netlists (`tests/run_signoff.sh`), then the same for each ECO revision after its build; with `-j2` the lane's sign-off runs beside the top's build. Its summary counts SIGNOFF OPEN apart from a pass and fails unless every verdict passes |
+| `make rev1-eco`, `make rev2-eco` | the ECO revisions' builds on the base databases (*Leery-DLA ECO revisions*) |
+| `make handoff` | the hand-off views of the base and both revisions in `build/handoff` (*Integration notes*) |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make dla_lane-place`, `make leery_dla-synth`, ... | one level up to one stage |
 
@@ -199,7 +235,8 @@ inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan, the interface specification, integration notes and the design review |
+| `doc/` | the plan, the interface specification, integration notes, the ECO revisions and the design review |
+| `eco/` | each revision's patches to the RTL, benches and model, and the make rules of the ECO builds |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the bit-exact reference model and its self-check |
 | `tb/` | the top and lane testbenches and the generators of their vectors |
