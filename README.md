@@ -80,7 +80,8 @@ a repair move that reaches a locked start cell (R020).
 
 ## Status
 
-Both levels are signed off in run 34. The lane's RTL is frozen at commit
+Both levels of the base are signed off in run 34, and both levels of
+revision 1 in run 35; revision 2 is not. The lane's RTL is frozen at commit
 `f4797ea`, and the top's at `017a354`. The RTL was first frozen at
 `e0e95c3`. Three changes have come since, each for a failing run: the SRT
 unit's next-digit select, for the top's gate-level simulation (R011, R013),
@@ -124,6 +125,16 @@ Open:
   against them; the figures above compare with the requirements.
 
 Weaknesses found and not fixed:
+
+- The ECO stages read the top's lane views through `LANE_DIR` twice: in
+  the top's physical settings and again in `flow/eco/lane_views.tcl`,
+  which the physical settings now make redundant.
+- The cone copy's choice among equal registers takes the database's clock
+  from the revision's register of the same name, since the database's
+  netlist carries no clock nets; an unnamed pair with one next state on two
+  clocks is not told apart beyond that.
+- The hand-off SPEF is the flow's extraction, copied once per corner; the
+  sign-off's extraction sets its own via resistances.
 
 - Run 34 is one make on one build folder, but it was started twice, on two
   commits, because the kernel stopped the lane's reroute stage for memory
