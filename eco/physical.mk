@@ -15,12 +15,15 @@ ECO_LANE_rev2 := build/rev1/dla_lane
 ECO_CELL_LIMIT_rev1 := 150
 ECO_CELL_LIMIT_rev2 := 250
 
-# The base databases are read, never rebuilt from here, so their content goes into the stamps
-# of the stages that read them without making them prerequisites, which would let make rebuild
-# build/dla_lane or build/leery_dla. A later revision's start is a prerequisite as usual.
+# The base databases' content goes into the stamps of the stages that read them, as a base
+# file is not a normal prerequisite: its date would rerun a revision whenever the base is
+# rebuilt unchanged. A later revision's start is a prerequisite as usual.
 ECO_BASE := build/dla_lane build/leery_dla
 eco_start_deps = $(if $(filter $(ECO_START_$(1)_$(2)),$(ECO_BASE)),,$(ECO_START_$(1)_$(2))/$(3))
 eco_start_hash = $(if $(filter $(ECO_START_$(1)_$(2)),$(ECO_BASE)),$(ECO_START_$(1)_$(2))/$(3))
+# They are order-only prerequisites all the same, so that a build from an empty folder makes
+# the base before its revisions; a base whose stamps are out of date is made again first.
+eco_start_order = $(if $(filter $(ECO_START_$(1)_$(2)),$(ECO_BASE)),| $(ECO_START_$(1)_$(2))/$(3))
 
 # A stage's stamp, as the Makefile's, with the base files that it reads hashed in as well.
 # A base file that is missing stops the stage.
@@ -51,7 +54,7 @@ ECO_LANE_VIEWS_$(1)_$(2) := $(if $(filter leery_dla,$(2)),$$(addprefix $$(ECO_LA
 ECO_ENV_$(1)_$(2) := $(if $(filter leery_dla,$(2)),LANE_DIR=$$(ECO_LANE_$(1)))
 
 build/$(1)/$(2)/stamps/eco_1_cones: build/$(1)/$(2)/1_synth.v $(call eco_start_deps,$(1),$(2),6_final.odb) flow/eco/cones.py \
-  flow/eco/logic.py build/kit/stamp $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE
+  flow/eco/logic.py build/kit/stamp $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE $(call eco_start_order,$(1),$(2),6_final.odb)
 	$$(call eco_stamp,$(call eco_start_hash,$(1),$(2),6_final.odb))
 build/$(1)/$(2)/eco_1_cones.odb: build/$(1)/$(2)/stamps/eco_1_cones
 	$$(call eco_run,$(2),build/$(1)/$(2),eco_1_cones,PYTHONHASHSEED=0 ECO_CELL_LIMIT=$(ECO_CELL_LIMIT_$(1)) START=$$(ECO_START_$(1)_$(2)) REVISION=$(1) \
@@ -64,7 +67,8 @@ build/$(1)/$(2)/eco_2_place.odb: build/$(1)/$(2)/stamps/eco_2_place
 	$$(call eco_run,$(2),build/$(1)/$(2),eco_2_place,$$(ECO_ENV_$(1)_$(2)) $(OPENROAD) flow/eco/place.tcl)
 
 build/$(1)/$(2)/stamps/eco_3_flops: build/$(1)/$(2)/eco_2_place.odb $(call eco_start_deps,$(1),$(2),reports/scan_chains.txt) \
-  flow/eco/flops.tcl flow/eco/lane_views.tcl $(COMMON) $(call SETTINGS,$(2)) $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE
+  flow/eco/flops.tcl flow/eco/lane_views.tcl $(COMMON) $(call SETTINGS,$(2)) $$(ECO_LANE_VIEWS_$(1)_$(2)) FORCE \
+  $(call eco_start_order,$(1),$(2),6_final.odb)
 	$$(call eco_stamp,$(call eco_start_hash,$(1),$(2),reports/scan_chains.txt))
 build/$(1)/$(2)/eco_3_flops.odb build/$(1)/$(2)/reports/scan_chains.txt &: build/$(1)/$(2)/stamps/eco_3_flops
 	$$(call eco_run,$(2),build/$(1)/$(2),eco_3_flops,START=$$(ECO_START_$(1)_$(2)) $$(ECO_ENV_$(1)_$(2)) \
@@ -92,7 +96,7 @@ build/$(1)/$(2)/6_final.odb build/$(1)/$(2)/6_final.def build/$(1)/$(2)/6_final.
 
 # Cells added, removed, resized and moved, and nets rerouted, against the start
 build/$(1)/$(2)/stamps/eco_compare: build/$(1)/$(2)/6_final.odb $(call eco_start_deps,$(1),$(2),6_final.odb) \
-  flow/eco/compare.py FORCE
+  flow/eco/compare.py FORCE $(call eco_start_order,$(1),$(2),6_final.odb)
 	$$(call eco_stamp,$(call eco_start_hash,$(1),$(2),6_final.odb))
 build/$(1)/$(2)/reports/eco_compare.txt: build/$(1)/$(2)/stamps/eco_compare
 	$$(call eco_run,$(2),build/$(1)/$(2),eco_compare,PYTHONHASHSEED=0 START=$$(ECO_START_$(1)_$(2)) \
