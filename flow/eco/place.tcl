@@ -3,6 +3,8 @@ source flow/common.tcl
 source flow/eco/lane_views.tcl
 
 set ::clock_tree_built 1
+# A start net that the patch gives this many loads or more feeds them through a new buffer.
+set eco_buffer_loads 4
 open_checkpoint $out/eco_1_cones.odb SS
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -58,6 +60,64 @@ proc neighbour_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Start nets that the patch loads
+# A start cell keeps its size, and repair may not rebuffer a net that reaches one, so a start
+# net that the patch gives several loads feeds them from a new cell, which repair may size and
+# whose net it may rebuffer: a copy of a driving gate, which costs no stage, or a buffer after
+# a driving flop. Revision 2's held and pending words read report_send's decode from 17 new
+# cells: the start AND5 and NOR2 that drive it reached 697 and 644 ps of slew at SS.
+set new_set [dict create]
+foreach inst $new_cells {
+  dict set new_set $inst 1
+}
+set load_drivers {}
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [dict exists $new_set $inst]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$driver eq "" || [dict exists $new_set [$driver getInst]] || [llength $new_loads] < $eco_buffer_loads} {
+    continue
+  }
+  set index [llength $load_drivers]
+  set source [$driver getInst]
+  set outputs [lmap iterm [$source getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  set load_net [odb::dbNet_create $block eco_load_net_$index]
+  if {[llength $outputs] == 1 && ![string match *DFF* [[$source getMaster] getName]] \
+      && ![string match SDF* [[$source getMaster] getName]]} {
+    set cell [odb::dbInst_create $block [$source getMaster] eco_load_copy_$index]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$cell findITerm [[$driver getMTerm] getName]] connect $load_net
+  } else {
+    set cell [odb::dbInst_create $block $buffer_master eco_load_buffer_$index]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $load_net
+  }
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  lappend load_drivers [list $cell $load_net]
+  lappend new_cells $cell
+  dict set new_set $cell 1
+  puts "load driver [$cell getName] ([[$cell getMaster] getName]): [llength $new_loads] new loads of [$net getName],\
+    driven by [$source getName]"
+}
+
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_cells {
     set points [neighbour_centres $inst]
@@ -71,6 +131,19 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
     set ::start_point($inst) [list [expr {round($x)}] [expr {round($y)}]]
   }
+}
+# A load driver stands among its loads.
+foreach load_driver $load_drivers {
+  lassign $load_driver buffer load_net
+  set points {}
+  foreach iterm [$load_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend points [neighbour_centre [$iterm getInst]]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set ::start_point($buffer) [list [expr {round($x)}] [expr {round($y)}]]
 }
 foreach inst $new_cells {
   if {![info exists ::start_point($inst)]} {
@@ -103,10 +176,11 @@ source flow/eco/leaves.tcl
 # Timing of the new cells
 # The patch's cells come as synthesis mapped them, weak and unbuffered, where repair had
 # sized the logic they replace. Repair on the placement estimate may size and buffer them
-# only: every start cell is dont_touch meanwhile, and new buffers are legalised with the
-# start cells locked again. SLVT is open to them, as the base's post-route swaps open it to
-# late paths.
+# only: every start cell, and every net that reaches one, is dont_touch meanwhile, and new
+# buffers are legalised with the start cells locked again. SLVT is open to them, as the
+# base's post-route swaps open it to late paths.
 estimate_parasitics -placement
+
 set before_setup [worst_slack -max]
 # A patch made of spares alone has no new cell to size, and repair would only reach for the
 # locked start cells' nets (ODB-0370).
@@ -119,10 +193,29 @@ if {[llength $new_cells] > 0} {
   foreach inst $held {
     $inst setDoNotTouch 1
   }
+  # So is every net that reaches a start cell, which rebuffering would take apart (ODB-0370).
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $start_locations [$iterm getInst]]} {
+        lappend held_nets $net
+        break
+      }
+    }
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
   # Pin swaps reach into the locked start cells (ODB-0370).
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
   foreach inst $held {
     $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
   set repaired [lmap inst [$block getInsts] {expr {[dict exists $start_locations $inst] ? [continue] : $inst}}]
   dict for {inst location} $start_locations {
