@@ -34,18 +34,22 @@ Building a revision
 
 ``make rev1-eco`` builds revision 1's lane to GDS, its views and revision 1's
 top to GDS, and ``make rev2-eco`` builds revision 2's top on them. The base
-databases under ``build/dla_lane`` and ``build/leery_dla`` are only read, and
-their content goes into the stamps of the stages that read them. The stages
-of one level, in ``build/REVISION/LEVEL``:
+databases under ``build/dla_lane`` and ``build/leery_dla`` are read, and their
+content goes into the stamps of the stages that read them; they are order-only
+prerequisites, so that a build from an empty folder makes the base first and a
+base rebuilt unchanged does not rerun a revision. The stages of one level, in
+``build/REVISION/LEVEL``:
 
 =============== ======================= ====================================================
 stage           script                  work
 =============== ======================= ====================================================
 ``eco_1_cones`` ``flow/eco/cones.py``   cone copy into the start database, wires taken off
                                         every net whose pins change
-``eco_2_place`` ``flow/eco/place.tcl``  new cells beside their logic, legalised with every
-                                        start cell locked, new flops onto the nearest leaf
-                                        of their clock, timing repair of the new cells
+``eco_2_place`` ``flow/eco/place.tcl``  new cells beside their logic, a new driver for a
+                                        start net that the patch loads four times or more,
+                                        legalised with every start cell locked, new flops
+                                        onto the nearest leaf of their clock, timing repair
+                                        of the new cells and nets
 ``eco_3_flops`` ``flow/eco/flops.tcl``  new flops into the nearest chain of their domain,
                                         with the scan enable of the flop they go ahead of
 ``eco_4_route`` ``flow/eco/route.sh``   incremental global routing of the stripped nets,
@@ -101,6 +105,11 @@ took revision 2's trial on run 34 from 233 new cells to 189. The cone copy and
 its comparison run with a fixed Python hash seed, so that a run repeats
 exactly.
 
+A spare that an earlier revision used goes back to the nearest tie-low net of
+the spares, with its output off, when the patch removes its loads: revision
+2 removes revision 1's AND-OR of the FIFO word behind two spares, whose
+outputs then reached no pin, which detailed routing refuses (``DRT-0222``).
+
 A new gate is taken from a spare of the same kind within 30 um of its inputs
 where there is one, so a change that fits the spares is made in metal alone.
 Farther spares cost too much wire. Revision 1's decode change on a spare NOR2
@@ -109,6 +118,28 @@ has two new cells beside one spare XOR2. The stage fails on any endpoint that
 ABC does not prove equal after the patch, and on more than 150 new cells
 (250 for revision 2, whose patch is over the goal and is built so that the
 miss is measured; the goals check still judges it against 150).
+
+Placement and repair
+--------------------
+
+Every start cell keeps its place: the new cells start at the mean of the
+cells on their signal nets and are legalised with the start cells locked, and
+new flops then go onto the nearest leaf of their clock. Repair timing on the
+placement estimate may size the new cells and buffer their nets, and nothing
+else: every start cell, and every net that reaches one, is dont_touch while it
+runs, since a rebuffering move takes a net's loads apart and stops on a locked
+cell (``ODB-0370``). A start net that the patch gives four new loads or more
+therefore hands them to a new driver beside them, which repair may size: a
+copy of the driving gate on the same inputs, which adds no stage, or a buffer
+after a driving flop or after a spare whose loads are all new. Revision 2's
+held and pending words read ``report_send``'s decode from sixteen and seventeen
+new cells; on the start AND5 and NOR2 of that decode they reached 697 and 644
+ps of slew at SS, and repair, barred from them, saw -545 ps. With copies of the
+two gates and of three repeaters and one buffer after ``arith_report``,
+repair ends on the base's own -15 ps of the placement estimate (the reset
+synchroniser's input, which sign-off's extracted timing meets). Revision 1
+has no start net with four new loads, and its placement databases were
+byte-identical before and after the change.
 
 Checking a revision
 -------------------

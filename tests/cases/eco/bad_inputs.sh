@@ -38,11 +38,21 @@ link_design tiny
 write_db $scratch/base/6_final.odb
 TCL
 
-# cone_copy NAME NETLIST [LIMIT]
+# The stand-in with spares, one of them used by an earlier revision
+mkdir -p "$scratch/base_spare"
+openroad -exit -no_init -no_splash > "$scratch/base_spare.log" 2>&1 <<TCL || { cat "$scratch/base_spare.log"; exit 1; }
+read_lef $kit/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $kit/asap7sc7p5t_28_\${vt}_1x_220121a.lef }
+read_verilog $cases/base_spare.v
+link_design tiny
+write_db $scratch/base_spare/6_final.odb
+TCL
+
+# cone_copy NAME NETLIST [LIMIT [START]]
 cone_copy() {
   mkdir -p "$scratch/$1"
   cp "$2" "$scratch/$1/1_synth.v"
-  LEVEL=tiny START="$scratch/base" BUILD_DIR="$scratch/$1" REVISION=test ECO_CELL_LIMIT=${3:-150} \
+  LEVEL=tiny START="${4:-$scratch/base}" BUILD_DIR="$scratch/$1" REVISION=test ECO_CELL_LIMIT=${3:-150} \
     openroad -python -exit -no_splash flow/eco/cones.py
 }
 
@@ -67,6 +77,8 @@ expect pass buffered_port "read test_eco_cell_2/B c_buffered" reads_of
 expect pass renamed "0 new, 0 removed, 1 renamed" cone_copy renamed $cases/rev_renamed.v
 expect pass merged_copy "0 new, 0 removed, 0 renamed, 2 equal" cone_copy merged_copy $cases/rev_merged_copy.v
 expect pass renamed_changed "1 new, 1 removed, 0 renamed" cone_copy renamed_changed $cases/rev_renamed_changed.v
+expect pass spare_released "spare spare_inv released onto spare_low" cone_copy spare_released $cases/rev_spare.v 150 \
+  "$scratch/base_spare"
 expect fail over_limit "the patch adds 1 cells, more than 0" cone_copy over_limit $cases/rev_good.v 0
 expect fail no_twin "is a DFFHQx4_ASAP7_75t_L, which has no scan twin" cone_copy no_twin $cases/rev_no_twin.v
 expect fail new_port "source port:d has no counterpart in the database" cone_copy new_port $cases/rev_new_port.v
