@@ -99,7 +99,7 @@ build/$(1)/$(2)/stamps/eco_compare: build/$(1)/$(2)/6_final.odb $(call eco_start
   flow/eco/compare.py FORCE $(call eco_start_order,$(1),$(2),6_final.odb)
 	$$(call eco_stamp,$(call eco_start_hash,$(1),$(2),6_final.odb))
 build/$(1)/$(2)/reports/eco_compare.txt: build/$(1)/$(2)/stamps/eco_compare
-	$$(call eco_run,$(2),build/$(1)/$(2),eco_compare,PYTHONHASHSEED=0 START=$$(ECO_START_$(1)_$(2)) \
+	$$(call eco_run,$(2),build/$(1)/$(2),eco_compare,PYTHONHASHSEED=0 ECO_CELL_LIMIT=$(ECO_CELL_LIMIT_$(1)) START=$$(ECO_START_$(1)_$(2)) \
 	  openroad -python -exit -no_splash flow/eco/compare.py)
 
 build/$(1)/$(2)/stamps/gds: build/$(1)/$(2)/6_final.def flow/stream.py \

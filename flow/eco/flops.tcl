@@ -2,8 +2,10 @@
 source flow/common.tcl
 source flow/eco/lane_views.tcl
 
-read_views SS
+read_views {SS FF}
 read_db $out/eco_2_place.odb
+read_constraints $::env(SDC)
+set_layer_parasitics
 set block [ord::get_db_block]
 set reports $out/reports
 
@@ -115,6 +117,111 @@ foreach flop $new_flops {
     [format %.1f [ord::dbu_to_microns $gap]] um, SE on [$enable getName]"
 }
 
+# Hold of the stitched shift paths
+# A new flop's SI and the SI of the flop that it goes ahead of read a neighbour on another
+# leaf, through a short wire. Where the placement estimate gives such a pin less hold slack
+# than the flow's margin, at SS or FF, a hold cell of the flow's set goes in front of it, the
+# smallest that meets the margin, beside the flop, legalised with the start cells locked. A
+# shift path's setup slack is hundreds of picoseconds (+314.7 ps at SS in revision 1's top).
+set shift_hold_margin $hold_margin
+if {![info exists hold_delay_cells]} {
+  set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc pin_hold {iterm} {
+  set pin [get_pins [$iterm getName]]
+  return [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall])}]
+}
+# The flop that drives a shift path, through buffers and hold cells, or none for a port
+proc shift_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[is_flop $driver]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set hold_pins {}
+foreach flop $new_flops {
+  lappend hold_pins [$flop findITerm SI]
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend hold_pins $iterm
+    }
+  }
+}
+# A path from a scan_in port is held by the port's budget, which the base's hold cells meet,
+# and which the flow's constraints judge on the placement estimate against a reference
+# register that they pick before there are wires: revision 2's first flop of chain 115 read
+# -129 ps there and met hold after routing.
+set hold_pins [lmap iterm $hold_pins {expr {[shift_source [$iterm getNet]] eq "" ? [continue] : $iterm}}]
+set start_cells [lmap inst [$block getInsts] {expr {[$inst isPlaced] ? $inst : [continue]}}]
+set hold_cells {}
+set hold_lines {}
+foreach iterm $hold_pins {
+  set slack [pin_hold $iterm]
+  if {$slack >= $shift_hold_margin} {
+    continue
+  }
+  set flop [$iterm getInst]
+  set source [$iterm getNet]
+  set index [llength $hold_cells]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $hold_delay_cells 0]] eco_hold_$index]
+  set delayed [odb::dbNet_create $block eco_hold_net_$index]
+  $iterm disconnect
+  [$cell findITerm A] connect $source
+  [$cell findITerm Y] connect $delayed
+  $iterm connect $delayed
+  lassign [$flop getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  estimate_parasitics -placement
+  foreach master $hold_delay_cells {
+    replace_cell [get_cells [$cell getName]] $master
+    estimate_parasitics -placement
+    if {[pin_hold $iterm] >= $shift_hold_margin} {
+      break
+    }
+  }
+  lappend hold_cells $cell
+  lappend hold_lines "[plain [$flop getName]]/SI: [format %.1f $slack] ps, [[$cell getMaster] getName],\
+    [format %.1f [pin_hold $iterm]] ps"
+}
+if {[llength $hold_cells] > 0} {
+  foreach inst $start_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $start_cells {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  foreach iterm $hold_pins {
+    if {[pin_hold $iterm] < 0} {
+      puts "hold after legalisation: [$iterm getName] [format %.1f [pin_hold $iterm]] ps"
+    }
+  }
+}
+
 # Chain report, traced from the database
 # Each chain runs from scan_in[i] through SI and QN, and the hold buffers that repair put on
 # some shift paths, to scan_out[i]. The trace must reach every scan flop exactly once, and
@@ -213,8 +320,13 @@ puts $fh "\nscan chains"
 foreach line $stitched {
   puts $fh "  $line"
 }
+puts $fh "\nhold cells on the stitched shift paths (placement estimate, before and after)"
+foreach line $hold_lines {
+  puts $fh "  $line"
+}
 close $fh
 
 check_supplies
 write_db $out/eco_3_flops.odb
-stage_summary eco_flops "[llength $new_flops] new flops clocked and stitched, $flop_count scan flops on [dict size $traced] chains"
+stage_summary eco_flops "[llength $new_flops] new flops clocked and stitched, [llength $hold_cells] hold cells,\
+  $flop_count scan flops on [dict size $traced] chains"

@@ -68,6 +68,11 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+# The placement stage reads the procedures above alone, ahead of legalisation.
+if {[info exists leaves_procs_only] && $leaves_procs_only} {
+  return
+}
+
 # Clock leaves
 set clocked {}
 foreach flop $new_flops {

@@ -64,7 +64,7 @@ proc neighbour_centre {inst} {
 # A start cell keeps its size, and repair may not rebuffer a net that reaches one, so a start
 # net that the patch gives several loads feeds them from a new cell, which repair may size and
 # whose net it may rebuffer: a copy of a driving gate, which costs no stage, or a buffer after
-# a driving flop. Revision 2's held and pending words read report_send's decode from 17 new
+# a driving flop or after a spare that the patch uses, whose loads are all new. Revision 2's held and pending words read report_send's decode from 17 new
 # cells: the start AND5 and NOR2 that drive it reached 697 and 644 ps of slew at SS.
 set new_set [dict create]
 foreach inst $new_cells {
@@ -78,12 +78,15 @@ foreach net [$block getNets] {
   }
   set driver ""
   set new_loads {}
+  set start_loads 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal] && [dict exists $new_set $inst]} {
       lappend new_loads $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr start_loads
     }
   }
   if {$driver eq "" || [dict exists $new_set [$driver getInst]] || [llength $new_loads] < $eco_buffer_loads} {
@@ -93,7 +96,7 @@ foreach net [$block getNets] {
   set source [$driver getInst]
   set outputs [lmap iterm [$source getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
   set load_net [odb::dbNet_create $block eco_load_net_$index]
-  if {[llength $outputs] == 1 && ![string match *DFF* [[$source getMaster] getName]] \
+  if {$start_loads > 0 && [llength $outputs] == 1 && ![string match *DFF* [[$source getMaster] getName]] \
       && ![string match SDF* [[$source getMaster] getName]]} {
     set cell [odb::dbInst_create $block [$source getMaster] eco_load_copy_$index]
     foreach iterm [$source getITerms] {
@@ -118,19 +121,67 @@ foreach net [$block getNets] {
     driven by [$source getName]"
 }
 
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $new_cells {
-    set points [neighbour_centres $inst]
-    if {[llength $points] == 0} {
-      set points [neighbour_centres $inst 64]
+proc start_points {cells} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $cells {
+      set points [neighbour_centres $inst]
+      if {[llength $points] == 0} {
+        set points [neighbour_centres $inst 64]
+      }
+      if {[llength $points] == 0} {
+        continue
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set ::start_point($inst) [list [expr {round($x)}] [expr {round($y)}]]
     }
-    if {[llength $points] == 0} {
+  }
+}
+start_points $new_cells
+
+# New flops near a leaf buffer of their clock
+# A new flop joins the nearest leaf buffer of its clock, and one that starts farther than
+# 20 um from every such buffer starts 20 um from the nearest, towards its logic, whose start
+# points are then worked out again. In revision 2's build without this step, LANE_FLAGS
+# flops stood up to 156 um from their fabric_clk leaf buffer and held-word flops up to 98 um
+# from theirs; the leaf wire delayed their clock by up to 38 ps at FF, and three paths into
+# them missed hold by up to 12.4 ps after routing.
+set leaves_procs_only 1
+source flow/eco/leaves.tcl
+set leaves_procs_only 0
+set flop_reach [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+set drawn_flops {}
+foreach flop $new_flops {
+  set root [[$flop findITerm CLK] getNet]
+  if {![info exists ::start_point($flop)] || $root eq "NULL"} {
+    continue
+  }
+  set best ""
+  foreach leaf [leaf_nets $root] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
       continue
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    set ::start_point($inst) [list [expr {round($x)}] [expr {round($y)}]]
+    set gap [distance [centre [$driver getInst]] $::start_point($flop)]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap [$driver getInst]]
+    }
   }
+  if {$best eq "" || [lindex $best 0] <= $flop_reach} {
+    continue
+  }
+  lassign $best gap buffer
+  lassign [centre $buffer] buffer_x buffer_y
+  lassign $::start_point($flop) flop_x flop_y
+  set share [expr {double($flop_reach) / $gap}]
+  set ::start_point($flop) [list [expr {round($buffer_x + ($flop_x - $buffer_x) * $share)}] \
+    [expr {round($buffer_y + ($flop_y - $buffer_y) * $share)}]]
+  lappend drawn_flops $flop
+  puts "new flop [$flop getName] starts 20 um from leaf buffer [$buffer getName],\
+    [format %.1f [ord::dbu_to_microns $gap]] um from its start point"
+}
+if {[llength $drawn_flops] > 0} {
+  start_points [lmap inst $new_cells {expr {$inst in $new_flops ? [continue] : $inst}}]
 }
 # A load driver stands among its loads.
 foreach load_driver $load_drivers {
