@@ -45,13 +45,15 @@ stage           script                  work
 =============== ======================= ====================================================
 ``eco_1_cones`` ``flow/eco/cones.py``   cone copy into the start database, wires taken off
                                         every net whose pins change
-``eco_2_place`` ``flow/eco/place.tcl``  new cells beside their logic, a new driver for a
+``eco_2_place`` ``flow/eco/place.tcl``  new cells beside their logic, new flops within 20 um
+                                        of a leaf buffer of their clock, a new driver for a
                                         start net that the patch loads four times or more,
                                         legalised with every start cell locked, new flops
                                         onto the nearest leaf of their clock, timing repair
                                         of the new cells and nets
 ``eco_3_flops`` ``flow/eco/flops.tcl``  new flops into the nearest chain of their domain,
-                                        with the scan enable of the flop they go ahead of
+                                        with the scan enable of the flop they go ahead of,
+                                        hold cells on stitched shift paths short of margin
 ``eco_4_route`` ``flow/eco/route.sh``   incremental global routing of the stripped nets,
                                         detailed routing, antenna check and repair
 ``eco_swaps``   ``flow/eco/swaps.tcl``  flavour swaps on failing paths, clock cells kept
@@ -124,7 +126,18 @@ Placement and repair
 
 Every start cell keeps its place: the new cells start at the mean of the
 cells on their signal nets and are legalised with the start cells locked, and
-new flops then go onto the nearest leaf of their clock. Repair timing on the
+new flops then go onto the nearest leaf buffer of their clock. A new flop
+that starts farther than 20 um from every leaf buffer of its clock starts 20
+um from the nearest, and its logic's start points are worked out again. In a
+build of revision 2 without this step, LANE_FLAGS flops stood up to 156 um
+from their ``fabric_clk`` leaf buffer and held-word flops up to 98 um from
+theirs; the leaf wire delayed their clock by up to 38 ps at FF, and three
+paths into them missed hold by up to 12.4 ps after routing. The flops stage
+then puts a hold cell of the flow's set in front of a stitched shift path
+(a new flop's SI, or the SI of the flop that it goes ahead of) that the
+placement estimate gives less than the flow's hold margin, the smallest cell
+that meets it; a path from a ``scan_in`` port is left to the port's budget,
+which the base's hold cells meet. Repair timing on the
 placement estimate may size the new cells and buffer their nets, and nothing
 else: every start cell, and every net that reaches one, is dont_touch while it
 runs, since a rebuffering move takes a net's loads apart and stops on a locked
@@ -138,8 +151,11 @@ ps of slew at SS, and repair, barred from them, saw -545 ps. With copies of the
 two gates and of three repeaters and one buffer after ``arith_report``,
 repair ends on the base's own -15 ps of the placement estimate (the reset
 synchroniser's input, which sign-off's extracted timing meets). Revision 1
-has no start net with four new loads, and its placement databases were
-byte-identical before and after the change.
+has no start net with four new loads and no new flop beyond 20 um of a leaf
+buffer (its one new flop stands 7.6 um from its buffer), and its placement
+databases were byte-identical before and after these changes; its top's
+flops stage now puts one hold cell before ``u_cdc.fifo_mem[58]``, whose
+shift path the estimate gives -6.1 ps (run 35 routed it at +3.5 ps).
 
 Checking a revision
 -------------------
