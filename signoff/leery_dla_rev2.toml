@@ -98,12 +98,12 @@ from = ["u_cdc.held_count", "u_cdc.held_flags", "u_cdc.held_cycles"]
 to = ["report_count", "report_flags", "report_cycles"]
 reason = "the completion report is held until the request toggle has passed u_sync_report_req, and only then loaded into fabric_clk"
 
-# Revision 2's one new crossing
+# Revision 2's one new crossing, into LANE_FLAGS and the read data that shows its next value
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.held_lane_flags"]
-to = ["u_regs.lane_flags"]
-reason = "the lane flags travel with the completion report: the held word is written on the core edge that toggles the report request and stays unchanged until the acknowledge returns, and LANE_FLAGS takes it only in the fabric cycle in which the request has passed u_sync_report_req"
+to = ["u_regs.lane_flags", "ahb_hrdata"]
+reason = "the lane flags travel with the completion report: the held word is written on the core edge that toggles the report request and stays unchanged until the acknowledge returns, and LANE_FLAGS takes it only in the fabric cycle in which the request has passed u_sync_report_req; a read of LANE_FLAGS shows the register's next value, so the held word reaches HRDATA through the same qualifying gate in the same cycle"
 
 [[crossing]]
 scheme = "static"
