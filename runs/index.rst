@@ -90,6 +90,7 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 35  047d3f3 leery_dla ECO, sign-off +18.7    0        +6.6   0        0   5,609 (76.3%) R020 ECO
 35f 047d3f3 both      flat timing   +12.2    0        +6.6                              R020 ECO
 35r 5249362 leery_dla ECO placement -545                                  not kept      R020 ECO
+36r 84d0496 leery_dla ECO, final    +18.9    0        +6.5   0        0   not kept      R021 rev. 2
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
@@ -173,3 +174,8 @@ revision 1's lane, row 35 revision 1's top on that lane's views, and row
 35f their flat timing. Row 35r is revision 2's top, stopped at its ECO
 placement on the placement estimate, in a trial from the first build of
 revision 1's top at six threads.
+
+Run 36r is revision 2's top through every ECO stage on run 35's revision 1
+top (R021), by hand in a scratch folder at four to six threads with the
+scripts of ``84d0496``; its timing is the final stage's own extraction, and
+its DRC figure is the router's.
