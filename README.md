@@ -51,19 +51,21 @@ below comes from run 34.
 Two functional changes reach the routed databases by ECO (*Leery-DLA ECO
 revisions*): revision 1 adds round-half-even at both levels, and revision 2
 adds the per-lane sticky flags at the top on revision 1's lane. Run 35 built
-them on run 34's base databases (R020). Release 1.0, one `make signoff` from
-an empty build folder over the base and both revisions, has not been run.
+them on run 34's base databases (R020), and run 36r took revision 2's top
+through every ECO stage on run 35's revision 1 top, by hand in a scratch
+folder (R021). Release 1.0, one `make signoff` from an empty build folder
+over the base and both revisions, is under way and not finished (see Open).
 
-| figure | lane, revision 1 | top, revision 1 | top, revision 2 |
+| figure | lane, revision 1 (run 35l) | top, revision 1 (run 35) | top, revision 2 (trial, run 36r) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | not run |
-| cells added (goal at most 150) | 2 | 5 (1 flop) | 184 (49 flops) in the cone copy, not built further |
-| cells removed, spares used | 1, 1 | 0, 6 | 12, 9 |
-| cells moved (goal at most 1%) | 0 of 46,070 | 0 of 32,382 | |
-| nets rerouted or new | 44 | 135 | |
-| setup WNS, func | SS +12.2 ps, TT +117.7 ps, FF +168.7 ps | SS +18.7 ps, TT +146.8 ps, FF +191.4 ps | |
+| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | not run whole; frozen, design, bench, size, equiv, structure and crossings pass, goals fails on cells added |
+| cells added (goal at most 150) | 2 | 5 (1 flop) | 195: 184 by the cone copy (49 flops), 8 new drivers of start nets, 3 from repair |
+| cells removed, spares used | 1, 1 | 0, 6 | 12, 9 (2 released) |
+| cells moved (goal at most 1%) | 0 of 46,070 | 0 of 32,382 | 0 of 32,387 |
+| nets rerouted or new | 44 | 135 | 507 |
+| setup WNS, func | SS +12.2 ps, TT +117.7 ps, FF +168.7 ps | SS +18.7 ps, TT +146.8 ps, FF +191.4 ps | SS +18.9 ps, FF +193.7 ps (final stage's extraction) |
 | setup WNS, shift | SS +9,012 ps | SS +314.7 ps, TT +518.9 ps, FF +630.6 ps | |
-| hold WNS, both modes | SS +18.0 ps, TT +12.4 ps, FF +9.5 ps | SS +24.3 ps, TT +15.1 ps, FF +6.6 ps | |
+| hold WNS, both modes | SS +18.0 ps, TT +12.4 ps, FF +9.5 ps | SS +24.3 ps, TT +15.1 ps, FF +6.6 ps | SS +24.8 ps, FF +6.5 ps (final stage's extraction) |
 | ECO path in the lane | +194.7 ps setup at SS through the new OA21 into `round_tie_q` | | |
 | flat timing with revision 1's lane | | func SS +12.2 ps setup, +16.9 ps hold; FF +168.7, +6.6 ps; shift SS +314.7, +16.9 ps; FF +630.6, +6.6 ps | |
 | static IR drop | VDD 0.41%, VSS 0.40% | VDD 2.38%, VSS 2.04% | |
@@ -74,14 +76,22 @@ an empty build folder over the base and both revisions, has not been run.
 
 Setup and hold TNS are 0 wherever the WNS is positive. The goals are at
 most 150 cells added and at most 1% of the level's instances moved (460 in
-the lane, 323 at the top, fill and taps left out). Revision 2 is not built:
-its cone copy adds 184 cells against 150, and its placement stage stops on
-a repair move that reaches a locked start cell (R020).
+the lane, 323 at the top, fill and taps left out). Revision 2 misses the cell
+goal: its cone copy adds 184 cells against 150 (R020), and its ECO stages
+add 11 more to drive the start nets that it loads and to meet timing
+(R021). Its placement stage had stopped on a repair move that reached a
+locked start cell; since `f14d5ef` a start net that the patch loads four
+times or more feeds its new loads from a copy of its driver, and repair may
+not touch a net that reaches a start cell. Since `84d0496` a new flop stands
+within 20 um of a leaf buffer of its clock, which took revision 2's hold
+from -12.4 ps to +6.5 ps, and the flops stage puts hold cells on stitched
+shift paths short of the flow's margin; revision 1's top now gets one,
+before `u_cdc.fifo_mem[58]`.
 
 ## Status
 
 Both levels of the base are signed off in run 34, and both levels of
-revision 1 in run 35; revision 2 is not. The lane's RTL is frozen at commit
+revision 1 in run 35; revision 2 is not, and Release 1.0 is not finished. The lane's RTL is frozen at commit
 `f4797ea`, and the top's at `017a354`. The RTL was first frozen at
 `e0e95c3`. Three changes have come since, each for a failing run: the SRT
 unit's next-digit select, for the top's gate-level simulation (R011, R013),
@@ -105,14 +115,30 @@ the trunk.
 
 Open:
 
-- Release 1.0: the one `make signoff` over the base and both revisions from
-  an empty build folder, and `signoff run --release` on each configuration,
-  have not been run. `make signoff` now builds and signs off the revisions
-  after the base, and stops at revision 2's ECO placement.
-- Revision 2 (R020): 184 cells added against the goal of 150, and the ECO
-  placement stage stops with `ODB-0370` after repair sees -545 ps on the
-  placement estimate into `pending_lane_flags`. Its sign-off has not run,
-  and `make handoff` builds the base's and revision 1's views only.
+- Release 1.0 (run 37) is under way and not finished:
+  `RECORD=1 make -k -j2 signoff NUM_THREADS=8` in a fresh clone with an empty
+  build folder, begun on `c8dbb5e`, the commit that made the base databases
+  order-only prerequisites of the ECO stages (a first start on `91940e7`
+  had begun the ECO stages at once, which stopped on the missing base). The
+  clone was moved on to `f14d5ef`, `0a083a7`, `84d0496` and later commits
+  while the base was built; each changed only ECO scripts, sign-off
+  configurations or documents, which no base stage reads. Revision 1's lane
+  ran its placement and flops stages on `0a083a7`'s scripts, whose output
+  `84d0496`'s scripts reproduce byte for byte. By this commit the base lane
+  and top, revision 1's lane and the base lane's sign-off (SIGNOFF PASS, 27
+  checks) had finished, and the base top's sign-off and revision 1's top
+  were running. Still to come: the same command on the release commit in
+  the same folder, where the stamps keep every stage whose inputs are
+  unchanged, then `signoff run --release` on each configuration, and
+  `make handoff`.
+- The release run's base top is not run 34's: with the same inputs and
+  results through clock tree synthesis, its global-route stage ended at
+  -19 ps and 45,732 instances where run 34's ended at +10 ps and 45,642, and
+  its final stage reads +35 ps of setup at SS where run 34's read +19 ps.
+  The cause was not traced.
+- Revision 2 (R020, R021): 195 cells added against the goal of 150. Its
+  whole sign-off has not run, and `make handoff` has built the base's and
+  revision 1's views only.
 - Revision 1 was built in two makes on two commits: the lane on `722b26d`
   and the top on `047d3f3` on that lane's views. A rerun of the lane's cone
   copy on `047d3f3` gave the same report; the later placement changes act
@@ -125,6 +151,15 @@ Open:
   against them; the figures above compare with the requirements.
 
 Weaknesses found and not fixed:
+
+- The ECO placement estimate and the routed timing of new flops disagree
+  by tens of picoseconds in both directions: revision 2's trial read +5.3
+  ps of hold on the estimate and -12.4 ps routed on one path, and revision
+  1's top -6.1 ps on the estimate and +3.5 ps routed on another. The flops
+  stage's hold cells therefore rest on a margin, not on routed timing; no
+  hold repair runs after the ECO route.
+- Revision 2's cell count is over its goal, and the stages that drive
+  start nets add to it: each new driver is a cell.
 
 - The ECO stages read the top's lane views through `LANE_DIR` twice: in
   the top's physical settings and again in `flow/eco/lane_views.tcl`,
