@@ -131,11 +131,14 @@ Open:
   the same folder, where the stamps keep every stage whose inputs are
   unchanged, then `signoff run --release` on each configuration, and
   `make handoff`.
-- The release run's base top is not run 34's: with the same inputs and
-  results through clock tree synthesis, its global-route stage ended at
-  -19 ps and 45,732 instances where run 34's ended at +10 ps and 45,642, and
-  its final stage reads +35 ps of setup at SS where run 34's read +19 ps.
-  The cause was not traced.
+- The release run's base top is not run 34's, though the base lane is, byte
+  for byte. From byte-identical scan-stage databases, the top's global
+  placement wrote a different database; the stage summaries still agree
+  through clock tree synthesis, but its global-route stage ended at -19 ps
+  and 45,732 instances where run 34's ended at +10 ps and 45,642, and its
+  final stage reads +35 ps of setup at SS where run 34's read +19 ps. So the
+  top's global placement does not repeat exactly at a fixed thread count;
+  the cause was not traced.
 - Revision 2 (R020, R021): 195 cells added against the goal of 150. Its
   whole sign-off has not run, and `make handoff` has built the base's and
   revision 1's views only.
