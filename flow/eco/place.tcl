@@ -70,6 +70,13 @@ set new_set [dict create]
 foreach inst $new_cells {
   dict set new_set $inst 1
 }
+# A start net that gains a pin loses its wire, so that the route stage routes it again; the
+# nets that the cone copy changed have lost theirs already.
+proc strip {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set load_drivers {}
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach net [$block getNets] {
@@ -102,12 +109,14 @@ foreach net [$block getNets] {
     foreach iterm [$source getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        strip [$iterm getNet]
       }
     }
     [$cell findITerm [[$driver getMTerm] getName]] connect $load_net
   } else {
     set cell [odb::dbInst_create $block $buffer_master eco_load_buffer_$index]
     [$cell findITerm A] connect $net
+    strip $net
     [$cell findITerm Y] connect $load_net
   }
   foreach iterm $new_loads {
@@ -260,6 +269,9 @@ if {[llength $new_cells] > 0} {
   foreach net $held_nets {
     $net setDoNotTouch 1
   }
+  # Slew, capacitance and fanout of the new nets first: revision 2's new INVx1 drove 16
+  # loads at 0.97 ns of slew at SS, which setup repair left, since its paths had slack.
+  repair_design -verbose
   # Pin swaps reach into the locked start cells (ODB-0370).
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
   foreach inst $held {
