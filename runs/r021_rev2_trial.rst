@@ -36,7 +36,18 @@ flops                              clock by up to 38 ps                         
                                                                                 flow's margin (``84d0496``)
 the comparison stage stopped at    it took no cell limit and used 150           it takes the revision's limit
 150 cells                                                                       (``84d0496``)
+11 nets open at sign-off's LVS,    a new driver's inputs joined start nets      such a start net loses its wire,
+with partial parasitics            whose wires were kept, so routing never      so that routing reaches the new
+                                   reached the new pins                         pin (``7d92062``)
+144 pins over the slew limit at    a new INVx1 drove 16 loads; setup repair     repair_design on the new nets
+SS, 0.97 ns at worst               left it, since its paths had slack           before setup repair
+                                                                                (``7d92062``)
 ================================== ============================================ ==================================
+
+The last two came from sign-off's layout and timing groups on the trial's
+final database, and their fix was made after it: the trial's figures below
+are those of ``84d0496``'s scripts, and no build of revision 2 with
+``7d92062``'s has finished.
 
 Results
 -------
@@ -64,10 +75,15 @@ the trial, each on its own: ``frozen`` (7 of 7, with the new flops and the
 removed cells listed under ``except``), ``design`` and ``bench`` (16 of 16
 runs), ``size``, ``equiv``, ``structure`` and ``crossings`` (12 of 12, once
 the held lane flags' crossing named the read data too, which shows
-LANE_FLAGS' next value). ``goals`` fails on ``cells_added``, 195 against
-150. The layout and timing groups were not run on the trial, since the
-release run's base sign-off ran beside it and memory did not allow a third
-sign-off.
+LANE_FLAGS' next value), ``rtl``, ``coverage`` and ``gatesim`` (24 of
+24). ``goals`` fails on ``cells_added``, 195 against 150. Of the layout and
+timing groups, run while the release run's base sign-off had finished,
+``placement``, ``grid``, ``power``, ``corners``, ``slack`` (30 of 30) and
+``macros`` pass, and ``parasitics``, ``lvs`` (11 open nets) and
+``electrical`` (144 pins over the slew limit at SS and one over the
+capacitance limit, all on new nets) fail, for the causes in the table
+above. ``mutants`` was stopped for memory, and the remaining groups had not
+finished when this record was written.
 
 The cell goal is not met. The cone copy alone adds 184 cells; ABC maps each
 held-word bit as an OR3 and an OAI21 on the QN-only flops, where one AOI22
