@@ -58,7 +58,7 @@ over the base and both revisions, is under way and not finished (see Open).
 
 | figure | lane, revision 1 (run 35l) | top, revision 1 (run 35) | top, revision 2 (trial, run 36r) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | not run whole; frozen, design, bench, size, equiv, structure and crossings pass, goals fails on cells added |
+| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | not run whole; 16 groups pass, goals fails on cells added, and parasitics, lvs and electrical fail on faults mended since (`7d92062`) in a build not yet repeated (R021) |
 | cells added (goal at most 150) | 2 | 5 (1 flop) | 195: 184 by the cone copy (49 flops), 8 new drivers of start nets, 3 from repair |
 | cells removed, spares used | 1, 1 | 0, 6 | 12, 9 (2 released) |
 | cells moved (goal at most 1%) | 0 of 46,070 | 0 of 32,382 | 0 of 32,387 |
@@ -140,8 +140,11 @@ Open:
   top's global placement does not repeat exactly at a fixed thread count;
   the cause was not traced.
 - Revision 2 (R020, R021): 195 cells added against the goal of 150. Its
-  whole sign-off has not run, and `make handoff` has built the base's and
-  revision 1's views only.
+  trial build failed sign-off's `parasitics`, `lvs` and `electrical` on 11
+  nets that the ECO placement left with their old wires and on one new
+  inverter's slew; `7d92062` mends both in the placement stage, and no build
+  with that fix has finished. Its whole sign-off has not run, and `make
+  handoff` has built the base's and revision 1's views only.
 - Revision 1 was built in two makes on two commits: the lane on `722b26d`
   and the top on `047d3f3` on that lane's views. A rerun of the lane's cone
   copy on `047d3f3` gave the same report; the later placement changes act
