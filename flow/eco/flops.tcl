@@ -179,7 +179,11 @@ foreach iterm $hold_pins {
   }
   set flop [$iterm getInst]
   set source [$iterm getNet]
+  # An earlier revision's hold cells keep their names, so the index starts past them.
   set index [llength $hold_cells]
+  while {[$block findInst eco_hold_$index] ne "NULL" || [$block findNet eco_hold_net_$index] ne "NULL"} {
+    incr index
+  }
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $hold_delay_cells 0]] eco_hold_$index]
   set delayed [odb::dbNet_create $block eco_hold_net_$index]
   $iterm disconnect

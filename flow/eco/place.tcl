@@ -99,7 +99,12 @@ foreach net [$block getNets] {
   if {$driver eq "" || [dict exists $new_set [$driver getInst]] || [llength $new_loads] < $eco_buffer_loads} {
     continue
   }
+  # An earlier revision's load drivers keep their names, so the index starts past them.
   set index [llength $load_drivers]
+  while {[$block findNet eco_load_net_$index] ne "NULL" || [$block findInst eco_load_copy_$index] ne "NULL"
+         || [$block findInst eco_load_buffer_$index] ne "NULL"} {
+    incr index
+  }
   set source [$driver getInst]
   set outputs [lmap iterm [$source getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
   set load_net [odb::dbNet_create $block eco_load_net_$index]
