@@ -124,13 +124,22 @@ Open:
   while the base was built; each changed only ECO scripts, sign-off
   configurations or documents, which no base stage reads. Revision 1's lane
   ran its placement and flops stages on `0a083a7`'s scripts, whose output
-  `84d0496`'s scripts reproduce byte for byte. By this commit the base lane
-  and top, revision 1's lane and the base lane's sign-off (SIGNOFF PASS, 27
-  checks) had finished, and the base top's sign-off and revision 1's top
-  were running. Still to come: the same command on the release commit in
-  the same folder, where the stamps keep every stage whose inputs are
-  unchanged, then `signoff run --release` on each configuration, and
-  `make handoff`.
+  `84d0496`'s scripts reproduce byte for byte, and revision 1's top ran its
+  placement on `84d0496`'s. By this commit, in that folder: the base lane
+  (SIGNOFF PASS, 27 checks), the base top (SIGNOFF PASS, 28), revision 1's
+  lane (SIGNOFF PASS, 28) and revision 1's top (SIGNOFF PASS, 29; 6 cells
+  added with one hold cell, 0 moved, 137 nets rerouted, setup +35 ps at SS
+  and hold +6 ps at FF in the final stage), with every project check of
+  those four passing and the base's flat timing passing; `lock` read not
+  applicable, as the clone has no lock folder beside it. Revision 2's flops
+  stage stopped on a name that revision 1's hold cell had taken, mended in
+  `55d54df`; its placement there took 45 cells from repair, as
+  `repair_design` now runs on the new nets. Still to come: the same command
+  on the release commit in the same folder, where the stamps keep every
+  stage whose inputs are unchanged (revision 1's placement and flops stages
+  run again on the later scripts, and what follows them only if their
+  databases change), then `signoff run --release` on each configuration,
+  and `make handoff`.
 - The release run's base top is not run 34's, though the base lane is, byte
   for byte. From byte-identical scan-stage databases, the top's global
   placement wrote a different database; the stage summaries still agree
@@ -164,8 +173,10 @@ Weaknesses found and not fixed:
   1's top -6.1 ps on the estimate and +3.5 ps routed on another. The flops
   stage's hold cells therefore rest on a margin, not on routed timing; no
   hold repair runs after the ECO route.
-- Revision 2's cell count is over its goal, and the stages that drive
-  start nets add to it: each new driver is a cell.
+- Revision 2's cell count is over its goal, and the placement stage adds
+  to it: each new driver of a start net is a cell, and `repair_design` on
+  the new nets placed 45 repair cells in the release run's revision 2 (3 in
+  the trial of run 36r, before it ran there).
 
 - The ECO stages read the top's lane views through `LANE_DIR` twice: in
   the top's physical settings and again in `flow/eco/lane_views.tcl`,
