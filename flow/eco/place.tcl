@@ -96,7 +96,12 @@ foreach net [$block getNets] {
       incr start_loads
     }
   }
-  if {$driver eq "" || [dict exists $new_set [$driver getInst]] || [llength $new_loads] < $eco_buffer_loads} {
+  if {$driver eq "" || [llength $new_loads] < $eco_buffer_loads} {
+    continue
+  }
+  # A new driver's net is held through repair only when it reaches a start cell, as revision
+  # 2's new INVx1 did through two spares that the patch uses; its new loads then go to a copy.
+  if {[dict exists $new_set [$driver getInst]] && $start_loads == 0} {
     continue
   }
   # An earlier revision's load drivers keep their names, so the index starts past them.
@@ -128,7 +133,7 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $load_net
   }
-  lappend load_drivers [list $cell $load_net]
+  lappend load_drivers [list $cell $load_net $source]
   lappend new_cells $cell
   dict set new_set $cell 1
   puts "load driver [$cell getName] ([[$cell getMaster] getName]): [llength $new_loads] new loads of [$net getName],\
@@ -197,18 +202,16 @@ foreach flop $new_flops {
 if {[llength $drawn_flops] > 0} {
   start_points [lmap inst $new_cells {expr {$inst in $new_flops ? [continue] : $inst}}]
 }
-# A load driver stands among its loads.
+# A load driver stands beside its source, so that the held net that feeds it gains only a
+# short stub, and its own net, whose loads are all new, is left to repair. Among its loads,
+# revision 2's copies drew their start nets out to 0.48 ns of slew at SS behind flops' QN.
 foreach load_driver $load_drivers {
-  lassign $load_driver buffer load_net
-  set points {}
-  foreach iterm [$load_net getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      lappend points [neighbour_centre [$iterm getInst]]
-    }
+  lassign $load_driver buffer load_net source
+  if {[info exists ::start_point($source)]} {
+    set ::start_point($buffer) $::start_point($source)
+  } else {
+    set ::start_point($buffer) [centre $source]
   }
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  set ::start_point($buffer) [list [expr {round($x)}] [expr {round($y)}]]
 }
 foreach inst $new_cells {
   if {![info exists ::start_point($inst)]} {
