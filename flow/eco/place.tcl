@@ -77,33 +77,8 @@ proc strip {net} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set load_drivers {}
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set driver ""
-  set new_loads {}
-  set start_loads 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal] && [dict exists $new_set $inst]} {
-      lappend new_loads $iterm
-    } elseif {[$iterm isInputSignal]} {
-      incr start_loads
-    }
-  }
-  if {$driver eq "" || [llength $new_loads] < $eco_buffer_loads} {
-    continue
-  }
-  # A new driver's net is held through repair only when it reaches a start cell, as revision
-  # 2's new INVx1 did through two spares that the patch uses; its new loads then go to a copy.
-  if {[dict exists $new_set [$driver getInst]] && $start_loads == 0} {
-    continue
-  }
+proc add_load_driver {net driver new_loads start_loads} {
+  global block buffer_master load_drivers new_cells new_set
   # An earlier revision's load drivers keep their names, so the index starts past them.
   set index [llength $load_drivers]
   while {[$block findNet eco_load_net_$index] ne "NULL" || [$block findInst eco_load_copy_$index] ne "NULL"
@@ -138,6 +113,37 @@ foreach net [$block getNets] {
   dict set new_set $cell 1
   puts "load driver [$cell getName] ([[$cell getMaster] getName]): [llength $new_loads] new loads of [$net getName],\
     driven by [$source getName]"
+  return $cell
+}
+
+set load_drivers {}
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set new_loads {}
+  set start_loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [dict exists $new_set $inst]} {
+      lappend new_loads $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr start_loads
+    }
+  }
+  if {$driver eq "" || [llength $new_loads] < $eco_buffer_loads} {
+    continue
+  }
+  # A new driver's net is held through repair only when it reaches a start cell, as revision
+  # 2's new INVx1 did through two spares that the patch uses; its new loads then go to a copy.
+  if {[dict exists $new_set [$driver getInst]] && $start_loads == 0} {
+    continue
+  }
+  add_load_driver $net $driver $new_loads $start_loads
 }
 
 proc start_points {cells} {
@@ -240,6 +246,72 @@ global_connect
 # New flops onto their clock leaves, so that repair times them as they will be clocked. On
 # the clock root, revision 2's flops read 500 ps early and repair saw -817 ps.
 source flow/eco/leaves.tcl
+
+# Held start nets that their new loads draw out past the slew limit
+# A start net keeps its driver and its net is held through repair, so one that the placed
+# patch takes over the slew limit on the estimate feeds its new loads from a load driver
+# beside its source too. In revision 2, _24757_ and _24758_ each gained one far new load
+# and read 0.45 and 0.36 ns at SS.
+estimate_parasitics -placement
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set far_nets [dict create]
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+    continue
+  }
+  set db_pin [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$db_pin getNet]
+  if {[dict exists $far_nets $net] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  # A clock net is the tree's, not the patch's.
+  if {[lsearch -exact [lmap iterm [$net getITerms] {[$iterm getMTerm] getSigType}] CLOCK] >= 0} {
+    continue
+  }
+  set driver ""
+  set new_loads {}
+  set start_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [dict exists $new_set [$iterm getInst]]} {
+      lappend new_loads $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr start_loads
+    }
+  }
+  if {$driver eq "" || [dict exists $new_set [$driver getInst]] || [llength $new_loads] == 0} {
+    continue
+  }
+  dict set far_nets $net [list $driver $new_loads $start_loads]
+}
+if {[dict size $far_nets] > 0} {
+  dict for {net entry} $far_nets {
+    lassign $entry driver new_loads start_loads
+    set cell [add_load_driver $net $driver $new_loads $start_loads]
+    set ::start_point($cell) [centre [$driver getInst]]
+    lassign $::start_point($cell) x y
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$y - [[$cell getMaster] getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+  }
+  set locked {}
+  dict for {inst location} $start_locations {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}
 
 # Timing of the new cells
 # The patch's cells come as synthesis mapped them, weak and unbuffered, where repair had
