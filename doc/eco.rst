@@ -226,7 +226,7 @@ at SS, and +6.6 ps of hold at FF, with clock insertion 530.0 ps and skew
 flop's scan enable, a pin that the ECO had not touched, and routed clean on
 the second try.
 
-Revision 2's top was not finished. Its cone copy on revision 1's top adds
+Revision 2's cone copy on revision 1's top adds
 184 cells (49 flops), against the goal of 150, with 9 spares used and 12
 cells removed. The 48 registers of the lane flags cost one flop each, and
 their next state and the read data about 2.8 gates a bit, because the
@@ -238,5 +238,30 @@ placement estimate into ``pending_lane_flags``, whose sources are the eight
 lanes' status registers along the spine, and its first rebuffering move
 reached a locked start cell (``ODB-0370``). Ways to the goal that were not
 tried: the held word on a clock gate of its own, as the FIFO entries are,
-which would save about sixteen cells; new flops that store the inverse where their
-output is used inverted; and repair that may buffer the new nets only.
+which would save about sixteen cells, and new flops that store the inverse
+where their output is used inverted. (Repair that may buffer the new nets
+only came in ``f14d5ef``.)
+
+In run 37, the release run on ``79674bc``, both revisions were built on
+that run's own base (R022). Revision 1 came out as in run 35 in the lane,
+and at the top with one hold cell more (6 cells added, 0 moved of 32,472,
+137 nets); both levels read SIGNOFF PASS. Revision 2's top was routed with
+0 router and antenna violations and added 238 cells: the cone copy's 184, 8
+drivers of start nets, 45 buffers that ``repair_design`` put on 18 new nets
+for slew on the placement estimate, and 1 hold cell; 0 of 32,478 cells
+moved and 575 nets were rerouted or new. Its sign-off failed ``goals`` on
+the cell count and ``electrical`` on slew: the new INVx1 after the
+LANE_FLAGS write strobe drives 16 loads over 140 x 155 um, two of them
+spares that the patch uses, so that the placement stage held its net through
+repair as it holds every net that reaches a start cell, and the copies of
+start drivers, which stood among their loads, drew the start nets that feed
+them out to 0.48 ns behind flops' QN. Since ``c0c7c68``, a new driver's net
+that reaches a start cell hands its new loads to a copy of the driver, and
+a load driver stands beside its source. On run 37's revision 2 cones this
+took the placement estimate from 94 pins over the slew limit (worst 1.19
+ns) to 9 (worst 0.45 ns, on two start nets that each gain one far new
+load). Since ``fe9dc66``, a start net that its placed new loads take over
+the slew limit on the estimate feeds them from a load driver beside its
+source as well, and the estimate reads no violation (234 new cells placed,
+38 of them from repair). Revision 1's placement databases are unchanged
+byte for byte by both; revision 2 has not been signed off with them.

@@ -7,8 +7,8 @@ Leery-DLA goes into the chip as one hard block, ``leery_dla``, with a die of
 horizontal spine. These notes give what the block hands over and what it
 assumes of the chip around it. The behaviour at the ports and registers is
 specified in *Leery-DLA interface*, and the sizes and budgets are derived in
-*Leery-DLA plan*. Figures of the base design come from run 34, the closing
-run.
+*Leery-DLA plan*. Figures of the base design come from run 37, the release
+run on commit ``79674bc``.
 
 Hand-off views
 --------------
@@ -45,9 +45,12 @@ Each folder also keeps the log of each SDC session. There is no LEF abstract
 or Liberty model of the top yet, and the scan chain lists are not copied
 (see Scan).
 
-None of these views is in the repository. ``make handoff`` has not been run
-as a whole. ``flow/handoff.tcl`` alone has written both modes' SDC at both
-levels from run 34's databases.
+None of these views is in the repository. ``make handoff`` ran as a whole in
+run 37, on the release commit ``79674bc``, and built every view above for
+the base and both revisions from that run's final databases (2.6 GB in
+all); each SDC was written out whole, and none sources a file. Revision 2's
+views come from its routed database, which sign-off does not pass
+(``electrical``, and the cell goal; see the README's Release 1.0).
 
 Pins, sides and layers
 ----------------------
@@ -59,7 +62,7 @@ straps (1.6 um wide, in VDD and VSS pairs every 12.5 um on both layers).
 
 The decompression engine should sit against the west edge, and the
 aggregation engine is expected across the die to the east. Pins of the top,
-from run 34's final layout:
+from run 37's final layout:
 
 ======================================================== ===== ====== ====================== ===========================
 ports                                                    pins  edge   range                  layers
@@ -161,33 +164,34 @@ columns and along the spine to an H-tree that ends at the lanes' clock pins.
 the fabric half of the command FIFO) and is buffered at its pin.
 
 The figures below are at the SS corner, from the project's own flat timing
-script (``tests/timing/``) on run 34's netlists and SPEF of both levels.
+script (``tests/timing/``) on run 37's netlists and SPEF of both levels.
 They are late arrivals with the SDC's derates and a ``BUFx8`` on each clock
 pin.
 
 =================================================== ===================== ==========
-figure                                              run 34                limit
+figure                                              run 37                limit
 =================================================== ===================== ==========
-``core_clk`` insertion, pin to the latest register  529.9 ps              595 ps
-``core_clk`` skew over the top and lanes            85.9 ps               100 ps
-top share, pin to the latest lane clock pin         268.2 ps              300 ps
-lane share, lane clock pin to its registers         246.4 ps              250 ps
-``fabric_clk``, pin to the top's registers          227.9 to 269.3 ps     none
+``core_clk`` insertion, pin to the latest register  538.3 ps              595 ps
+``core_clk`` skew over the top and lanes            90.1 ps               100 ps
+top share, pin to the latest lane clock pin         273.3 ps              300 ps
+lane share, lane clock pin to its registers         246.6 ps              250 ps
+``fabric_clk``, pin to the top's registers          219.9 to 262.7 ps     none
 =================================================== ===================== ==========
 
-The SRAM clock pins are tapped about 25 ps early on purpose (457.4 to
-492.6 ps) and are left out of the skew. Sign-off of the top in run 34 read a
-skew of 42.8 ps over the top's registers, a port skew of 24.1 ps
-(limit 50 ps) and a clock-pin slew of 27.2 ps (limit 60 ps).
+The SRAM clock pins are tapped about 25 ps early on purpose (461.6 to
+497.9 ps) and are left out of the skew. Sign-off of the top in run 37 read a
+skew of 46.2 ps over the top's registers, a port skew of 23.7 ps
+(limit 50 ps) and a clock-pin slew of 27.4 ps (limit 60 ps).
 
-The port budgets' reference arrival, the mean of early and late at the
-top's registers, read as follows in run 34's sign-off:
+The port budgets' reference arrival at the top's port registers, as
+sign-off reports it (``clock_arrival``, the mean that its port skew check
+gives), read as follows in run 37:
 
 ============== ======== ======== ========
 clock          SS       TT       FF
 ============== ======== ======== ========
-``core_clk``   472.2 ps 369.5 ps 312.7 ps
-``fabric_clk`` 233.4 ps 186.0 ps 160.2 ps
+``core_clk``   476.8 ps 373.7 ps 316.7 ps
+``fabric_clk`` 226.2 ps 179.3 ps 153.9 ps
 ============== ======== ======== ========
 
 To balance the block with the engines on its streams, the chip's tree should
@@ -207,9 +211,9 @@ width (840 VDD and 660 VSS points). A package with sparser bumps over the
 block must recheck the drop.
 
 =============== ============================== ================================== =============
-figure (run 34) top                            one lane                           limit
+figure (run 37) top                            one lane                           limit
 =============== ============================== ================================== =============
-VDD drop        2.38% (16.7 mV)                0.41% (2.89 mV)                    2.5% and 0.5%
+VDD drop        2.39% (16.7 mV)                0.41% (2.89 mV)                    2.5% and 0.5%
 VSS drop        2.04% (14.3 mV)                0.40% (2.79 mV)                    2.5% and 0.5%
 power           306.2 mW, 295.7 mW of it lanes 36.97 mW, 27.35 mW of it the SRAMs
 =============== ============================== ================================== =============
@@ -230,7 +234,7 @@ chain 115 its ``fabric_clk`` flops. A chain keeps to one clock domain, holds
 at most 400 flops and never ends on a synchroniser's first stage.
 
 ============================ ============ ================================
-chains                       clock        flops a chain (run 34)
+chains                       clock        flops a chain (run 37)
 ============================ ============ ================================
 0 to 95 (12 a lane)          core_clk     294 or 295 (3,538 a lane)
 96 to 114                    core_clk     393 or 394 (7,478 in all)
@@ -244,13 +248,13 @@ not read its ``scan_mode``. Shift runs both clocks at 10 ns, as the shift
 SDC gives.
 
 ``SDFHx1`` has only a QN output, so each flop inverts and a chain of odd
-length returns its input inverted. In run 34 the chains of 295 and 393 flops
+length returns its input inverted. In run 37 the chains of 295 and 393 flops
 invert and those of 294, 382 and 394 do not. The flow times the chains' hold
 on the first edge, scan ports included, and repairs it. The scan inputs are
 padded beyond the hold margin (20 ps on the ``core_clk`` chains, 15 ps on
 chain 115), because a chain's first register can be clocked later than the
-reference register. Run 34 closed shift mode at +314.7 ps of setup at SS
-and +6.5 ps of hold at FF over both levels. Neither mode is a capture mode
+reference register. Run 37 closed shift mode at +319.0 ps of setup at SS
+and +6.7 ps of hold at FF over both levels. Neither mode is a capture mode
 (``scan_en`` at 0 with ``scan_mode`` at 1), so capture cycles are timed only
 as far as the functional mode covers them.
 
@@ -262,7 +266,7 @@ The top's list holds chains 96 to 115, and the lane's list its own 12
 chains. The hand-off does not copy these lists yet. ``tests/scan_shift/``
 shifts a random pattern through all chains of the final netlists and
 checks each chain's length, polarity and order against the lists. It passed
-at both levels in run 34.
+at both levels in run 37, for the base and both revisions.
 
 Revisions
 ---------
@@ -289,7 +293,8 @@ the pins, outline, macros and clock tree frozen, and sign-off holds it to
 them. New flops join existing leaves of the tree. The revisions are
 therefore interchangeable in the floorplan. Their timing views differ,
 because the netlist, SPEF and lane Liberty change with each, and the
-reference registers and chain lists can. The revisions' figures are in the
+reference registers and chain lists can: in run 37, revision 2's chain
+115 holds 400 flops, 18 more than the base's and at the limit. The revisions' figures are in the
 release section of the README, and none is given here.
 
 Estimates

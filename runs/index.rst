@@ -91,6 +91,14 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 35f 047d3f3 both      flat timing   +12.2    0        +6.6                              R020 ECO
 35r 5249362 leery_dla ECO placement -545                                  not kept      R020 ECO
 36r 84d0496 leery_dla ECO, final    +18.9    0        +6.5   0        0   not kept      R021 rev. 2
+37l 79674bc dla_lane  GDS, sign-off +12.2    0        +9.9   0        0   5,843 (64.5%) R022 release
+37  79674bc leery_dla GDS, sign-off +26.8    0        +6.7   0        0   5,628 (76.3%) R022 release
+37f 79674bc both      flat timing   +12.2    0        +6.7                              R022 release
+37a 79674bc dla_lane  ECO, sign-off +12.2    0        +9.5   0        0   5,844 (64.5%) R022 release
+37b 79674bc leery_dla ECO, sign-off +30.0    0        +6.1   0        0   5,629 (76.3%) R022 release
+37c 79674bc both      flat timing   +12.2    0        +6.1                              R022 release
+37d 79674bc leery_dla ECO, sign-off +26.5    0        +6.0   0        0   5,669 (76.4%) R022 release
+38t fe9dc66 leery_dla ECO route     -7                      0        1                 R022 release
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
@@ -179,3 +187,15 @@ Run 36r is revision 2's top through every ECO stage on run 35's revision 1
 top (R021), by hand in a scratch folder at four to six threads with the
 scripts of ``84d0496``; its timing is the final stage's own extraction, and
 its DRC figure is the router's.
+
+Run 37 is the release run (R022): ``RECORD=1 make -k -j2 signoff
+NUM_THREADS=8`` from an empty build folder, begun on ``c8dbb5e`` and started
+again in the same folder on ``79674bc``, the release commit, with three
+parts of the sign-off script run again alone there after an out-of-memory
+stop and a full disk. The commit column names the commit of the verdicts.
+Rows 37l, 37 and 37f are the base, rows 37a, 37b and 37c revision 1's lane,
+top and flat timing, and row 37d revision 2's top, whose sign-off failed on
+slew (``electrical``) and on the cell goal. Row 38t is a trial of revision
+2's top with the placement fixes of ``c0c7c68`` and ``fe9dc66``, in a copy
+of run 37's build folder; its WNS is the placement estimate's after repair,
+and its DRC figure is the ECO router's, which stopped the stage.

@@ -12,33 +12,105 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 ![Routed top level](runs/leery_dla_route.png)
 
+![Routed top level, revision 2](runs/leery_dla_rev2_route.png)
+
+## Release 1.0
+
+The release commit is `79674bc`. Run 37 (R022) is the release run:
+`RECORD=1 make -k -j2 signoff NUM_THREADS=8` in a fresh clone whose build
+folder was empty, over the base and both ECO revisions at both levels, then
+`signoff run --release` on each of the five configurations and `make
+handoff`. It was not one uninterrupted make on one commit, and R022 gives
+each restart:
+
+- make began on `c8dbb5e` from the empty folder and built the base and
+  revision 1 to GDS; the clone was moved forward to `79674bc` through
+  commits that change only the ECO scripts, revision 2's sign-off
+  configuration, the pending list and documents, none of which a base stage
+  reads. Revision 2's flops stage stopped there on a hold cell's name
+  (mended in `55d54df`).
+- The same command on `79674bc` in the same folder kept every stage whose
+  inputs kept their content, built revision 2 from its placement to GDS, and
+  ran every `signoff run` and project check again. In it, the kernel's
+  out-of-memory killer stopped the base top's `signoff run` while revision
+  2's route and a `--release` run of the lane ran beside it, and the
+  disk filled while the revision 1 top's flat timing wrote its verdict,
+  which stopped make before revision 2's sign-off.
+- The base top's part of the sign-off script, revision 1's flat timing step
+  and revision 2's top part were then run alone, on `79674bc` in the same
+  folder, through `tests/run_signoff.sh`.
+
+So every verdict below ran on `79674bc`; the base's stages ran on
+`c8dbb5e`, revision 1's ECO stages on `84d0496`'s scripts and revision 2's
+on `79674bc`'s. `make handoff` then built the hand-off views of the base and
+both revisions in the same folder, on `79674bc`.
+
+| configuration | `make signoff` (run 37) | `signoff run --release` | project checks |
+|---|---|---|---|
+| `dla_lane` (base) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | scan shift, four-state, SLVT, kept flops, floorplan: pass |
+| `leery_dla` (base) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | scan shift, four-state, SLVT, floorplan, flat timing and clock tree: pass |
+| `dla_lane_rev1` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | scan shift, four-state, SLVT, kept flops: pass |
+| `leery_dla_rev1` | SIGNOFF PASS, 30 checks | @REV1_TOP_REL@ | scan shift, four-state, SLVT, flat timing and clock tree: pass |
+| `leery_dla_rev2` | SIGNOFF FAIL: 28 checks passed, `electrical` failed, `goals` open (cells added) | @REV2_REL@ | scan shift, four-state, SLVT, flat timing and clock tree: pass |
+
+Each revision's targets against run 37's figures (sign-off's own, setup
+and hold in both modes; TNS is 0 wherever WNS is positive):
+
+| target | specification or goal | base lane | base top | revision 1 lane | revision 1 top | revision 2 top |
+|---|---|---|---|---|---|---|
+| setup, func, SS / TT / FF | 1.0 GHz | +12.2 / +117.7 / +168.7 ps | +26.8 / +149.8 / +205.2 ps | +12.2 / +117.7 / +168.7 ps | +30.0 / +149.8 / +205.0 ps | +26.5 / +150.1 / +204.8 ps |
+| setup, shift, SS / TT / FF | 10 ns scan clock | +9,012 / +9,118 / +9,169 ps | +319.0 / +516.3 / +621.7 ps | +9,012 / +9,118 / +9,169 ps | +319.0 / +516.3 / +621.7 ps | +318.3 / +515.7 / +621.1 ps |
+| hold, both modes, SS / TT / FF | no miss | +18.0 / +12.5 / +9.9 ps | +28.0 / +15.4 / +6.7 ps | +18.0 / +12.4 / +9.5 ps | +26.7 / +15.4 / +6.1 ps | +26.8 / +15.4 / +6.0 ps |
+| flat timing with the level's lane, setup / hold | no miss | | func SS +12.2 / +16.9, FF +168.7 / +6.7; shift SS +319.0 / +16.9, FF +621.7 / +6.7 ps | | func SS +12.2 / +16.8, FF +168.7 / +6.1; shift SS +319.0 / +16.8, FF +621.7 / +6.1 ps | func SS +12.2 / +16.8, FF +168.7 / +6.0; shift SS +318.3 / +16.8, FF +621.1 / +6.0 ps |
+| clock insertion and skew over both levels | at most 595 and 100 ps | | 538.3 ps, 90.1 ps | | 538.9 ps, 90.7 ps | 538.9 ps, 90.6 ps |
+| static IR drop, VDD / VSS | at most 0.5% lane, 2.5% top | 0.41% / 0.40% | 2.39% / 2.04% | 0.41% / 0.40% | 2.39% / 2.04% | 2.39% / 2.04% |
+| DRC, LVS | clean | 0, pass | 0 in the windows that the deck samples, pass | 0, pass | 0 in the sampled windows, pass | 0 in the sampled windows, pass |
+| cells added (goal) | at most 150 | | | 2 | 6 | 238 (missed) |
+| cells moved (goal) | at most 1% of the level | | | 0 of 46,070 | 0 of 32,472 | 0 of 32,478 |
+| ECO path in the lane | no miss | | | +194.7 ps at SS through the new OA21 into `round_tie_q` | | |
+| SLVT over logic cells | at most 25% | 615 of 46,038 (1.34%) | 35 of 32,404 (0.11%) | 620 of 46,039 (1.35%) | 35 of 32,410 (0.11%) | 36 of 32,636 (0.11%) |
+| power | (reported) | 36.97 mW | 306.2 mW | 36.97 mW | 306.2 mW | 306.3 mW |
+
+ECO figures of run 37 (each level's `eco_compare` stage, against the
+previous revision's final database, fill and taps left out; moved counts
+any change of a kept cell's place or orientation):
+
+| level | cells added | cells removed | spares used | cells resized | cells moved | nets rerouted or new |
+|---|---|---|---|---|---|---|
+| revision 1, lane | 2 (NOR2, OA21) | 1 | 1 | 11 (flavour swaps) | 0 of 46,070 | 44 |
+| revision 1, top | 6 (1 flop, 1 hold cell, 4 gates) | 0 | 6 | 0 | 0 of 32,472 | 137 |
+| revision 2, top | 238 (184 from the cone copy with 49 flops, 8 drivers of start nets, 45 repair buffers, 1 hold cell) | 12 | 9 | 0 | 0 of 32,478 | 575 |
+
+Closed: the base and revision 1 at both levels, in the run and at the
+release bars @REL_NOTE@. Open: revision 2's top, which sign-off does not pass
+(`electrical` failed on slew and capacitance, `goals` open on 238 cells
+added against 150); its causes, the fix made since and its trial are under
+Open below. The hand-off views of revision 2 come from its routed database
+as it stands.
+
 ## Targets and results
 
-Run 34 (R019) is the closing run: `RECORD=1 make -j2 signoff NUM_THREADS=8`
-in a fresh clone whose build folder was empty, begun on `97e442f`. The
-kernel stopped the lane's reroute stage for memory 40 minutes in, and make
-was started again in the same folder on `f03253c`, which differs from
-`97e442f` only in `signoff/pending` and the ECO scripts, none of them read
-by a base stage. The lane's reroute and every later stage, both `signoff`
-runs and the project's checks ran on `f03253c`. Both levels read SIGNOFF
-PASS, the lane with 27 checks passed and the top with 28. Every figure
-below comes from run 34.
+The base's figures come from run 37, the release run (R022, see Release
+1.0), whose verdicts ran on `79674bc`. Both levels read SIGNOFF PASS, the
+lane with 28 checks passed and the top with 29. The lane's databases are
+byte-identical to those of run 34 (R019), the earlier closing run; the
+top's differ from global placement on (see Open).
 
 | target | specification | lane | top |
 |---|---|---|---|
-| setup, func, extracted | 1.0 GHz | SS +12.2 ps, TT +117.7 ps, FF +168.7 ps | SS +19.0 ps, TT +145.5 ps, FF +191.2 ps |
-| setup, shift | 10 ns scan clock | SS +9,012 ps | SS +314.7 ps, TT +518.9 ps, FF +630.6 ps |
-| hold, both modes | no miss | SS +18.0 ps, TT +12.5 ps, FF +9.9 ps | SS +24.5 ps, TT +15.2 ps, FF +6.5 ps |
+| setup, func, extracted | 1.0 GHz | SS +12.2 ps, TT +117.7 ps, FF +168.7 ps | SS +26.8 ps, TT +149.8 ps, FF +205.2 ps |
+| setup, shift | 10 ns scan clock | SS +9,012 ps | SS +319.0 ps, TT +516.3 ps, FF +621.7 ps |
+| hold, both modes | no miss | SS +18.0 ps, TT +12.5 ps, FF +9.9 ps | SS +28.0 ps, TT +15.4 ps, FF +6.7 ps |
 | TNS, setup and hold | 0 | 0 in every mode and corner | 0 in every mode and corner |
-| flat timing across both levels | no miss | func: SS setup +12.2 ps, hold +17.0 ps; FF setup +168.7 ps, hold +6.5 ps | shift: SS setup +314.7 ps, hold +17.0 ps; FF setup +630.6 ps, hold +6.5 ps |
-| clock insertion and skew over both levels | at most 595 ps and 100 ps at SS | insertion 529.9 ps, skew 85.9 ps; shares: top 268.2 ps (plan 300), lane 246.4 ps (plan 250) | |
-| skew and port skew inside a level | port skew at most 50 ps | skew 56.2 ps, port skew 26.6 ps | skew 42.8 ps, port skew 24.1 ps |
-| clock-pin slew | at most 60 ps | 31.3 ps | 27.2 ps |
-| static IR drop | at most 0.5% lane, 2.5% top | VDD 0.41% (2.89 mV), VSS 0.40% (2.79 mV) | VDD 2.38% (16.7 mV), VSS 2.04% (14.3 mV) |
+| flat timing across both levels | no miss | func: SS setup +12.2 ps, hold +16.9 ps; FF setup +168.7 ps, hold +6.7 ps | shift: SS setup +319.0 ps, hold +16.9 ps; FF setup +621.7 ps, hold +6.7 ps |
+| clock insertion and skew over both levels | at most 595 ps and 100 ps at SS | insertion 538.3 ps, skew 90.1 ps; shares: top 273.3 ps (plan 300), lane 246.6 ps (plan 250) | |
+| skew and port skew inside a level | port skew at most 50 ps | skew 56.2 ps, port skew 26.6 ps | skew 46.2 ps, port skew 23.7 ps |
+| clock-pin slew | at most 60 ps | 31.3 ps | 27.4 ps |
+| static IR drop | at most 0.5% lane, 2.5% top | VDD 0.41% (2.89 mV), VSS 0.40% (2.79 mV) | VDD 2.39% (16.7 mV), VSS 2.04% (14.3 mV) |
 | DRC, LVS | clean | 0, pass | 0 in the windows that the deck samples, pass |
 | power | (reported) | 36.97 mW, 27.35 mW of it SRAMs | 306.2 mW with the eight lanes |
-| SLVT | at most 25% of logic cells | 615 of 46,038 (1.34%) | 26 of 32,314 (0.08%) |
-| cells | lane about 24,000, top about 15,000 | 37,884 synthesised at `MUL_BITS` = 8 (58% over), 46,038 logic cells at sign-off, 28 spares apart | 18,148 synthesised (7,860 flops), 32,314 logic cells at sign-off, 60 spares apart |
+| SLVT | at most 25% of logic cells | 615 of 46,038 (1.34%) | 35 of 32,404 (0.11%) |
+| cells | lane about 24,000, top about 15,000 | 37,884 synthesised at `MUL_BITS` = 8 (58% over), 46,038 logic cells at sign-off, 28 spares apart | 18,148 synthesised (7,860 flops), 32,404 logic cells at sign-off, 60 spares apart |
 | outline | lane from 46% utilisation; top about 1.8:1, channels at most 12 um | die 135.6 x 135.5 um (18,386 um², limit 18,390), core 134.8 x 132.8 um, 64.5% at sign-off | die 600.9 x 335.3 um (201,510 um², limit 201,520), 1.79:1, channels 11.66 and 11.88 um, 76.3% at sign-off with the lanes counted as macros |
 | ADD throughput | at least 7.5 rows per cycle | | 7.73 (`OP_CYCLES` 265 for 2,048 rows) |
 | ADD tile read to result write | at most 6 cycles | 7 cycles from command to done for one entry at the ports (limit 8) | |
@@ -51,47 +123,36 @@ below comes from run 34.
 Two functional changes reach the routed databases by ECO (*Leery-DLA ECO
 revisions*): revision 1 adds round-half-even at both levels, and revision 2
 adds the per-lane sticky flags at the top on revision 1's lane. Run 35 built
-them on run 34's base databases (R020), and run 36r took revision 2's top
-through every ECO stage on run 35's revision 1 top, by hand in a scratch
-folder (R021). Release 1.0, one `make signoff` from an empty build folder
-over the base and both revisions, is under way and not finished (see Open).
+them first on run 34's base databases (R020), run 36r tried revision 2's
+top through every ECO stage by hand (R021), and run 37, the release run,
+built both from its own base (R022); its figures are in Release 1.0 above.
 
-| figure | lane, revision 1 (run 35l) | top, revision 1 (run 35) | top, revision 2 (trial, run 36r) |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | not run whole; 16 groups pass, goals fails on cells added, and parasitics, lvs and electrical fail on faults mended since (`7d92062`) in a build not yet repeated (R021) |
-| cells added (goal at most 150) | 2 | 5 (1 flop) | 195: 184 by the cone copy (49 flops), 8 new drivers of start nets, 3 from repair |
-| cells removed, spares used | 1, 1 | 0, 6 | 12, 9 (2 released) |
-| cells moved (goal at most 1%) | 0 of 46,070 | 0 of 32,382 | 0 of 32,387 |
-| nets rerouted or new | 44 | 135 | 507 |
-| setup WNS, func | SS +12.2 ps, TT +117.7 ps, FF +168.7 ps | SS +18.7 ps, TT +146.8 ps, FF +191.4 ps | SS +18.9 ps, FF +193.7 ps (final stage's extraction) |
-| setup WNS, shift | SS +9,012 ps | SS +314.7 ps, TT +518.9 ps, FF +630.6 ps | |
-| hold WNS, both modes | SS +18.0 ps, TT +12.4 ps, FF +9.5 ps | SS +24.3 ps, TT +15.1 ps, FF +6.6 ps | SS +24.8 ps, FF +6.5 ps (final stage's extraction) |
-| ECO path in the lane | +194.7 ps setup at SS through the new OA21 into `round_tie_q` | | |
-| flat timing with revision 1's lane | | func SS +12.2 ps setup, +16.9 ps hold; FF +168.7, +6.6 ps; shift SS +314.7, +16.9 ps; FF +630.6, +6.6 ps | |
-| static IR drop | VDD 0.41%, VSS 0.40% | VDD 2.38%, VSS 2.04% | |
-| DRC, LVS | 0, pass | 0 in the windows that the deck samples, pass | |
-| power | 36.97 mW | 306.2 mW | |
-| SLVT over logic cells | 620 of 46,039 (1.35%) | 26 of 32,319 (0.08%) | |
-| scan shift, four-state, kept rounding flops | pass | pass (no kept-flop check at the top) | |
+The goals are at most 150 cells added and at most 1% of the level's
+instances moved (460 in the lane, 323 at the top, fill and taps left out).
+Revision 1 meets both at both levels. Revision 2 misses the cell goal with
+238 cells added in run 37: the cone copy's 184 (49 flops for the 48 lane-flag
+registers and the LANE_FLAGS write strobe, and 135 gates), 8 new drivers of
+start nets that the patch loads four times or more, 45 buffers that
+`repair_design` put on 18 new nets for slew on the placement estimate
+(long nets from the lanes' status along the spine to the new flags), and 1
+hold cell. The trial of run 36r, whose placement had no `repair_design`,
+added 195 and then failed sign-off's `electrical` on a new inverter's slew
+(R021). The cone copy's 184 were judged the least that the mapping gives
+(R020); the ways to the goal that were not tried are in *Leery-DLA ECO
+revisions*, section Results.
 
-Setup and hold TNS are 0 wherever the WNS is positive. The goals are at
-most 150 cells added and at most 1% of the level's instances moved (460 in
-the lane, 323 at the top, fill and taps left out). Revision 2 misses the cell
-goal: its cone copy adds 184 cells against 150 (R020), and its ECO stages
-add 11 more to drive the start nets that it loads and to meet timing
-(R021). Its placement stage had stopped on a repair move that reached a
-locked start cell; since `f14d5ef` a start net that the patch loads four
-times or more feeds its new loads from a copy of its driver, and repair may
-not touch a net that reaches a start cell. Since `84d0496` a new flop stands
-within 20 um of a leaf buffer of its clock, which took revision 2's hold
-from -12.4 ps to +6.5 ps, and the flops stage puts hold cells on stitched
-shift paths short of the flow's margin; revision 1's top now gets one,
-before `u_cdc.fifo_mem[58]`.
+Since `f14d5ef` a start net that the patch loads four times or more feeds
+its new loads from a copy of its driver, and repair may not touch a net that
+reaches a start cell. Since `84d0496` a new flop stands within 20 um of a
+leaf buffer of its clock, and the flops stage puts hold cells on stitched
+shift paths short of the flow's margin; revision 1's top gets one, before
+`u_cdc.fifo_mem[58]`, and revision 2's one more.
 
 ## Status
 
-Both levels of the base are signed off in run 34, and both levels of
-revision 1 in run 35; revision 2 is not, and Release 1.0 is not finished. The lane's RTL is frozen at commit
+In run 37, the release run on `79674bc`, the base and revision 1 are signed
+off at both levels and at the release bars; revision 2's top is not (see
+Release 1.0 and Open). The lane's RTL is frozen at commit
 `f4797ea`, and the top's at `017a354`. The RTL was first frozen at
 `e0e95c3`. Three changes have come since, each for a failing run: the SRT
 unit's next-digit select, for the top's gate-level simulation (R011, R013),
@@ -115,50 +176,40 @@ the trunk.
 
 Open:
 
-- Release 1.0 (run 37) is under way and not finished:
-  `RECORD=1 make -k -j2 signoff NUM_THREADS=8` in a fresh clone with an empty
-  build folder, begun on `c8dbb5e`, the commit that made the base databases
-  order-only prerequisites of the ECO stages (a first start on `91940e7`
-  had begun the ECO stages at once, which stopped on the missing base). The
-  clone was moved on to `f14d5ef`, `0a083a7`, `84d0496` and later commits
-  while the base was built; each changed only ECO scripts, sign-off
-  configurations or documents, which no base stage reads. Revision 1's lane
-  ran its placement and flops stages on `0a083a7`'s scripts, whose output
-  `84d0496`'s scripts reproduce byte for byte, and revision 1's top ran its
-  placement on `84d0496`'s. By this commit, in that folder: the base lane
-  (SIGNOFF PASS, 27 checks), the base top (SIGNOFF PASS, 28), revision 1's
-  lane (SIGNOFF PASS, 28) and revision 1's top (SIGNOFF PASS, 29; 6 cells
-  added with one hold cell, 0 moved, 137 nets rerouted, setup +35 ps at SS
-  and hold +6 ps at FF in the final stage), with every project check of
-  those four passing and the base's flat timing passing; `lock` read not
-  applicable, as the clone has no lock folder beside it. Revision 2's flops
-  stage stopped on a name that revision 1's hold cell had taken, mended in
-  `55d54df`; its placement there took 45 cells from repair, as
-  `repair_design` now runs on the new nets. Still to come: the same command
-  on the release commit in the same folder, where the stamps keep every
-  stage whose inputs are unchanged (revision 1's placement and flops stages
-  run again on the later scripts, and what follows them only if their
-  databases change), then `signoff run --release` on each configuration,
-  and `make handoff`.
+- Revision 2's top is not signed off. Run 37's `signoff run` read `SIGNOFF FAIL leery_dla_rev2 (not signed off): 28 passed; failed:
+  electrical; open: goals`, with every other check passing, DRC, LVS, IR,
+  frozen, slack and levels among them.
+  `electrical` failed on 105 pins over the slew limit at SS (worst 1.451 ns
+  against 0.32 ns) and one output over its capacitance limit: the new INVx1
+  after the LANE_FLAGS write strobe drives 16 loads spread over 140 x 155 um,
+  two of them spares that the patch uses, so its net was held through
+  repair as if it were a start net; and copies of start drivers placed
+  among their loads drew start nets behind flops' QN out to 0.48 ns.
+  Two commits after the release commit mend both at the placement stage:
+  `c0c7c68` hands such a net's new loads to a copy of its driver and puts
+  every load driver beside its source, and `fe9dc66` gives a load driver
+  to any start net that its placed new loads take over the slew limit on
+  the estimate. On run 37's revision 2 cones the placement estimate then
+  reads no slew violation, where run 37's placement read 94 pins over
+  (worst 1.19 ns), with 234 new cells placed against 237; revision 1's
+  placement databases stay byte-identical. A trial of revision 2 with them
+  (run 38t, R022), in a copy of run 37's build folder, stopped at its ECO
+  route: the router left one M2 spacing violation at `u_lane0`'s edge on
+  `net12801`, a start net that a new gate loads, and the stage fails on any.
+  Revision 2 has not been signed off with them.
+  `goals` fails on `cells_added`, 238 against 150. Both stand in
+  `signoff/pending` with their figures. The hand-off views of revision 2
+  come from run 37's routed database as it is.
+- Run 37 was not one make on one commit (R022): make began on `c8dbb5e` and
+  was started again on `79674bc`, and three parts of the sign-off script
+  were run again alone after an out-of-memory stop and a full disk.
 - The release run's base top is not run 34's, though the base lane is, byte
   for byte. From byte-identical scan-stage databases, the top's global
-  placement wrote a different database; the stage summaries still agree
-  through clock tree synthesis, but its global-route stage ended at -19 ps
-  and 45,732 instances where run 34's ended at +10 ps and 45,642, and its
-  final stage reads +35 ps of setup at SS where run 34's read +19 ps. So the
+  placement wrote a different database; its global-route stage ended at -19
+  ps and 45,732 instances where run 34's ended at +10 ps and 45,642, and
+  sign-off reads +26.8 ps of setup at SS where run 34 read +19.0 ps. So the
   top's global placement does not repeat exactly at a fixed thread count;
   the cause was not traced.
-- Revision 2 (R020, R021): 195 cells added against the goal of 150. Its
-  trial build failed sign-off's `parasitics`, `lvs` and `electrical` on 11
-  nets that the ECO placement left with their old wires and on one new
-  inverter's slew; `7d92062` mends both in the placement stage, and no build
-  with that fix has finished. Its whole sign-off has not run, and `make
-  handoff` has built the base's and revision 1's views only.
-- Revision 1 was built in two makes on two commits: the lane on `722b26d`
-  and the top on `047d3f3` on that lane's views. A rerun of the lane's cone
-  copy on `047d3f3` gave the same report; the later placement changes act
-  only on new flops and on repair moves, and the lane's patch has neither,
-  which was reasoned and not rerun.
 - The lane is 58% over its planned cell count at the smallest `MUL_BITS`,
   and the top 21% over its corrected estimate (R001, R003). The locked
   `cells` figures (48,000 for the lane and 24,000 for the top) are twice the
@@ -167,6 +218,15 @@ Open:
 
 Weaknesses found and not fixed:
 
+- The ECO placement stage judges the nets that it holds through repair
+  (every net that reaches a start cell, spares included) on the placement
+  estimate only, since `fe9dc66`; routing can still take such a net over
+  the limit, which shows first at sign-off, as revision 2's nets did in run
+  37.
+- Two top-level `signoff run`s side by side take about 43 GB of the
+  machine's 47 GB, and each leaves about 7 GB in its folder. In run 37 a
+  third job beside two of them ended in an out-of-memory stop, and the
+  folders filled the disk once.
 - The ECO placement estimate and the routed timing of new flops disagree
   by tens of picoseconds in both directions: revision 2's trial read +5.3
   ps of hold on the estimate and -12.4 ps routed on one path, and revision
