@@ -51,6 +51,12 @@ sign-off script's own ``step`` function) and revision 2's top part
 (``RECORD=1 tests/run_signoff.sh rev2_top``) were run alone on the same
 commit and folder.
 
+The sign-off script's summary over the folder at the end
+(``tests/run_signoff.sh summary``), whose other 25 lines read PASS::
+
+  FAIL  signoff_leery_dla_rev2: SIGNOFF FAIL leery_dla_rev2 (not signed off): 28 passed; failed: electrical; open: goals; not applicable: antenna, rebuilt, faults, record
+  26 passed, 0 open (signoff command, misses on the pending list), 1 failed
+
 Base
 ----
 
@@ -219,8 +225,9 @@ configuration       verdict
                     levels, faults
 ``leery_dla``       SIGNOFF PASS leery_dla: 30 passed; not applicable: frozen, antenna, rebuilt,
                     faults
-``leery_dla_rev1``  @REV1_REL@
-``leery_dla_rev2``  @REV2_REL_LINE@
+``leery_dla_rev1``  SIGNOFF PASS leery_dla_rev1: 31 passed; not applicable: antenna, rebuilt,
+                    faults
+``leery_dla_rev2``  running at this commit
 =================== ==========================================================================
 
 The base top's first ``--release`` run was stopped twice: once by the

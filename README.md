@@ -50,8 +50,8 @@ both revisions in the same folder, on `79674bc`.
 | `dla_lane` (base) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | scan shift, four-state, SLVT, kept flops, floorplan: pass |
 | `leery_dla` (base) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | scan shift, four-state, SLVT, floorplan, flat timing and clock tree: pass |
 | `dla_lane_rev1` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | scan shift, four-state, SLVT, kept flops: pass |
-| `leery_dla_rev1` | SIGNOFF PASS, 30 checks | @REV1_TOP_REL@ | scan shift, four-state, SLVT, flat timing and clock tree: pass |
-| `leery_dla_rev2` | SIGNOFF FAIL: 28 checks passed, `electrical` failed, `goals` open (cells added) | @REV2_REL@ | scan shift, four-state, SLVT, flat timing and clock tree: pass |
+| `leery_dla_rev1` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | scan shift, four-state, SLVT, flat timing and clock tree: pass |
+| `leery_dla_rev2` | SIGNOFF FAIL: 28 checks passed, `electrical` failed, `goals` open (cells added) | running at this commit | scan shift, four-state, SLVT, flat timing and clock tree: pass |
 
 Each revision's targets against run 37's figures (sign-off's own, setup
 and hold in both modes; TNS is 0 wherever WNS is positive):
@@ -82,7 +82,7 @@ any change of a kept cell's place or orientation):
 | revision 2, top | 238 (184 from the cone copy with 49 flops, 8 drivers of start nets, 45 repair buffers, 1 hold cell) | 12 | 9 | 0 | 0 of 32,478 | 575 |
 
 Closed: the base and revision 1 at both levels, in the run and at the
-release bars @REL_NOTE@. Open: revision 2's top, which sign-off does not pass
+release bars. Open: revision 2's top, which sign-off does not pass
 (`electrical` failed on slew and capacitance, `goals` open on 238 cells
 added against 150); its causes, the fix made since and its trial are under
 Open below. The hand-off views of revision 2 come from its routed database
