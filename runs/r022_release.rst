@@ -227,7 +227,8 @@ configuration       verdict
                     faults
 ``leery_dla_rev1``  SIGNOFF PASS leery_dla_rev1: 31 passed; not applicable: antenna, rebuilt,
                     faults
-``leery_dla_rev2``  running at this commit
+``leery_dla_rev2``  SIGNOFF FAIL leery_dla_rev2 (not signed off): 29 passed; failed: electrical,
+                    goals; not applicable: antenna, rebuilt, faults
 =================== ==========================================================================
 
 The base top's first ``--release`` run was stopped twice: once by the

@@ -51,7 +51,7 @@ both revisions in the same folder, on `79674bc`.
 | `leery_dla` (base) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | scan shift, four-state, SLVT, floorplan, flat timing and clock tree: pass |
 | `dla_lane_rev1` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | scan shift, four-state, SLVT, kept flops: pass |
 | `leery_dla_rev1` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | scan shift, four-state, SLVT, flat timing and clock tree: pass |
-| `leery_dla_rev2` | SIGNOFF FAIL: 28 checks passed, `electrical` failed, `goals` open (cells added) | running at this commit | scan shift, four-state, SLVT, flat timing and clock tree: pass |
+| `leery_dla_rev2` | SIGNOFF FAIL: 28 checks passed, `electrical` failed, `goals` open (cells added) | SIGNOFF FAIL: 29 checks passed, `electrical` and `goals` failed (no row may stay open at a release) | scan shift, four-state, SLVT, flat timing and clock tree: pass |
 
 Each revision's targets against run 37's figures (sign-off's own, setup
 and hold in both modes; TNS is 0 wherever WNS is positive):
