@@ -55,7 +55,9 @@ stage           script                  work
                                         with the scan enable of the flop they go ahead of,
                                         hold cells on stitched shift paths short of margin
 ``eco_4_route`` ``flow/eco/route.sh``   incremental global routing of the stripped nets,
-                                        detailed routing, antenna check and repair
+                                        detailed routing, antenna check and repair; up to
+                                        three tries, each stripping the nets of pins without
+                                        access or of violations that the last one left
 ``eco_swaps``   ``flow/eco/swaps.tcl``  flavour swaps on failing paths, clock cells kept
 ``6_final``     ``flow/6_final.tcl``    swaps applied, fill, extraction and final timing
 ``gds``         ``flow/stream.py``      GDS, with the revision's lane GDS at the top

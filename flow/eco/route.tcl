@@ -47,6 +47,31 @@ if {[file exists $out/eco_route_pins.txt]} {
   close $fh
 }
 
+# A net named in eco_route_nets.txt took part in a violation that the router left on an
+# earlier try. A name that is an instance or an obstruction's owner is skipped.
+set violating 0
+if {[file exists $out/eco_route_nets.txt]} {
+  set fh [open $out/eco_route_nets.txt]
+  foreach name [split [string trim [read $fh]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      if {[$block findInst $name] eq "NULL"} {
+        fail "violating net '$name' names no net or instance"
+      }
+      continue
+    }
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set stripped $net 1
+    incr violating
+  }
+  close $fh
+}
+
 # The incremental global router reroutes only the nets whose pins moved since it started, and
 # knows only of edits made in its own session, so each stripped net is made again here, with
 # the same name, type and rule, and takes over the old one's pins.
@@ -123,4 +148,5 @@ if {$unrouted > 0} {
 
 write_db $out/eco_4_route.odb
 stage_summary eco_route "[dict size $stripped] nets routed again ($touched_count touched by the ECO,\
-  $unreachable for unreachable pins), $markers router violations, $antennas antenna violations"
+  $unreachable for unreachable pins, $violating after router violations), $markers router violations,\
+  $antennas antenna violations"
