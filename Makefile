@@ -249,6 +249,7 @@ ci-flow:
 
 # Checks of every landing
 ci:
+	tests/cdc_fifo/run.sh
 	tests/run_ci.sh
 
 check-floorplan-ci: ci-flow

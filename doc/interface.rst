@@ -402,8 +402,10 @@ defined once both sides have been reset, as at power-up.
 ================================================ ================================== ==================================
 flops                                            written by                         used
 ================================================ ================================== ==================================
-command FIFO entries                             a CMD write, and HWDATA in a       once the synchronised write
-                                                 fabric reset                       pointer covers them
+command FIFO entries                             a CMD write, and HWDATA once as    once the synchronised write
+                                                 the core's echo ends a fabric      pointer covers them
+                                                 reset's request, while the core
+                                                 half is flushed
 head word, waiting command fields                the head load and the head take    while their valid flag is 1
 operand scales, scale check, unit command fields every cycle, from the waiting      at issue, and with a unit start
                                                  command
@@ -434,12 +436,9 @@ We drew both tables up by reading the RTL of ``leery_dla``, ``dla_regs``,
 was not read for this. The top bench's runs ``reset_core``, ``reset_fabric``,
 ``reset_short`` and ``reset_stagger`` check what the ports show of it, and the
 four-state simulation checks that no control output is unknown after reset.
-The last trial of ``reset_stagger``, a core reset that starts two fabric
-cycles after a two-cycle fabric reset ends, with a LOAD and a STORE packet
-open, first failed: the ingress and egress took the fabric side's joint reset
-request, which outlasts the fabric reset by the handshake's round trip, for
-the fabric reset itself, and cleared both open-packet records. They now take
-the synchronised level of ``fabric_rst_n``, and every trial passes.
+The ingress and egress tell a fabric reset by the synchronised level of
+``fabric_rst_n``, not by the joint reset's request, which outlasts the fabric
+reset by the handshake's round trip.
 
 Ports of the top
 ----------------

@@ -174,12 +174,18 @@ module dla_cdc (
                   && !(push && fifo_used == 4'd7);
 
   // FIFO entries
+  // An entry is written by the push that advances the write pointer past it,
+  // so the core's synchronised pointer covers it only after the write. The
+  // joint reset also loads every entry, once, on the edge where the core's
+  // echo ends the fabric request: the core half is flushed from before that
+  // echo until after the request's fall has crossed, and the write pointer
+  // is 0 by then, so the core reads no entry that changes.
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
     logic        entry_en;
     logic        entry_clk;
     logic [28:0] entry_word;
 
-    assign entry_en = (push_take && write_ptr[2:0] == 3'(entry)) || !fabric_rst_n;
+    assign entry_en = (push_take && write_ptr[2:0] == 3'(entry)) || (fabric_req && core_ack_sync);
 
     clock_gate u_gate (
       .clk     (fabric_clk),

@@ -1,8 +1,10 @@
 // AXI4-Stream subordinate that writes LOAD beats into the lanes' tiles.
-// The port is registered, and s_axis_tready comes from a flop, so the port
-// register also holds the one beat that can arrive after a tlast until the
-// next LOAD takes it. After a core reset the ingress drops the rest of a
-// packet that was open, unless the upstream engine was reset with us.
+// The port is registered, and s_axis_tready comes from a flop. A tlast
+// transfer at the port takes ready away in the next cycle, so no beat of the
+// next packet is taken before its LOAD starts; ready stays up only where a
+// discard's tlast is followed by a LOAD that is already running. After a core
+// reset the ingress drops the rest of a packet that was open, unless the
+// upstream engine was reset with us.
 module dla_ingress (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -49,6 +51,7 @@ module dla_ingress (
   logic [9:0]   last_index;
 
   logic         consume;
+  logic         port_last;
   logic         take_load;
   logic         at_last;
   logic         finish;
@@ -108,8 +111,11 @@ module dla_ingress (
   assign wr_data = beat_data;
 
   // Ready for the next cycle
+  // finish and the end of a discard come from the port register, a cycle
+  // after the tlast transfer, so that transfer ends ready by itself.
   assign load_active_next = load_start || (load_active && !finish);
   assign drop_next = drop_active && !(consume && beat_last);
+  assign port_last = s_axis_tready && s_axis_tvalid && s_axis_tlast;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -124,7 +130,8 @@ module dla_ingress (
       packet_open   <= open_now;
       drop_active   <= drop_next;
       load_active   <= load_active_next;
-      s_axis_tready <= load_active_next || drop_next;
+      s_axis_tready <= port_last ? (drop_next && load_active_next)
+                                 : (load_active_next || drop_next);
       load_done     <= finish;
       load_short    <= finish && !load_over && !at_last;
       load_long     <= finish && load_over;

@@ -88,7 +88,7 @@ reason = "the Gray free pointer and the report request toggle, and their synchro
 scheme = "qualified"
 from = ["u_cdc.fifo_mem"]
 to = ["head_word", "u_seq.head_rsvd"]
-reason = "an entry is written on the fabric edge that advances the write pointer, and the head word loads only entries that the pointer has covered after u_sync_write_gray"
+reason = "an entry changes only on the fabric edge of a push, which advances the write pointer past it, or once in the joint reset, on the fabric edge where the core's echo ends the fabric request, while the core half is flushed and the write pointer is 0; the head word loads only entries that the pointer has covered after u_sync_write_gray"
 
 [[crossing]]
 scheme = "qualified"
