@@ -50,7 +50,7 @@ run 37, on the release commit ``79674bc``, and built every view above for
 the base and both revisions from that run's final databases (2.6 GB in
 all); each SDC was written out whole, and none sources a file. Revision 2's
 views come from its routed database, which sign-off does not pass
-(``electrical``, and the cell goal; see the README's Release 1.0).
+(``electrical``, and the cell goal; *Leery-DLA*, section Release 1.0).
 
 Pins, sides and layers
 ----------------------
@@ -125,10 +125,11 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, the
 derates are 0.95 early and 1.05 late, and the SRAM's delays take 0.90 and
 1.10. Sign-off holds the SDC to these budgets.
 
-Sign-off picks the reference register at each corner on extracted wires.
-``flow/handoff.tcl`` picks it once, at SS and before any parasitics are
-read, so the hand-off SDC can name another register than sign-off timed
-against. On run 34's databases it did, at both levels.
+Sign-off extracts the wires afresh, with its own via resistances, and picks
+the reference register at each corner. ``flow/handoff.tcl`` reads the final
+database and the flow's own SPEF of it before the constraints, and picks the
+register once, at SS, for every corner. The two extractions differ, so the
+hand-off SDC can name another register than sign-off timed against.
 
 ``core_rst_n`` is asynchronous in functional mode. It has no input delay
 and reaches only the first flop of the core reset synchroniser, over a wire
@@ -294,8 +295,9 @@ them. New flops join existing leaves of the tree. The revisions are
 therefore interchangeable in the floorplan. Their timing views differ,
 because the netlist, SPEF and lane Liberty change with each, and the
 reference registers and chain lists can: in run 37, revision 2's chain
-115 holds 400 flops, 18 more than the base's and at the limit. The revisions' figures are in the
-release section of the README, and none is given here.
+115 holds 400 flops, 18 more than the base's and at the limit. The
+revisions' figures are in *Leery-DLA*, section Release 1.0, and none is
+given here.
 
 Estimates
 ---------
@@ -317,9 +319,9 @@ Bring-up
 --------
 
 After both resets, software loads the table into tile T with one LOAD of
-167 beats (entries 0 to 166, with the unused entries sent as zero), as the
-interface document's table section lists. A reset never changes the SRAMs,
-so the table survives a core reset and is lost only with power.
+167 beats (entries 0 to 166, with the unused entries sent as zero), as
+*Leery-DLA interface*, section Table T, lists. A reset never changes the
+SRAMs, so the table survives a core reset and is lost only with power.
 
 Software should set CTRL.UPSTREAM_RESET to 1 while the upstream engine's
 reset is tied to ``core_rst_n``, and leave it at 0 otherwise.

@@ -144,8 +144,10 @@ any of these holds:
 - K is above 38 for ALIGN, RESCALE, MULR and LOAD;
 - the rule on scales in the operation table fails.
 
-An illegal command completes at once. It sets the ILLEGAL flag, writes
-nothing and changes no scale.
+An illegal command waits at the head as a legal one would, for the tiles
+that it names and, with OP 0 to 10, for its unit (see Order of execution).
+It then completes without running. It sets the ILLEGAL flag, writes nothing
+and changes no scale.
 
 For arithmetic over COUNT rows, every lane works on ``ceil(COUNT / 8)``
 entries. In the last entry, lane ``l`` takes part only when
@@ -175,23 +177,28 @@ Arithmetic rates
 
 Every lane takes the same number of cycles for every entry of an operation,
 whatever the data. The multiply rates follow the lane's sizing parameter
-``MUL_BITS``, the multiplier bits retired per cycle, which is 8. The cycles
-per entry are at most:
+``MUL_BITS``, the multiplier bits retired per cycle, which can be any even
+value from 8 to 24. The lane is hardened with 8. The cycles per entry are:
 
-===================== ==============
-op                    cycles / entry
-===================== ==============
-ADD, SUB, CMP         1
-ALIGN, MUL            20
-RESCALE               44
-MULR                  80
-DIV, MOD              80
-===================== ==============
+============= === === === === === === === === ===
+``MUL_BITS``  8   10  12  14  16  18  20  22  24
+============= === === === === === === === === ===
+ADD, SUB, CMP 1   1   1   1   1   1   1   1   1
+ALIGN, MUL    20  17  15  14  12  12  11  10  10
+RESCALE       41  35  31  29  25  25  23  21  21
+MULR          75  63  55  50  43  42  38  35  34
+DIV, MOD      77  77  77  77  77  77  77  77  77
+============= === === === === === === === === ===
 
-ADD over a full tile (2,048 rows) completes within 273 core cycles of its
-issue, which is at least 7.5 rows per cycle. In each lane, ADD, SUB and CMP
-take at most 6 cycles from the read of a source entry to the write of its
-result.
+With ``P = ceil(128 / MUL_BITS)`` and ``Q = ceil(256 / MUL_BITS)``, ALIGN and
+MUL take ``P + 4``, RESCALE ``2P + 9`` and MULR ``2P + Q + 11``.
+
+An arithmetic command over E entries completes within E times its cycles
+per entry plus 17 core cycles of its issue, as OP_CYCLES counts them. ADD
+over a full tile (2,048 rows) thus completes within 273 core cycles, which
+is at least 7.5 rows per cycle. Back-to-back ADDs over full tiles sustain at
+least 7.5 rows per cycle as well. In each lane, ADD, SUB and CMP take at most
+6 cycles from the read of a source entry to the write of its result.
 
 Streams
 -------
@@ -295,12 +302,35 @@ bit  name        set when
 
 A flag that is set and cleared in the same cycle stays set. The command FIFO
 holds eight commands. CMD_READY is 0 while it is full and while either half
-of it is in reset. DONE_COUNT, OP_CYCLES, FLAGS and STATUS follow the core a
-few cycles late, because they cross from ``core_clk``. Software waits for a
-command by polling BUSY or DONE_COUNT. OP_CYCLES counts from the cycle in
-which the command is issued to the cycle in which its last completion
-reaches the sequencer, and holds 0 for an illegal command. It saturates at
-2^24 - 1.
+of it is in reset. Software waits for a command by polling BUSY or
+DONE_COUNT. OP_CYCLES counts from the cycle in which the command is issued
+to the cycle in which its last completion reaches the sequencer, and holds 0
+for an illegal command. It saturates at 2^24 - 1.
+
+DONE_COUNT, OP_CYCLES, FLAGS, CMD_READY and STATUS bits 2 to 4 cross from
+``core_clk``, so they follow the core late. Each bound below runs from the
+event to the first address phase whose read returns the change. The bounds
+allow each synchroniser three cycles of its clock, so they hold for any
+ratio and phase of the two clocks.
+
+================================================= ============================== ==========================
+event                                             change                         within
+================================================= ============================== ==========================
+a completion reaches the sequencer                DONE_COUNT counts it, and      8 fabric and 6 core cycles
+                                                  OP_CYCLES and FLAGS take it
+``core_rst_n`` falls or rises                     STATUS.CORE_RESET follows, and 3 fabric and 6 core cycles
+                                                  on a fall CMD_READY goes to 0
+the core's egress hold or ingress discard changes STATUS.EGRESS_HOLD or          3 fabric cycles
+                                                  STATUS.INGRESS_DROP follows
+a command issues while the command FIFO is full   CMD_READY goes to 1            3 fabric and 1 core cycles
+a fabric reset ends                               CMD_READY goes to 1            6 fabric and 9 core cycles
+================================================= ============================== ==========================
+
+The first bound allows for an earlier report that is still crossing. With
+none, it is 4 fabric and 3 core cycles. In simulation with core and fabric
+periods of 1.0 and 2.5 ns, a read counts a one-row ADD 12 fabric cycles
+after the address phase of its CMD write, and CMD_READY is 1 by the seventh
+fabric cycle after a fabric reset.
 
 Resets
 ------
@@ -322,13 +352,16 @@ Core reset alone:
 - The running commands end, and their tiles keep whatever was written. All
   tile scales become 0.
 - The command FIFO is emptied. Commands that were accepted and had not
-  completed are dropped, and FLAGS.CMD_LOST is set if there were any.
-  Completions that had not yet reached the registers are lost.
+  completed are dropped, and completions that had not yet reached the
+  registers are lost. FLAGS.CMD_LOST is set if any accepted command is left
+  uncounted, including one whose completion was lost. A completion that
+  reaches the registers in the same cycle as the reset is counted and still
+  sets CMD_LOST.
 - While the core side is in reset, ``s_axis_tready`` and ``m_axis_tvalid``
   are 0 and CMD writes get an ERROR response. The other registers keep their
   contents and work as usual. The fabric side learns of the reset through
-  the command FIFO's crossing, a few fabric cycles after ``core_rst_n``
-  falls, and a CMD write accepted before then is dropped with
+  the command FIFO's crossing, within the delay given under AHB-Lite
+  registers, and a CMD write accepted before then is dropped with
   FLAGS.CMD_LOST. After a four-cycle reset this can still be the write in
   the first fabric cycle after ``core_rst_n`` rises.
 - If an ingress packet was open (a beat without ``tlast`` had been accepted
@@ -339,29 +372,35 @@ Core reset alone:
 - If an egress packet was open (a beat without ``tlast`` had been
   transferred), a beat on offer is withdrawn, and with CTRL.EGRESS_RELEASE at
   0 STATUS.EGRESS_HOLD becomes 1. While it is 1, ``m_axis_tvalid`` stays 0,
-  and a STORE waits. Software makes the receiver drop its open packet, then
-  sets EGRESS_RELEASE, which clears the hold, and clears EGRESS_RELEASE
-  again.
+  and a STORE waits at the head of the command FIFO, unissued. Software
+  makes the receiver drop its open packet, then sets EGRESS_RELEASE, which
+  clears the hold, and clears EGRESS_RELEASE again.
 
 Fabric reset alone:
 
 - The registers return to their reset values (all 0 but ID), the bus takes a
   transfer in the first cycle after the reset ends, and FLAGS.CMD_LOST is 0.
+  STATUS bits 2 to 4 read 0 in the first two fabric cycles after the reset
+  and show the core's state from the third.
 - The command FIFO is emptied. The command running in the core completes,
   but its completion is not counted and its flags are lost.
 - CMD writes get an ERROR response until the core side has seen the reset,
-  which STATUS.CMD_READY shows a few cycles after the reset ends. Register
-  reads and the other writes work from the first cycle.
+  which STATUS.CMD_READY shows within the delay given under AHB-Lite
+  registers. Register reads and the other writes work from the first cycle.
 - The streams are not affected.
 
 Both resets together return every flop that has a reset to its reset value,
 including the record of open packets, so that after power-up the first packet
-is taken as the first LOAD's. The two count as together when ``fabric_rst_n``
-is low, as seen through a two-flop synchroniser into ``core_clk``, in any
-cycle of the core reset. A core reset that begins two core cycles or more
-after a fabric reset ends is a core reset alone. Both are needed at power-up, because the
-synchronisers that carry CTRL and the joint reset into ``core_clk`` have no
-reset and take their value from the fabric side.
+is taken as the first LOAD's. At the pins, the two count as together when
+they overlap by three core cycles or more, and as alone when the core reset
+begins two core cycles or more after the fabric reset ends or ends two core
+cycles or more before it begins. Between these, either can happen. The
+margins allow for both resets' synchronisers into ``core_clk`` and for the
+paths to them, which are bounded by one core period for ``core_rst_n`` and
+by the fabric period for ``fabric_rst_n``. They hold while the fabric period
+is at most three core periods. Both resets are needed at power-up, because
+the synchronisers that carry CTRL and the joint reset into ``core_clk`` have
+no reset and take their value from the fabric side.
 
 The command FIFO and the completion crossing are reset as one unit. Each
 side holds its half in reset from its own reset until the other side has
@@ -522,12 +561,14 @@ port                      dir width function
 The lane's rules:
 
 - ``cmd_valid`` is taken when the lane is idle, and ignored while a command
-  runs, that is until its ``st_done``. The lane takes the command's fields in
-  the cycle of ``cmd_valid``.
+  runs, that is until its ``st_done``. A ``cmd_valid`` in the cycle of
+  ``st_done`` is taken. The lane takes the command's fields in the cycle of
+  ``cmd_valid``.
 - The lane executes arithmetic (OP 0 to 8) on its ``cmd_entries`` entries,
   with the results and flags above. The lane does not check tiles, counts or
   scales, which the top has done. It does check OP: RSVD at 1 or OP above 8
-  gives ``st_done`` with ``st_illegal``, and nothing is written.
+  gives ``st_done`` with ``st_illegal``, and nothing is written. For an
+  illegal OP, ``st_done`` comes two cycles after ``cmd_valid``.
 - ``st_ovf``, ``st_dbz`` and ``st_illegal`` are 0 when ``st_done`` is 0.
 - ``st_done`` comes after the command's last tile write, so a read issued in
   the cycle of ``st_done`` sees every result. For one entry of ADD, SUB or
@@ -596,8 +637,8 @@ as it ignores bits 31:29, and the command takes CTRL.ROUND_EVEN in its place:
 ========= ===================================================================
 revision  CMD write with bit 4 at 1
 ========= ===================================================================
-base      the command is illegal, whatever its OP. It completes at once with
-          FLAGS.ILLEGAL, writes nothing and changes no scale.
+base      the command is illegal, whatever its OP. It completes as an illegal
+          command, with FLAGS.ILLEGAL, writes nothing and changes no scale.
 1 and 2   bit 4 has no effect. The command rounds as CTRL.ROUND_EVEN says at
           the time of the write.
 ========= ===================================================================
@@ -686,9 +727,11 @@ command, FLAGS.OVF is set exactly when the command sets a LANE_OVF bit, and
 FLAGS.DBZ exactly when it sets a LANE_DBZ bit.
 
 The flags of a command reach LANE_FLAGS no later than its count reaches
-DONE_COUNT. Once software sees DONE_COUNT count a command, a read of
-LANE_FLAGS therefore shows that command's flags. They can show a little
-earlier than in FLAGS and DONE_COUNT, by one report at most.
+DONE_COUNT, and within 7 fabric and 5 core cycles of its completion reaching
+the sequencer, counted as under AHB-Lite registers. Once software sees
+DONE_COUNT count a command, a read of LANE_FLAGS therefore shows that
+command's flags. They can show a little earlier than in FLAGS and
+DONE_COUNT, by one report at most.
 
 Writing 1 to a bit clears it, and writing 0 leaves it alone. A flag that is
 set and cleared in the same ``fabric_clk`` cycle (a report arriving in the
