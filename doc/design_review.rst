@@ -109,8 +109,8 @@ bench ``dla_lane_tb``) or flow check that covers the case.
    * - R1
      - after a core-only reset with no packet open, the ingress dropped the whole next packet, so a following LOAD took the wrong packet
      - high
-     - A packet-open flop that a core reset alone does not clear. After a core-only reset the ingress drops beats only if it was set.
-     - top ``reset_core``
+     - A packet-open flop that a core reset alone does not clear. After a core-only reset the ingress drops beats only if it was set. ``s_axis_tready`` falls in the cycle after every ``tlast``, so no beat of the next packet waits in the ingress through a reset.
+     - top ``reset_core`` (core resets after a LOAD's ``tlast`` and after a discard's, with one-beat and longer packets already on offer), and the check in every top run that ``s_axis_tready`` is 0 after each ``tlast``
    * - R2
      - a core reset of 2 ns could fall between two fabric edges, so the fabric half kept its write pointer at 3 and the core replayed three old commands
      - high

@@ -218,8 +218,11 @@ arrive in order, four to a beat. A LOAD into T writes beat ``n`` into entry
 each table entry in all four quarters.
 
 ``s_axis_tready`` is 1 only while a LOAD is running or the ingress is
-discarding a packet. The LOAD's packet begins with the first beat after the
-LOAD starts, and the LOAD completes on the beat with ``s_axis_tlast``:
+discarding a packet, and it is 0 in the cycle after every beat with
+``s_axis_tlast``. The one exception is a discard's ``tlast`` with a LOAD
+already running, which takes the next packet at once. The LOAD's packet
+begins with the first beat after the LOAD starts, and the LOAD completes on
+the beat with ``s_axis_tlast``:
 
 - ``tlast`` on beat COUNT - 1: the normal case.
 - ``tlast`` earlier: the LOAD completes with the LOAD_SHORT flag, and the

@@ -60,6 +60,9 @@ HOOK_GAP_COMMAND = 27
 HOOK_FABRIC_RESET_BUSY = 30
 HOOK_CORE_RESET_SHORT = 40
 HOOK_RESET_STAGGER = 41
+HOOK_CORE_RESET_NEXT = 42
+HOOK_CORE_RESET_OPEN = 43
+HOOK_DISCARD_END = 44
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -595,6 +598,17 @@ def build_streams(p):
     p.store(TILE_R, 2)
     p.wait()
 
+    # one-beat, short and long packets back to back, each on offer as the one before it ends
+    p.load(TILE_A, p.random_rows(4), 0, send="before")
+    p.load(TILE_B, p.random_rows(4), 0, send="before")
+    p.load(TILE_R, p.random_rows(48), 0, count=8, tlast=11, send="before")
+    p.load(TILE_A, p.random_rows(32), 0, count=8, tlast=5, send="before")
+    p.load(TILE_B, p.random_rows(4), 0, send="before")
+    p.store(TILE_A, 8)
+    p.store(TILE_B, 1)
+    p.store(TILE_R, 8)
+    p.wait()
+
     # LOAD and STORE of T
     p.streams(20, READY_RANDOM)
     p.load_table(256)
@@ -709,6 +723,80 @@ def build_ahb(p):
     p.wait()
 
 
+# Core resets with the next packets queued behind a LOAD's packet: (rows of the LOAD's packet, its
+# COUNT and tlast beat or None, beats of the next packet, reset cycles, cycles from the LOAD's
+# completion to the reset). One-beat and longer next packets, behind a normal, short and long LOAD.
+NEXT_PACKET_TRIALS = [
+    (64, None, None, 1, 8, 3),
+    (4, None, None, 12, 20, 0),
+    (48, 16, 5, 1, 4, 9),
+    (32, 4, 6, 30, 60, 1),
+]
+
+# Core resets with a packet open, the next packets queued behind its discarded rest: (beats of the next
+# packet, its LOAD written during the discard, second reset's cycles or 0, cycles from the discard's
+# tlast to the second reset)
+DISCARD_TRIALS = [
+    (1, False, 0, 0),
+    (16, False, 12, 5),
+    (1, False, 8, 30),
+    (16, True, 0, 0),
+]
+
+
+def next_packets(p, next_beats, comment):
+    """The next two packets, for LOADs of B and R, queued back to back."""
+    packets = [model.load_beats(TILE_B, p.random_rows(4 * next_beats)), model.load_beats(TILE_R, p.random_rows(8))]
+    for beats in packets:
+        p.send(beats, f"packet of {len(beats)} beats {comment}")
+    words = [encode_cmd(OP_LOAD, tile, tile, tile, 0, len(beats)) for tile, beats in zip((TILE_B, TILE_R), packets)]
+    return packets, words
+
+
+def next_packet_trial(p, rows, count, tlast, next_beats, cycles, gap):
+    """A LOAD, its packet and the next two, and a core reset once the LOAD has completed."""
+    p.load(TILE_A, p.random_rows(rows), 0, count=count, tlast=tlast)
+    loaded = p.array.done_count
+    packets, words = next_packets(p, next_beats, "on offer before its LOAD")
+    p.hook(HOOK_CORE_RESET_NEXT, loaded | cycles << 16 | gap << 24,
+           f"core reset of {cycles} cycles with a {next_beats}-beat packet on offer")
+    p.array.core_reset()
+
+    # the next packets go whole to the next LOADs
+    for word, beats in zip(words, packets):
+        p.command(word)
+        p.array.load(word, beats)
+    p.store(TILE_B, next_beats)
+    p.store(TILE_R, 2)
+    p.wait()
+
+
+def discard_trial(p, next_beats, written, second, gap):
+    """A core reset in a LOAD's packet, and the next two packets behind the rest that the ingress drops."""
+    p.command(encode_cmd(OP_LOAD, TILE_B, TILE_B, TILE_B, 0, 512))
+    p.send(model.load_beats(TILE_B, p.random_rows(TILE_ROWS)), "first 40 beats of a packet cut by a core reset",
+           last_at=NO_LAST, count=40)
+    p.hook(HOOK_CORE_RESET_OPEN, 20, "core reset with an ingress packet open")
+    p.array.tiles[TILE_B] = [None] * TILE_ROWS
+    p.array.core_reset(dropped=1)
+    packets, words = next_packets(p, next_beats, "behind the discarded rest")
+    if written:
+        p.command(words[0])
+    p.hook(HOOK_DISCARD_END, int(written) | second << 8 | gap << 16,
+           "end of the discard" + (f", then a core reset of {second} cycles" if second else ""))
+    if second:
+        p.array.core_reset()
+
+    # the next packets go whole to the next LOADs
+    for word in words[int(written):]:
+        p.command(word)
+    for word, beats in zip(words, packets):
+        p.array.load(word, beats)
+    p.store(TILE_B, next_beats)
+    p.store(TILE_R, 2)
+    p.wait()
+
+
 def build_reset_core(p):
     p.load_table()
     p.load(TILE_A, p.random_rows(TILE_ROWS, limit=1 << 120), 1)
@@ -777,6 +865,12 @@ def build_reset_core(p):
     p.store(TILE_R, 64)
     p.wait()
     p.hook(HOOK_CTRL, 0, "CTRL = 0")
+
+    # core resets between packets
+    for trial in NEXT_PACKET_TRIALS:
+        next_packet_trial(p, *trial)
+    for trial in DISCARD_TRIALS:
+        discard_trial(p, *trial)
 
     # both resets together with packets open on both streams
     p.command(encode_cmd(OP_LOAD, 2, 2, 2, 0, 64))

@@ -287,6 +287,38 @@ module leery_dla_tb;
     end
   end
 
+  // Ingress closed after tlast
+  // s_axis_tready is 0 in the cycle after a tlast transfer, so that the next packet waits on the bus
+  // for its LOAD. The tlast that ends a discard may leave it at 1 when a LOAD was written during the
+  // discard, because that LOAD may already be running.
+  localparam logic [3:0] OP_LOAD = 4'd9;
+
+  bit discard_open = 1'b0;
+  bit discard_load = 1'b0;
+  bit tlast_taken = 1'b0;
+  bit tlast_discard = 1'b0;
+  bit ready_kept = 1'b0;
+
+  always @(posedge core_clk) begin : tlast_monitor
+    if (checks_on && tlast_taken && s_axis_tready && !ready_kept)
+      fail(tlast_discard ? "s_axis_tready is 1 in the cycle after the tlast that ends a discard, with no LOAD written"
+                         : "s_axis_tready is 1 in the cycle after a tlast transfer");
+    tlast_taken = s_axis_tvalid && s_axis_tready && s_axis_tlast;
+    tlast_discard = tlast_taken && discard_open;
+    ready_kept = tlast_discard && discard_load;
+    if (tlast_discard) begin
+      discard_open = 1'b0;
+      discard_load = 1'b0;
+    end
+  end
+
+  // The rest of a packet that a core reset cut, which the ingress drops
+  function automatic void offer_discarded(input segment_t rest);
+    ingress_queue.push_back(rest);
+    discard_open = 1'b1;
+    discard_load = 1'b0;
+  endfunction
+
   // AHB-Lite manager
   logic xfer_write [AHB_DEPTH];
   logic [11:0] xfer_addr [AHB_DEPTH];
@@ -448,6 +480,7 @@ module leery_dla_tb;
     poll_status(32'h2, 32'h2, 200000.0, $sformatf("CMD_READY for command 0x%08h", word));
     ahb_single(1'b1, ADDR_CMD, word, 3'd2, unused, error);
     if (error) fail($sformatf("ERROR response to command 0x%08h with CMD_READY at 1", word));
+    if (discard_open && word[3:0] == OP_LOAD) discard_load = 1'b1;
   endtask
 
   // W1C: writing 0 to a set flag keeps it, writing 1 to a clear flag does nothing
@@ -799,7 +832,7 @@ module leery_dla_tb;
     // first cycle after the reset: the rest of the open packet and a bus access
     egress_ready_mode = READY_ALWAYS;
     egress_hold_expected = 1'b1;
-    ingress_queue.push_back('{32'd0, {16'b0, param[15:0]}, {16'b0, param[15:0]} - 1});
+    offer_discarded('{32'd0, {16'b0, param[15:0]}, {16'b0, param[15:0]} - 1});
     ahb_clear();
     ahb_add(1'b1, ADDR_CMD, ILLEGAL_CMD);
     ahb_add(1'b0, ADDR_ID);
@@ -859,6 +892,106 @@ module leery_dla_tb;
     poll_status(32'h16, 32'h2, 2000.0, "out of the core reset with UPSTREAM_RESET");
     repeat (3) reg_expect(ADDR_STATUS, 32'h10, 32'h0, "STATUS.INGRESS_DROP with UPSTREAM_RESET");
     check_flags(FLAG_CMD_LOST);
+  endtask
+
+  // Hooks: core reset between packets
+  // With no packet open and no LOAD running, the ingress stays closed after a core reset alone:
+  // s_axis_tready at 0, no beat taken and STATUS.INGRESS_DROP at 0.
+  task automatic core_reset_between_packets(input int cycles, input string what);
+    int unsigned taken;
+    taken = ingress_taken;
+    core_reset_start();
+    #(cycles * core_period_ns);
+    core_rst_n = 1'b1;
+    repeat (60) @(posedge core_clk)
+      if (s_axis_tready) fail($sformatf("s_axis_tready is 1 after a core reset %s", what));
+    if (ingress_taken != taken)
+      fail($sformatf("ingress took %0d beats after a core reset %s, with no LOAD running", ingress_taken - taken, what));
+    poll_status(STATUS_FIELDS, 32'h2, 2000.0, $sformatf("idle after a core reset %s", what));
+    repeat (3) reg_expect(ADDR_STATUS, 32'h10, 32'h0, $sformatf("STATUS.INGRESS_DROP after a core reset %s", what));
+  endtask
+
+  // The program queues the next packets straight behind a LOAD's packet, and the core reset comes once
+  // the LOAD has completed. The next packet must stay whole on the bus for the LOAD after the reset.
+  // The parameter holds DONE_COUNT after the LOAD (15:0), the reset length (23:16) and the core cycles
+  // from the completion to the reset (31:24).
+  task automatic hook_core_reset_next(input logic [31:0] param);
+    int unsigned expected;
+    int waiting;
+
+    // the LOAD's packet is at the head of the queue
+    if (ingress_queue.size() < 2) fail("no packet queued behind the LOAD's packet");
+    expected = ingress_taken + ingress_queue[0].count - ingress_position;
+    waiting = ingress_queue.size() - 1;
+    poll_done(param[15:0] + done_offset, 5000.0, "LOAD before the core reset");
+    repeat (param[31:24]) @(posedge core_clk);
+    if (ingress_taken != expected || ingress_queue.size() != waiting || ingress_position != 0)
+      fail($sformatf("ingress took %0d beats of the next packet with no LOAD running", ingress_taken - expected));
+    if (!s_axis_tvalid) fail("next packet not on offer before the core reset");
+
+    core_reset_between_packets(int'(param[23:16]), "with the next packet on offer");
+  endtask
+
+  // Core reset alone while a LOAD's packet is open. The rest of the packet is offered from the first
+  // cycle of the reset, and the program queues the next packets straight behind it. The parameter is
+  // the reset length in core cycles, long enough for the fabric side to see the reset before it ends.
+  task automatic hook_core_reset_open(input logic [31:0] cycles);
+    wait_streams(1'b1, 0, 3000.0, "open packet before the core reset");
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.BUSY before the core reset");
+    @(posedge core_clk);
+    #0.3;
+    core_reset_cut(1'b1);
+    #(cycles * core_period_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // The discard that follows hook_core_reset_open. A LOAD written during it may take the next packet
+  // straight after the discard's tlast. Without one, the next packet stays on the bus, through a second
+  // core reset if one is asked for. The parameter holds bit 0 set for a LOAD written during the discard,
+  // the second reset's length (15:8, 0 for none) and the core cycles from the discard's tlast to it (23:16).
+  task automatic hook_discard_end(input logic [31:0] param);
+    bit load_written;
+    bit drop_seen;
+    realtime deadline;
+    logic [31:0] value;
+
+    load_written = param[0];
+    if (!discard_open) fail("the discard ended before its tlast was watched");
+    if (load_written != discard_load)
+      fail($sformatf("LOAD %0s during the discard", discard_load ? "written" : "not written"));
+
+    // STATUS.INGRESS_DROP while the port waits for the discard's tlast
+    fork
+      begin
+        drop_seen = 1'b0;
+        deadline = $realtime + 3000.0;
+        while (!drop_seen) begin
+          if ($realtime > deadline) fail("STATUS.INGRESS_DROP not seen after a core reset with an open packet");
+          reg_read(ADDR_STATUS, value);
+          drop_seen = value[STATUS_INGRESS_DROP];
+        end
+      end
+      begin
+        deadline = $realtime + 3000.0;
+        do begin
+          @(posedge core_clk);
+          if ($realtime > deadline) fail("no tlast transfer to end the discard");
+        end while (!(s_axis_tvalid && s_axis_tready && s_axis_tlast));
+        if (!load_written)
+          repeat (40) begin
+            @(posedge core_clk);
+            if (s_axis_tvalid && s_axis_tready)
+              fail("ingress took a beat of the next packet after the discard, with no LOAD running");
+          end
+      end
+    join
+    if (load_written) return;
+
+    poll_status(STATUS_FIELDS, 32'h2, 2000.0, "idle after the discard");
+    if (param[15:8] != 0) begin
+      repeat (param[23:16]) @(posedge core_clk);
+      core_reset_between_packets(int'(param[15:8]), "after a discard, with the next packet on offer");
+    end
   endtask
 
   // Both resets together also forget the open packets
@@ -1048,7 +1181,7 @@ module leery_dla_tb;
   // and the egress beats still count until the reset reaches the egress four core edges later.
   task automatic core_reset_cut(input bit ingress_open);
     core_rst_n = 1'b0;
-    if (ingress_open) ingress_queue.push_back('{32'd1, REST_BEATS, REST_BEATS - 1});
+    if (ingress_open) offer_discarded('{32'd1, REST_BEATS, REST_BEATS - 1});
     fork
       begin
         repeat (4) @(posedge core_clk);
@@ -1249,6 +1382,9 @@ module leery_dla_tb;
       30: hook_fabric_reset_busy(param);
       40: hook_core_reset_short(int'(param));
       41: hook_reset_stagger(param);
+      42: hook_core_reset_next(param);
+      43: hook_core_reset_open(param);
+      44: hook_discard_end(param);
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask
