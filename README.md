@@ -153,15 +153,18 @@ shift paths short of the flow's margin; revision 1's top gets one, before
 In run 37, the release run on `79674bc`, the base and revision 1 are signed
 off at both levels and at the release bars; revision 2's top is not (see
 Release 1.0 and Open). The lane's RTL is frozen at commit
-`f4797ea`, and the top's at `017a354`. The RTL was first frozen at
-`e0e95c3`. Three changes have come since, each for a failing run: the SRT
-unit's next-digit select, for the top's gate-level simulation (R011, R013),
-the egress data register's own clock gate, for the setup miss from
-`m_axis_tready` (R016), and at `017a354` the command FIFO's crossing, which
-now tells the ingress and egress of a fabric reset by the synchronised level
-of `fabric_rst_n`, after the top bench's run `test=reset_stagger` lost both
-open-packet records when a core reset came two fabric cycles after a fabric
-reset.
+`f4797ea`, and the top's at `bd8f2a0`. The RTL was first frozen at
+`e0e95c3`. Four changes have come since: the SRT unit's next-digit select,
+for the top's gate-level simulation (R011, R013), the egress data register's
+own clock gate, for the setup miss from `m_axis_tready` (R016), at `017a354`
+the command FIFO's crossing, which tells the ingress and egress of a fabric
+reset by the synchronised level of `fabric_rst_n` (`test=reset_stagger`),
+and at `bd8f2a0` two faults at the top (R023): `s_axis_tready` now falls in
+the cycle after every `tlast` transfer, so that no beat of the next packet
+waits in the ingress through a core reset, and the command FIFO's entries
+load in a fabric reset only on the edge where the core's echo ends the
+request, when the core half is flushed. Both revisions' patches apply
+unchanged over them.
 
 Run 33 left the top with one setup miss from a constraint, port skew on
 `core_clk`, two slew misses and a top share of 348.8 ps. Each was traced on
@@ -217,6 +220,20 @@ Open:
   against them; the figures above compare with the requirements.
 
 Weaknesses found and not fixed:
+
+- A fabric reset brings the write pointer's reset into the core's
+  synchroniser one core cycle before the core half's flush rises (seen in
+  `tests/cdc_fifo`, R023). For that cycle the core's count wraps and the head
+  can load a stale entry. The head is flushed on the next edge and the
+  sequencer takes no head while flushed; a command needs four core cycles
+  from the head load to issue, so this rests on the two paths differing by
+  less than about two core cycles, which their 1,000 ps bounds give. The
+  pointer's reset is not a Gray step.
+- A completion that reaches the registers in the same fabric cycle as a core
+  reset's arrival is counted in DONE_COUNT and still sets FLAGS.CMD_LOST,
+  because the register block reads OUTSTANDING before the report subtracts
+  it. The interface specification states this (Resets); the RTL was not
+  changed.
 
 - The ECO placement stage judges the nets that it holds through repair
   (every net that reaches a start cell, spares included) on the placement
@@ -342,7 +359,7 @@ fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 8 to 11 minutes): model self-check, bench vectors up to date, `signoff --only lock,design,bench,coverage,mutants` at both levels, the ECO cone copy's cases, the lane through global placement with every flow check fatal, the kept rounding flops, the floorplan and scan check, `signoff --early` at both levels |
+| `make ci` | the test command (about 8 to 15 minutes): the command FIFO crossing check (`tests/cdc_fifo`), model self-check, bench vectors up to date, `signoff --only lock,design,bench,coverage,mutants` at both levels, the ECO cone copy's cases, the lane through global placement with every flow check fatal, the kept rounding flops, the floorplan and scan check, `signoff --early` at both levels |
 | `make place` | both levels through detailed placement, with the lane abstract for the top (about 20 minutes on 8 threads) |
 | `make route` | both levels to GDS, each through the post-route repair stage (at the lane, sizing and rerouting of the nets near the slew limit, then flavour swaps), the lane's views written from its final database (the lane took about 70 minutes before its resize and reroute stages, which took 23 more in run 32l; the top took about 100 in run 28, 37 of them in detailed routing, beside other work) |
 | `make -j2 signoff` | `make route`, then `signoff run` at each level and the project's own checks on the final netlists (`tests/run_signoff.sh`), then the same for each ECO revision after its build; with `-j2` the lane's sign-off runs beside the top's build. Its summary counts SIGNOFF OPEN apart from a pass and fails unless every verdict passes |
