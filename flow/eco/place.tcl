@@ -247,6 +247,11 @@ global_connect
 # the clock root, revision 2's flops read 500 ps early and repair saw -817 ps.
 source flow/eco/leaves.tcl
 
+# Slew is judged from here on with 15% of the kit's 320 ps limit in hand, as the top's
+# global-route repair keeps it, because routed slews come out above the placement estimate
+# that repair works to.
+set_max_transition [expr {0.85 * 320.0}] [current_design]
+
 # Held start nets that their new loads draw out past the slew limit
 # A start net keeps its driver and its net is held through repair, so one that the placed
 # patch takes over the slew limit on the estimate feeds its new loads from a load driver
