@@ -513,6 +513,62 @@ puts "$moved_buffers leaf buffers moved to their registers"
 detailed_placement
 move_strays
 
+# Clock cells off the core's side bands
+# The M5 straps stand every 5.4 um from the core's west edge, so the last one is 5 um short
+# of the east edge, and the rows beyond it are fed through their rails alone. In run 39
+# buffers and dummy loads of the egress data clock's tree stood there, beside lane 7, and
+# VSS dropped 2.60% against 2.5%. Each clock buffer or dummy load whose centre lies beyond
+# the outermost M5 strap on either side moves 2 um inside it, and legalisation follows.
+set strap_min ""
+set strap_max ""
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      if {$strap_min eq "" || [$box xMin] < $strap_min} {
+        set strap_min [$box xMin]
+      }
+      if {$strap_max eq "" || [$box xMax] > $strap_max} {
+        set strap_max [$box xMax]
+      }
+    }
+  }
+}
+if {$strap_min eq ""} {
+  fail "no M5 strap found for the side bands"
+}
+proc clock_cells_in_bands {strap_min strap_max} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$centre < $strap_min || $centre > $strap_max} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set band_moves [clock_cells_in_bands $strap_min $strap_max]
+foreach inst $band_moves {
+  set box [$inst getBBox]
+  if {[$box xMin] < $strap_min} {
+    set x [expr {$strap_min + 2 * $dbu}]
+  } else {
+    set x [expr {$strap_max - 2 * $dbu - [$box getDX]}]
+  }
+  $inst setLocation $x [$box yMin]
+}
+if {[llength $band_moves] > 0} {
+  detailed_placement
+}
+puts "[llength $band_moves] clock cells moved off the side bands,\
+  [llength [clock_cells_in_bands $strap_min $strap_max]] left on them"
+
 # Load of every buffer that drives registers, on legal positions
 set fh [open $out/reports/cts_leaves.txt w]
 puts $fh [format "%-60s %-22s %9s %9s" buffer master registers "reach um"]
