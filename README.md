@@ -14,6 +14,38 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 ![Routed top level, revision 2](runs/leery_dla_rev2_route.png)
 
+## Current state
+
+The top's RTL changed after release 1.0, at `bd8f2a0` (R023): `s_axis_tready`
+falls in the cycle after every `tlast`, and the command FIFO's entries load in
+a fabric reset only as the core's echo ends the request. Release 1.0's top
+figures below are therefore of the earlier RTL, and no configuration with the
+mended RTL is signed off yet. Run 39 (R023) builds every configuration again
+with it, from an empty build folder (`RECORD=1 make -k -j2 signoff
+NUM_THREADS=8`, lane stages begun on `681b643`, the rest on `532a918` and
+`6d7e1f2`). The lane's verdict ran on `532a918` and the others on
+`6d7e1f2`, which differs from it in the ECO placement script alone. At this
+commit it stands as follows:
+
+| configuration | run 39 |
+|---|---|
+| `dla_lane` (base) | SIGNOFF PASS, 27 checks, `lock` run alone and passed; every figure equals run 37's |
+| `leery_dla` (base) | SIGNOFF FAIL: 28 checks passed, `ir` failed (VSS 2.60% against 2.5%); setup +17.8 ps and hold +5.0 ps at their worst corners, DRC 0, LVS pass; scan shift, four-state, SLVT and floorplan checks pass; flat timing and the clock-tree check had not run when make was stopped |
+| `dla_lane_rev1` | SIGNOFF PASS, 29 checks; 2 cells added, 1 removed, 11 resized, 0 of 46,070 moved; its project checks pass |
+| `leery_dla_rev1` | ECO stages through routing on run 39's failing base (cone copy 3 cells, 1 flop, 1 hold cell, 0 moved); not signed off |
+| `leery_dla_rev2` | not built |
+
+The base top's drop is at buffers and dummy loads of the egress data
+clock's tree, which stand beside lane 7 at the core's east edge, beyond the
+outermost M5 strap: the straps stand every 5.4 um from the west edge, so
+the last one is 5 um short of the east edge and those rows are fed through
+their rails alone. Since `6668a71` the clock stage moves every clock buffer
+and dummy load whose centre lies beyond the outermost M5 straps 2 um inside
+them (R023). On run 39's placement (trial 40t, clock stage only) it moved 53
+and left none beyond the straps; it has not been routed or signed off.
+The top and both revisions must be built again from the clock stage and
+signed off.
+
 ## Release 1.0
 
 The release commit is `79674bc`. Run 37 (R022) is the release run:
@@ -92,7 +124,10 @@ as it stands.
 
 The base's figures come from run 37, the release run (R022, see Release
 1.0), whose verdicts ran on `79674bc`. Both levels read SIGNOFF PASS, the
-lane with 28 checks passed and the top with 29. The lane's databases are
+lane with 28 checks passed and the top with 29. The top's column is of the
+RTL before `bd8f2a0`; run 39's top with the mended RTL fails `ir` (see
+Current state), and run 39's lane repeats every figure of the lane's
+column. The lane's databases are
 byte-identical to those of run 34 (R019), the earlier closing run; the
 top's differ from global placement on (see Open).
 
@@ -179,6 +214,13 @@ the trunk.
 
 Open:
 
+- No configuration of the top with the RTL of `bd8f2a0` is signed off. Run
+  39's base top fails `ir` (VSS 2.60% against 2.5%) at clock cells east of
+  the outermost M5 strap; `6668a71` moves them inside it at the clock stage,
+  tried at that stage only (trial 40t). The top, revision 1's top and
+  revision 2's top must be built again from the clock stage and signed off.
+  Run 39 signed off the base lane and revision 1's lane, whose RTL did not
+  change.
 - Revision 2's top is not signed off. Run 37's `signoff run` read `SIGNOFF FAIL leery_dla_rev2 (not signed off): 28 passed; failed:
   electrical; open: goals`, with every other check passing, DRC, LVS, IR,
   frozen, slack and levels among them.
