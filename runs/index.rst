@@ -103,6 +103,7 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 39  532a918 leery_dla GDS, sign-off +17.8    0        +5.0   0        0   5,636 (76.3%) R023 ingress
 39a 532a918 dla_lane  ECO, sign-off +12.2    0        +9.5   0        0   5,843 (64.5%) R023 ingress
 40t 6668a71 leery_dla clock tree    +11.1             +6.2                              R023 ingress
+41  a7a32f4 leery_dla global route  +13               +7     0                          R023 ingress
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Run 39 is ``RECORD=1 make -k -j2 signoff NUM_THREADS=8`` from an empty
@@ -111,7 +112,8 @@ on ``532a918``, with ``6d7e1f2`` pulled in before any top ECO stage. Row 39
 failed sign-off on static IR drop alone. Row 39a is revision 1's lane,
 SIGNOFF PASS. Row 40t is the
 clock stage alone on run 39's placed top, at six threads, with placement
-parasitics.
+parasitics. Run 41 is the base top again from its clock stage in run 39's
+folder, stopped in detailed routing; its row gives the global-route stage.
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
 databases of runs 9 and 14, and their figures are the flow's own on

@@ -155,3 +155,30 @@ stage one flop and one hold cell, and its ECO route needed one retry for a
 pin without access (22 nets routed, 0 violations). The state of the
 revisions when this record was written is in the README; none of them was
 signed off in run 39.
+
+Run 41
+------
+
+Run 39's make was stopped during revision 1's top sign-off, and the base top
+was begun again from its clock stage in the same folder on ``a7a32f4``
+(``make build/leery_dla/6_final.gds NUM_THREADS=8``; the placed database of
+run 39 was kept by its stamp)::
+
+  SUMMARY leery_dla cts: setup WNS 11 ps (SS), hold WNS 7 ps (FF), 44061 instances, 246 s
+  SUMMARY leery_dla global_route: setup WNS 13 ps (SS), hold WNS 7 ps (FF), 46231 instances, 822 s
+
+The clock stage moved 53 clock cells off the side bands and left none, as in
+trial 40t. Global routing ended with no overflow. Detailed routing was
+running when these records landed, which stopped it; nothing of run 41 has
+been signed off.
+
+What was not done
+-----------------
+
+- No top configuration with the mended RTL is signed off. Revision 1's top
+  reached GDS on run 39's failing base (4 cells added, 0 of 32,648 moved,
+  134 nets rerouted or new) and its sign-off was stopped; revision 2's top
+  was not built.
+- The base top's flat timing and clock-tree check did not run in run 39.
+- The command FIFO check runs with zero delay; no timing simulation of the
+  crossing was run.

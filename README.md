@@ -19,8 +19,8 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 The top's RTL changed after release 1.0, at `bd8f2a0` (R023): `s_axis_tready`
 falls in the cycle after every `tlast`, and the command FIFO's entries load in
 a fabric reset only as the core's echo ends the request. Release 1.0's top
-figures below are therefore of the earlier RTL, and no configuration with the
-mended RTL is signed off yet. Run 39 (R023) builds every configuration again
+figures below are therefore of the earlier RTL, and no top configuration
+with the mended RTL is signed off yet. Run 39 (R023) builds every configuration again
 with it, from an empty build folder (`RECORD=1 make -k -j2 signoff
 NUM_THREADS=8`, lane stages begun on `681b643`, the rest on `532a918` and
 `6d7e1f2`). The lane's verdict ran on `532a918` and the others on
@@ -32,7 +32,7 @@ commit it stands as follows:
 | `dla_lane` (base) | SIGNOFF PASS, 27 checks, `lock` run alone and passed; every figure equals run 37's |
 | `leery_dla` (base) | SIGNOFF FAIL: 28 checks passed, `ir` failed (VSS 2.60% against 2.5%); setup +17.8 ps and hold +5.0 ps at their worst corners, DRC 0, LVS pass; scan shift, four-state, SLVT and floorplan checks pass; flat timing and the clock-tree check had not run when make was stopped |
 | `dla_lane_rev1` | SIGNOFF PASS, 29 checks; 2 cells added, 1 removed, 11 resized, 0 of 46,070 moved; its project checks pass |
-| `leery_dla_rev1` | ECO stages through routing on run 39's failing base (cone copy 3 cells, 1 flop, 1 hold cell, 0 moved); not signed off |
+| `leery_dla_rev1` | ECO stages to GDS on run 39's failing base (4 cells added, 0 of 32,648 moved, 134 nets rerouted or new); its sign-off was begun and stopped, see below |
 | `leery_dla_rev2` | not built |
 
 The base top's drop is at buffers and dummy loads of the egress data
@@ -44,7 +44,15 @@ and dummy load whose centre lies beyond the outermost M5 straps 2 um inside
 them (R023). On run 39's placement (trial 40t, clock stage only) it moved 53
 and left none beyond the straps; it has not been routed or signed off.
 The top and both revisions must be built again from the clock stage and
-signed off.
+signed off. Run 39's make was stopped for that during revision 1's top
+sign-off, and run 41 began the base top again from its clock stage in the
+same folder on `a7a32f4` (`make build/leery_dla/6_final.gds
+NUM_THREADS=8`): its clock stage moved the same 53 clock cells and left none
+beyond the straps (setup +11 ps at SS and hold +7 ps at FF on placement
+parasitics). Its global route ended with no overflow at +13
+ps of setup at SS and +7 ps of hold at FF (run 39's: +7 and +7 ps). Its
+detailed routing was running when this commit landed, which stops it; it
+and the sign-off of every top configuration are left to the next run.
 
 ## Release 1.0
 
