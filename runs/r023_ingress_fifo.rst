@@ -77,9 +77,10 @@ are the same in every later commit); the clone was then moved to
 ``532a918``, which adds the mends, their tests and the ECO route's retry,
 and make ran over the whole project from there. ``6d7e1f2``, which changes
 only the ECO placement's slew margin, was pulled in while the base top was
-being placed, before any top ECO stage started. The clone has no
-``../shared``, so the lane's ``lock`` check read N/A in make; it was run
-alone afterwards (``--only lock``, PASS) and the link was made for the top.
+being placed, before any top ECO stage started. In make the lane's ``lock``
+check read N/A, as the clone's folder held no locked limits to compare; it
+was run alone afterwards (``--only lock``, PASS) once they were in reach, as
+they were for the top.
 
 =========================== ===================================== =====================================
 figure                      ``dla_lane``                          ``leery_dla``
