@@ -8,11 +8,11 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_checkpoint $out/$::env(ROUTED).odb {SS FF}
+read_views {SS FF}
+read_db $out/$::env(ROUTED).odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $out/reports
-set_propagated_clock [all_clocks]
 
 # A database routed before every stage read SLVT lacks its masters.
 if {[$db findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
@@ -26,6 +26,15 @@ write_spef $out/6_3_eco.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out/6_3_eco.spef
 }
+
+# Constraints after the parasitics
+# Port budgets refer to the register nearest the mean clock arrival, which the SDC picks
+# as it is read. Read before the parasitics, the top's core_clk budgets referred to a
+# register 25 ps earlier than sign-off's, and sign-off missed setup on m_axis_tready by
+# 3.7 ps where this stage read +21 ps (run 42).
+read_constraints $::env(SDC)
+set_layer_parasitics
+set_propagated_clock [all_clocks]
 
 set before_setup [format %.1f [worst_slack -max -corner SS]]
 set before_hold [format %.1f [expr {min([worst_slack -min -corner FF], [worst_slack -min -corner SS])}]]

@@ -3,11 +3,11 @@ source flow/common.tcl
 source flow/eco/lane_views.tcl
 
 set ::clock_tree_built 1
-open_checkpoint $out/eco_4_route.odb {SS FF}
+read_views {SS FF}
+read_db $out/eco_4_route.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $out/reports
-set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/eco_swaps.spef
@@ -15,6 +15,12 @@ foreach corner {SS FF} {
   read_spef -corner $corner $out/eco_swaps.spef
 }
 file delete $out/eco_swaps.spef
+
+# The SDC picks the port budgets' reference registers as it is read, so it comes after
+# the parasitics, as in the base's repair stage.
+read_constraints $::env(SDC)
+set_layer_parasitics
+set_propagated_clock [all_clocks]
 
 proc hold_wns {} {
   return [expr {min([worst_slack -min -corner FF], [worst_slack -min -corner SS])}]
