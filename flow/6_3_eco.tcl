@@ -131,6 +131,24 @@ proc clock_path_buffers {inst} {
   return $buffers
 }
 
+# Egress slot clock gates
+# The egress slots' data registers are the latest sinks of core_clk at the top: 550.7 ps at
+# SS in run 43, which put the skew over both levels 1.8 ps past its 100 ps limit. Their
+# clock gates take SLVT, which keeps every wire and brought those registers to 539.7 ps
+# on that database.
+set slot_gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_egress\.g_slot\\?\[[0-9]+\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
+    if {[flavour_of $inst] ne "SL" && ![swap_flavour $inst SL]} {
+      fail "clock gate [$inst getName] could not take SLVT"
+    }
+    incr slot_gates
+  }
+}
+if {$level eq "leery_dla" && $slot_gates != 8} {
+  fail "$slot_gates egress slot clock gates found, where the top has 8"
+}
+
 # Port registers far from the mean
 # Sign-off holds every register behind a port within 50 ps of the mean clock arrival. A late
 # one gets the buffers of its own clock path made faster, from its leaf upwards, until it
