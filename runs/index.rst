@@ -104,6 +104,14 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 39a 532a918 dla_lane  ECO, sign-off +12.2    0        +9.5   0        0   5,843 (64.5%) R023 ingress
 40t 6668a71 leery_dla clock tree    +11.1             +6.2                              R023 ingress
 41  a7a32f4 leery_dla global route  +13               +7     0                          R023 ingress
+42  380c8e4 leery_dla GDS, sign-off -3.7     -3.7     +6.5   0        0   5,662 (76.3%) R024 closing
+43l 0e1c24b dla_lane  GDS, sign-off +12.2    0        +9.9   0        0   5,843 (64.5%) R024 closing
+43  0e1c24b leery_dla GDS, sign-off +38.3    0        +6.5   0        0   5,662 (76.3%) R024 closing
+43f 0e1c24b both      flat timing   +12.2    0        +6.5                              R024 closing
+43a 0e1c24b dla_lane  ECO, sign-off +12.2    0        +9.5   0        0   5,843 (64.5%) R024 closing
+43b 0e1c24b leery_dla ECO, sign-off +38.5    0        +6.2   0        0   5,662 (76.3%) R024 closing
+43c 94be36b leery_dla GDS, sign-off +38.5    0        +6.5   0        0   5,662 (76.3%) R024 closing
+43d 0e1c24b leery_dla ECO, sign-off +38.7    0        +6.6   0                          R024 closing
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Run 39 is ``RECORD=1 make -k -j2 signoff NUM_THREADS=8`` from an empty
@@ -114,6 +122,17 @@ SIGNOFF PASS. Row 40t is the
 clock stage alone on run 39's placed top, at six threads, with placement
 parasitics. Run 41 is the base top again from its clock stage in run 39's
 folder, stopped in detailed routing; its row gives the global-route stage.
+
+Runs 42 and 43 go on in run 39's folder with the same command (R024), on
+``380c8e4`` and ``0e1c24b``. Row 42 failed sign-off on one setup path from
+``m_axis_tready``. Rows 43l and 43 are the base, both SIGNOFF PASS; row 43f
+is the base's flat timing, whose clock-tree check failed on skew (101.8 ps).
+Rows 43a and 43b are revision 1's lane, SIGNOFF PASS, and top, which failed
+``equiv`` alone. Row 43c is trial 43c, the base top's repair and final
+stages again with ``94be36b`` on a copy of run 43's build folder, SIGNOFF
+PASS. Row 43d is revision 2's top, whose sign-off ran by hand in the same
+folder and had not ended when these records landed; its timing is read from
+that run's own reports, and its DRC was not yet run.
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
 databases of runs 9 and 14, and their figures are the flow's own on

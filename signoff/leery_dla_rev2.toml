@@ -141,9 +141,9 @@ reason = "only ID has bits above 23, and its top byte, 0x44, holds 0 in these si
 [frozen]
 start = "build/rev1/leery_dla/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The cone copy's 49 new flops join the clock tree, and it removes 12 cells of revision 1's
-# read and FIFO-word logic, as eco_compare lists them in the trial of revision 2 on run 35's
-# revision 1 top.
+# The cone copy's 49 new flops join the clock tree, and it removes 10 cells of revision 1's
+# read-data logic, as eco_compare lists them in run 43 (revision 1's top on the RTL of
+# bd8f2a0).
 except = [
   "u_cdc.held_lane_flags[0]$_DFF_P_", "u_cdc.held_lane_flags[10]$_DFF_P_",
   "u_cdc.held_lane_flags[11]$_DFF_P_", "u_cdc.held_lane_flags[12]$_DFF_P_",
@@ -169,10 +169,10 @@ except = [
   "u_regs.lane_flags[4]$_SDFF_PN0_", "u_regs.lane_flags[5]$_SDFF_PN0_",
   "u_regs.lane_flags[6]$_SDFF_PN0_", "u_regs.lane_flags[7]$_SDFF_PN0_",
   "u_regs.lane_flags[8]$_SDFF_PN0_", "u_regs.lane_flags[9]$_SDFF_PN0_",
-  "u_regs.write_lanes$_SDFF_PN0_", "_24807_", "_24809_", "_24843_", "_24864_", "_24865_",
-  "_24866_", "_24867_", "_24868_", "_24869_", "_24900_", "_24910_", "rev1_eco_cell_13"
+  "u_regs.write_lanes$_SDFF_PN0_", "_24718_", "_24719_", "_24759_", "_24786_", "_24787_",
+  "_24788_", "_24789_", "_24790_", "_24791_", "_24792_"
 ]
-reason = "the 49 flops are LANE_FLAGS (u_regs.lane_flags), its write strobe (u_regs.write_lanes), and the pending and held words that carry the lane flags across (u_cdc.pending_lane_flags, u_cdc.held_lane_flags), each on the nearest leaf buffer of its clock and in the nearest scan chain of its domain; the 12 removed cells are gates of revision 1's read-data logic (seven OAI22 and their neighbours) and its AO221 that puts CTRL.ROUND_EVEN into the FIFO word, which the cone copy replaces with revision 2's mapping of the same endpoints; both spares behind that AO221 go back to the spares' tie net"
+reason = "the 49 flops are LANE_FLAGS (u_regs.lane_flags), its write strobe (u_regs.write_lanes), and the pending and held words that carry the lane flags across (u_cdc.pending_lane_flags, u_cdc.held_lane_flags), each on the nearest leaf buffer of its clock and in the nearest scan chain of its domain; the 10 removed cells are gates of revision 1's read-data logic (an AO22, three AO21, four AND2, an OA21 and an inverter), which the cone copy replaces with revision 2's mapping of the same endpoints"
 
 # At most 1% of the top's instances may move: 32,387 cells in revision 1's top of run 35, fill
 # and taps left out as the placement stage counts them, gives 323.

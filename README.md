@@ -10,49 +10,53 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 ![Routed lane](runs/dla_lane_route.png)
 
-![Routed top level](runs/leery_dla_route.png)
+![Routed top level, run 43](runs/leery_dla_route.png)
 
-![Routed top level, revision 2](runs/leery_dla_rev2_route.png)
+![Routed top level, revision 2, run 43](runs/leery_dla_rev2_route.png)
 
 ## Current state
 
 The top's RTL changed after release 1.0, at `bd8f2a0` (R023): `s_axis_tready`
 falls in the cycle after every `tlast`, and the command FIFO's entries load in
 a fabric reset only as the core's echo ends the request. Release 1.0's top
-figures below are therefore of the earlier RTL, and no top configuration
-with the mended RTL is signed off yet. Run 39 (R023) builds every configuration again
-with it, from an empty build folder (`RECORD=1 make -k -j2 signoff
-NUM_THREADS=8`, lane stages begun on `681b643`, the rest on `532a918` and
-`6d7e1f2`). The lane's verdict ran on `532a918` and the others on
-`6d7e1f2`, which differs from it in the ECO placement script alone. At this
-commit it stands as follows:
+figures below are therefore of the earlier RTL. Runs 39, 42 and 43 (R023,
+R024) build every configuration again with it, in one clone and build folder
+with `RECORD=1 make -k -j2 signoff NUM_THREADS=8`, each keeping the stages
+whose inputs kept their content. Run 43's verdicts ran on `0e1c24b`:
 
-| configuration | run 39 |
-|---|---|
-| `dla_lane` (base) | SIGNOFF PASS, 27 checks, `lock` run alone and passed; every figure equals run 37's |
-| `leery_dla` (base) | SIGNOFF FAIL: 28 checks passed, `ir` failed (VSS 2.60% against 2.5%); setup +17.8 ps and hold +5.0 ps at their worst corners, DRC 0, LVS pass; scan shift, four-state, SLVT and floorplan checks pass; flat timing and the clock-tree check had not run when make was stopped |
-| `dla_lane_rev1` | SIGNOFF PASS, 29 checks; 2 cells added, 1 removed, 11 resized, 0 of 46,070 moved; its project checks pass |
-| `leery_dla_rev1` | ECO stages to GDS on run 39's failing base (4 cells added, 0 of 32,648 moved, 134 nets rerouted or new); its sign-off was begun and stopped, see below |
-| `leery_dla_rev2` | not built |
+| configuration | run 43 | project checks |
+|---|---|---|
+| `dla_lane` (base) | SIGNOFF PASS, 28 checks; every figure equals run 37's | scan shift, four-state, SLVT, kept flops, floorplan: pass |
+| `leery_dla` (base) | SIGNOFF PASS, 29 checks: setup +38.3 ps (SS), hold +6.5 ps (FF), IR drop VDD 1.62% and VSS 1.91%, DRC 0, LVS pass | scan shift, four-state, SLVT, floorplan, flat timing: pass; clock tree: FAIL, skew 101.8 ps against 100 ps |
+| `dla_lane_rev1` | SIGNOFF PASS, 29 checks | scan shift, four-state, SLVT, kept flops: pass |
+| `leery_dla_rev1` | SIGNOFF FAIL: 29 checks passed, `equiv` failed (5,780 of 7,861 registers' next states differ from the revision's synthesis); setup +38.5 ps, hold +6.2 ps | scan shift, four-state, SLVT: pass; flat timing: stopped unfinished |
+| `leery_dla_rev2` | sign-off running when these records landed: `equiv`, `slack` and 20 more passed, `frozen` failed (list of removed cells out of date), `electrical` and `goals` open on their pending rows (4 slew pins, 211 cells added) | not run |
 
-The base top's drop is at buffers and dummy loads of the egress data
-clock's tree, which stand beside lane 7 at the core's east edge, beyond the
-outermost M5 strap: the straps stand every 5.4 um from the west edge, so
-the last one is 5 um short of the east edge and those rows are fed through
-their rails alone. Since `6668a71` the clock stage moves every clock buffer
-and dummy load whose centre lies beyond the outermost M5 straps 2 um inside
-them (R023). On run 39's placement (trial 40t, clock stage only) it moved 53
-and left none beyond the straps; it has not been routed or signed off.
-The top and both revisions must be built again from the clock stage and
-signed off. Run 39's make was stopped for that during revision 1's top
-sign-off, and run 41 began the base top again from its clock stage in the
-same folder on `a7a32f4` (`make build/leery_dla/6_final.gds
-NUM_THREADS=8`): its clock stage moved the same 53 clock cells and left none
-beyond the straps (setup +11 ps at SS and hold +7 ps at FF on placement
-parasitics). Its global route ended with no overflow at +13
-ps of setup at SS and +7 ps of hold at FF (run 39's: +7 and +7 ps). Its
-detailed routing was running when this commit landed, which stops it; it
-and the sign-off of every top configuration are left to the next run.
+Run 39's base top failed static IR drop at clock cells east of the outermost
+M5 strap. `6668a71` moves them inside it at the clock stage, and run 42's
+sign-off read 1.91% where run 39's read 2.60%. Run 42 then missed setup from
+`m_axis_tready` by 3.7 ps where the flow read +21 ps, because the flow had
+picked the port budgets' reference register before it had parasitics;
+`31b1d22` reads the SDC after them in the repair stages after routing, and
+run 43 passed with +38.3 ps.
+
+The clock-tree check fails on the egress slots' data registers, the latest
+sinks of `core_clk` at 550.7 ps, against lane 5's earliest at 448.9 ps. Since
+`94be36b` the repair stage after routing makes the eight slot clock gates
+SLVT. Trial 43c ran that stage and the final stage on a copy of run 43's
+base databases: the clock-tree check then reads 90.8 ps and passes, and
+sign-off reads SIGNOFF PASS with 30 checks (setup +38.5 ps at SS, hold +6.5
+ps at FF). Of its flat timing, func at SS and FF passed (hold +6.5 ps at FF), and shift and the clock-tree check on the full flat netlists had not ended. Neither revision has been built on that base, and
+make has not built the base with it from its own folder.
+
+Revision 1's top fails `equiv` alone, and its `rtl` check, which proves the
+layout against the revision's RTL, passes. The base's synthesis kept
+`column_rst_n[3]` of two equal registers of the lane columns' reset, and the
+revision's synthesis kept `column_rst_n[1]`. With that one flop renamed in a
+scratch copy of the revision's synthesis, sign-off's `equiv` proves every
+register and still finds the four lane reset inputs that read it different,
+which the cone copy's own proof does not (R024). The row stands on the
+pending list.
 
 ## Release 1.0
 
@@ -133,9 +137,10 @@ as it stands.
 The base's figures come from run 37, the release run (R022, see Release
 1.0), whose verdicts ran on `79674bc`. Both levels read SIGNOFF PASS, the
 lane with 28 checks passed and the top with 29. The top's column is of the
-RTL before `bd8f2a0`; run 39's top with the mended RTL fails `ir` (see
-Current state), and run 39's lane repeats every figure of the lane's
-column. The lane's databases are
+RTL before `bd8f2a0`. Run 43's top with the mended RTL is SIGNOFF PASS
+with setup +38.3 ps and hold +6.5 ps and fails the clock-tree target (skew
+101.8 ps), see Current state; runs 39, 42 and 43 repeat every figure of the
+lane's column. The lane's databases are
 byte-identical to those of run 34 (R019), the earlier closing run; the
 top's differ from global placement on (see Open).
 
@@ -182,7 +187,9 @@ hold cell. The trial of run 36r, whose placement had no `repair_design`,
 added 195 and then failed sign-off's `electrical` on a new inverter's slew
 (R021). The cone copy's 184 were judged the least that the mapping gives
 (R020); the ways to the goal that were not tried are in *Leery-DLA ECO
-revisions*, section Results.
+revisions*, section Results. On the mended RTL, run 43's revision 2 added
+211: the cone copy's 173, 11 drivers and copies for start nets, 24 repair
+buffers and 3 hold cells (R024).
 
 Since `f14d5ef` a start net that the patch loads four times or more feeds
 its new loads from a copy of its driver, and repair may not touch a net that
@@ -195,7 +202,9 @@ shift paths short of the flow's margin; revision 1's top gets one, before
 
 In run 37, the release run on `79674bc`, the base and revision 1 are signed
 off at both levels and at the release bars; revision 2's top is not (see
-Release 1.0 and Open). The lane's RTL is frozen at commit
+Release 1.0 and Open). With the top's RTL of `bd8f2a0`, run 43 signs off the
+base at both levels and revision 1's lane; the base top's clock-tree check
+and revision 1's top are open (see Current state). The lane's RTL is frozen at commit
 `f4797ea`, and the top's at `bd8f2a0`. The RTL was first frozen at
 `e0e95c3`. Four changes have come since: the SRT unit's next-digit select,
 for the top's gate-level simulation (R011, R013), the egress data register's
@@ -222,37 +231,24 @@ the trunk.
 
 Open:
 
-- No configuration of the top with the RTL of `bd8f2a0` is signed off. Run
-  39's base top fails `ir` (VSS 2.60% against 2.5%) at clock cells east of
-  the outermost M5 strap; `6668a71` moves them inside it at the clock stage,
-  tried at that stage only (trial 40t). The top, revision 1's top and
-  revision 2's top must be built again from the clock stage and signed off.
-  Run 39 signed off the base lane and revision 1's lane, whose RTL did not
-  change.
-- Revision 2's top is not signed off. Run 37's `signoff run` read `SIGNOFF FAIL leery_dla_rev2 (not signed off): 28 passed; failed:
-  electrical; open: goals`, with every other check passing, DRC, LVS, IR,
-  frozen, slack and levels among them.
-  `electrical` failed on 105 pins over the slew limit at SS (worst 1.451 ns
-  against 0.32 ns) and one output over its capacitance limit: the new INVx1
-  after the LANE_FLAGS write strobe drives 16 loads spread over 140 x 155 um,
-  two of them spares that the patch uses, so its net was held through
-  repair as if it were a start net; and copies of start drivers placed
-  among their loads drew start nets behind flops' QN out to 0.48 ns.
-  Two commits after the release commit mend both at the placement stage:
-  `c0c7c68` hands such a net's new loads to a copy of its driver and puts
-  every load driver beside its source, and `fe9dc66` gives a load driver
-  to any start net that its placed new loads take over the slew limit on
-  the estimate. On run 37's revision 2 cones the placement estimate then
-  reads no slew violation, where run 37's placement read 94 pins over
-  (worst 1.19 ns), with 234 new cells placed against 237; revision 1's
-  placement databases stay byte-identical. A trial of revision 2 with them
-  (run 38t, R022), in a copy of run 37's build folder, stopped at its ECO
-  route: the router left one M2 spacing violation at `u_lane0`'s edge on
-  `net12801`, a start net that a new gate loads, and the stage fails on any.
-  Revision 2 has not been signed off with them.
-  `goals` fails on `cells_added`, 238 against 150. Both stand in
-  `signoff/pending` with their figures. The hand-off views of revision 2
-  come from run 37's routed database as it is.
+- With the RTL of `bd8f2a0`, the base top is SIGNOFF PASS in run 43 but
+  its clock-tree check fails (skew 101.8 ps over both levels against 100
+  ps). The slot clock gates' SLVT swap that mends it has been run on a copy
+  of run 43's base only (trial 43c, R024); the base, then both revisions,
+  must be built again with it and signed off.
+- Revision 1's top fails `equiv` in run 43 (5,780 registers' next states
+  differ from its synthesis), with its `rtl` check passing; the cause is
+  not traced (R024).
+- Revision 2's top is not signed off. In run 43 (R024), on revision 1's top
+  with the RTL of `bd8f2a0` and with the placement fixes `c0c7c68` and
+  `fe9dc66`, sign-off passes `equiv` and `slack` (its verdict had not ended when these records landed). `electrical` fails on 4 pins over the
+  slew limit at SS (worst `wire21513/A` at 0.806 ns against 0.32 ns), where
+  run 37 had 105 pins over and one capacitance miss; the nets left were not
+  traced. `goals` fails on `cells_added`, 211 against 150 (run 37: 238).
+  `frozen` failed because the configuration's list of removed cells still
+  named run 37's, which the new synthesis names afresh; the list now names
+  run 43's ten and has not been run. All three stand in `signoff/pending`.
+  The hand-off views of revision 2 come from run 37's routed database.
 - Run 37 was not one make on one commit (R022): make began on `c8dbb5e` and
   was started again on `79674bc`, and three parts of the sign-off script
   were run again alone after an out-of-memory stop and a full disk.
@@ -339,7 +335,12 @@ Weaknesses found and not fixed:
   cycles, where shift mode times it at 10 ns and functional mode not at all.
 - The flow reads the SDC, and so picks the reference register of the port
   budgets, before a stage has parasitics; sign-off picks it on extracted
-  wires.
+  wires. In run 42 the two registers stood 25 ps apart at SS, and sign-off
+  missed setup from `m_axis_tready` by 3.7 ps where the repair stage read
+  +21 ps (R024). Since `31b1d22` the repair stage after routing and the ECO
+  swap stage read the SDC after the extracted parasitics. The earlier
+  stages, the ECO placement and the final stage's timing report still pick
+  the register before parasitics.
 - Global routing detours nets in the congestion iterations that clear its
   overflow, at both levels (about 40 iterations each); the routed slews come
   out above the estimates that repair worked to.
@@ -355,6 +356,14 @@ Weaknesses found and not fixed:
   (`test=reset_stagger`), but not the clock ratio, which stays at 2.5.
 - Every SRAM figure rests on its typical-only model, derated by 10%, so it
   is an estimate.
+- The repair stage picks the egress slot clock gates for SLVT by name, from
+  where run 43's tree put the latest sinks. The flow measures no skew over
+  both levels itself; only the project's clock-tree check after sign-off
+  does.
+- Synthesis keeps a different copy of equal registers in each revision
+  (`column_rst_n`: 0, 2 and 3 in the base, 0, 1 and 2 in revision 1, 1, 2
+  and 3 in revision 2), and the cone copy keeps the database's copy under its
+  own name. Sign-off's `equiv` failed on that in revision 1 (R024).
 
 ## Surviving mutants
 
