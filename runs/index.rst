@@ -111,7 +111,7 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 43a 0e1c24b dla_lane  ECO, sign-off +12.2    0        +9.5   0        0   5,843 (64.5%) R024 closing
 43b 0e1c24b leery_dla ECO, sign-off +38.5    0        +6.2   0        0   5,662 (76.3%) R024 closing
 43c 94be36b leery_dla GDS, sign-off +38.5    0        +6.5   0        0   5,662 (76.3%) R024 closing
-43d 0e1c24b leery_dla ECO, sign-off +38.7    0        +6.6   0                          R024 closing
+43d 0e1c24b leery_dla ECO, sign-off +38.7    0        +6.6   0        0                     R024 closing
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Run 39 is ``RECORD=1 make -k -j2 signoff NUM_THREADS=8`` from an empty
@@ -131,8 +131,8 @@ Rows 43a and 43b are revision 1's lane, SIGNOFF PASS, and top, which failed
 ``equiv`` alone. Row 43c is trial 43c, the base top's repair and final
 stages again with ``94be36b`` on a copy of run 43's build folder, SIGNOFF
 PASS. Row 43d is revision 2's top, whose sign-off ran by hand in the same
-folder and had not ended when these records landed; its timing is read from
-that run's own reports, and its DRC was not yet run.
+folder and failed on ``frozen``, with ``electrical`` and ``goals`` open; its
+timing is read from that run's own reports.
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
 databases of runs 9 and 14, and their figures are the flow's own on

@@ -122,7 +122,7 @@ result::
 
 Setup reads +38.5 / +136.0 / +176.5 ps at SS / TT / FF, hold +27.9 / +15.3 /
 +6.5 ps, IR drop 1.91% (VSS), and the ``record`` check passes against
-``runs/signoff.csv``. Flat timing in func passed at SS and FF (hold +6.5 ps at FF); shift had not ended when these records landed. Trial 43c is
+``runs/signoff.csv``. Flat timing passed in both modes at SS and FF (hold +6.5 ps at FF). Trial 43c is
 not a make of the whole project: its base lane and every stage before the
 repair stage are run 43's, and neither revision was built on it.
 
@@ -187,7 +187,12 @@ list of removed cells still named run 37's twelve, which the new synthesis
 names afresh; the list now names the ten of run 43 and has not been run.
 ``electrical`` fails on 4 pins over the slew limit at SS where run 37 had
 105 (``wire21513/A`` at 0.806 ns and ``rev2_eco_cell_191/A2`` at 0.537 ns,
-against 0.32 ns), with no capacitance miss. Slack passes. The rest of its sign-off, and its own checks, had not ended when these records landed.
+against 0.32 ns), with no capacitance miss. Slack, IR drop, DRC and LVS pass::
+
+  SIGNOFF FAIL leery_dla_rev2 (not signed off): 27 passed; failed: frozen; open: electrical, goals; not applicable: antenna, rebuilt, faults, record
+
+Its own checks (scan shift, four-state, SLVT, flat timing) were still
+running when these records landed.
 
 What was not done
 -----------------
@@ -195,7 +200,10 @@ What was not done
 - The base with ``94be36b`` has not been built by make, and neither
   revision has been built on it.
 - Revision 1's ``equiv`` failure is not explained.
-- Revision 1's top flat timing did not finish in run 43.
+- Revision 1's top flat timing did not finish in run 43, and revision 2's
+  own checks had not ended when these records landed.
+- The rows of ``runs/signoff.csv`` stay those of run 37, the release run;
+  runs 42 and 43 recorded their figures in the run's clone only.
 - ``signoff run --release`` was not run on any configuration of the mended
   RTL, and the hand-off views were not rebuilt from run 43.
 - The final stage's timing report still reads the SDC before the

@@ -30,7 +30,7 @@ whose inputs kept their content. Run 43's verdicts ran on `0e1c24b`:
 | `leery_dla` (base) | SIGNOFF PASS, 29 checks: setup +38.3 ps (SS), hold +6.5 ps (FF), IR drop VDD 1.62% and VSS 1.91%, DRC 0, LVS pass | scan shift, four-state, SLVT, floorplan, flat timing: pass; clock tree: FAIL, skew 101.8 ps against 100 ps |
 | `dla_lane_rev1` | SIGNOFF PASS, 29 checks | scan shift, four-state, SLVT, kept flops: pass |
 | `leery_dla_rev1` | SIGNOFF FAIL: 29 checks passed, `equiv` failed (5,780 of 7,861 registers' next states differ from the revision's synthesis); setup +38.5 ps, hold +6.2 ps | scan shift, four-state, SLVT: pass; flat timing: stopped unfinished |
-| `leery_dla_rev2` | sign-off running when these records landed: `equiv`, `slack` and 20 more passed, `frozen` failed (list of removed cells out of date), `electrical` and `goals` open on their pending rows (4 slew pins, 211 cells added) | not run |
+| `leery_dla_rev2` | SIGNOFF FAIL: 27 checks passed, `frozen` failed (list of removed cells out of date, mended since), `electrical` and `goals` open on their pending rows (4 slew pins, 211 cells added); `equiv`, setup +38.7 ps, hold +6.6 ps, DRC 0 and LVS pass | not run |
 
 Run 39's base top failed static IR drop at clock cells east of the outermost
 M5 strap. `6668a71` moves them inside it at the clock stage, and run 42's
@@ -46,7 +46,7 @@ sinks of `core_clk` at 550.7 ps, against lane 5's earliest at 448.9 ps. Since
 SLVT. Trial 43c ran that stage and the final stage on a copy of run 43's
 base databases: the clock-tree check then reads 90.8 ps and passes, and
 sign-off reads SIGNOFF PASS with 30 checks (setup +38.5 ps at SS, hold +6.5
-ps at FF). Of its flat timing, func at SS and FF passed (hold +6.5 ps at FF), and shift and the clock-tree check on the full flat netlists had not ended. Neither revision has been built on that base, and
+ps at FF). Its flat timing passed in both modes at SS and FF (hold +6.5 ps at FF). Neither revision has been built on that base, and
 make has not built the base with it from its own folder.
 
 Revision 1's top fails `equiv` alone, and its `rtl` check, which proves the
@@ -241,7 +241,7 @@ Open:
   not traced (R024).
 - Revision 2's top is not signed off. In run 43 (R024), on revision 1's top
   with the RTL of `bd8f2a0` and with the placement fixes `c0c7c68` and
-  `fe9dc66`, sign-off passes `equiv` and `slack` (its verdict had not ended when these records landed). `electrical` fails on 4 pins over the
+  `fe9dc66`, sign-off reads SIGNOFF FAIL with 27 checks passed, `equiv`, `slack`, DRC and LVS among them. `electrical` fails on 4 pins over the
   slew limit at SS (worst `wire21513/A` at 0.806 ns against 0.32 ns), where
   run 37 had 105 pins over and one capacitance miss; the nets left were not
   traced. `goals` fails on `cells_added`, 211 against 150 (run 37: 238).
