@@ -48,6 +48,16 @@ link_design tiny
 write_db $scratch/base_spare/6_final.odb
 TCL
 
+# The stand-in with two equal registers
+mkdir -p "$scratch/base_merged"
+openroad -exit -no_init -no_splash > "$scratch/base_merged.log" 2>&1 <<TCL || { cat "$scratch/base_merged.log"; exit 1; }
+read_lef $kit/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $kit/asap7sc7p5t_28_\${vt}_1x_220121a.lef }
+read_verilog $cases/base_merged.v
+link_design tiny
+write_db $scratch/base_merged/6_final.odb
+TCL
+
 # cone_copy NAME NETLIST [LIMIT [START]]
 cone_copy() {
   mkdir -p "$scratch/$1"
@@ -75,7 +85,10 @@ TCL
 }
 expect pass buffered_port "read test_eco_cell_2/B c_buffered" reads_of
 expect pass renamed "0 new, 0 removed, 1 renamed" cone_copy renamed $cases/rev_renamed.v
-expect pass merged_copy "0 new, 0 removed, 0 renamed, 2 equal" cone_copy merged_copy $cases/rev_merged_copy.v
+expect pass merged_copy "0 new, 0 removed, 1 renamed, 0 merged" cone_copy merged_copy $cases/rev_merged_copy.v
+expect pass merged_kept "1 new, 1 removed, 0 renamed, 2 merged copies" cone_copy merged_kept $cases/rev_merged_kept.v 150 \
+  "$scratch/base_merged"
+expect pass merged_kept_proved "endpoints proved equal after the patch 5 of 5" cat "$scratch/merged_kept/reports/eco_cones.txt"
 expect pass renamed_changed "1 new, 1 removed, 0 renamed" cone_copy renamed_changed $cases/rev_renamed_changed.v
 expect pass spare_released "spare spare_inv released onto spare_low" cone_copy spare_released $cases/rev_spare.v 150 \
   "$scratch/base_spare"
