@@ -247,6 +247,54 @@ global_connect
 # the clock root, revision 2's flops read 500 ps early and repair saw -817 ps.
 source flow/eco/leaves.tcl
 
+# New loads onto the nearest copy of their start net
+# A new load more than 30 um from every start pin of its start net reads the copy of that
+# signal in the net's buffer tree whose start pins stand nearest it. In run 43 four spine
+# cells read AHB inputs from the south channel, 158 to 185 ps on the placement estimate
+# straight over lane 0, and 367 to 806 ps at sign-off, routed round it.
+proc buffer_tree {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+proc nearest_pin {net inst} {
+  return [tcl::mathfunc::min 1e12 {*}[lmap iterm [$net getITerms] {
+    expr {[dict exists $::new_set [$iterm getInst]] ? [continue] : [distance [centre $inst] [centre [$iterm getInst]]]}
+  }]]
+}
+set copy_reach [expr {30.0 * [$block getDbUnitsPerMicron]}]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"
+        || [dict exists $new_set [[$net getFirstOutput] getInst]] || [nearest_pin $net $inst] <= $copy_reach} {
+      continue
+    }
+    set best $net
+    foreach copy [buffer_tree $net] {
+      if {[$copy getFirstOutput] ne "NULL" && [nearest_pin $copy $inst] < [nearest_pin $best $inst]} {
+        set best $copy
+      }
+    }
+    if {$best ne $net} {
+      puts "nearest copy: [$inst getName]/[[$iterm getMTerm] getName] from [$net getName] to [$best getName]"
+      strip $net
+      strip $best
+      $iterm disconnect
+      $iterm connect $best
+    }
+  }
+}
+
 # Slew is judged from here on with 15% of the kit's 320 ps limit in hand, as the top's
 # global-route repair keeps it, because routed slews come out above the placement estimate
 # that repair works to.
