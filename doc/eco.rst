@@ -76,13 +76,19 @@ every revision net with any database net of the same function. Registers are
 matched by name, and a register that synthesis named afresh (revision 1's
 ``cmd_op_q[4]`` became ``u_booth.half_even``) keeps its database flop when its
 next state then proves equal. Synthesis also merges equal registers, and which
-copy it keeps changes from run to run: the base keeps ``column_rst_n[0]`` to
-``[2]`` and drives lanes 3 and 7 from ``core_rst_n_q``, while revision 2's
-synthesis keeps ``column_rst_n[3]`` and drives lanes 0 and 4 from
-``core_rst_n_q``. Registers of the two netlists with the same next state and
-clock therefore share one source, and none of them is added or removed. Left
-to the name pairing, revision 2 rewired four lanes' resets across the die
-(-575 ps on the placement estimate). For the endpoints that differ, bit-parallel
+copy it keeps changes from run to run. The five core reset registers
+(``core_rst_n_q`` and ``column_rst_n[0]`` to ``[3]``) show it: the base merges
+``column_rst_n[1]`` into ``core_rst_n_q``, revision 1's synthesis merges
+``[3]`` and revision 2's merges ``[0]``, so the lanes of one column take their
+reset from ``core_rst_n_q`` in one netlist and from their column's register in
+the other. Sign-off matches registers by name, so the layout must keep the
+revision's copies and wire them as the revision does. Where a class of equal
+registers keeps one of them under its name in both netlists, a copy that the
+revision lacks is removed and one that it adds becomes a new flop beside its
+loads. A copy renamed in place would drive the other column's lanes from where
+it stands: revision 1's renamed ``column_rst_n[3]`` fed lanes 1 and 5 over
+300 um (-272 ps on the placement estimate). A class with no register kept in
+both (a register named afresh) is paired by name as above. For the endpoints that differ, bit-parallel
 simulation looks for a database net whose loads towards them can take either
 a revision net or the old net qualified by one gate of two revision nets, and
 ABC proves each proposal before it is taken. Counter-examples come with
@@ -98,7 +104,16 @@ a net and its repeaters). A new gate reads a port through its input buffer,
 never from the port's own net, and a gate that would read an input from
 farther than 30 um takes the nearest copy instead. Revision 1's AND4 had read
 ``ahb_haddr[2]`` from its input buffer at the die's south edge, 150 um away,
-with 409 ps of slew at SS. A new flop's scan enable is the one of the flop
+with 409 ps of slew at SS. A start cell's input that the search moves to
+another net takes the nearest copy in the same way, measured from the pin:
+revision 1's lanes 3 and 7 take ``core_rst_n_q``'s reset from a buffer of its
+tree beside them, where its first inverter had driven them at 523 ps of slew.
+After placement, the placement stage does the same for a new cell whose input
+net has no start pin within 30 um: it reads the copy in that net's buffer tree
+nearest to it. Lane 0 blocks metal 1 to 6, so a wire from the south channel
+to the spine is routed round it at one and a half to two times the length
+that the placement estimate takes, and run 43's revision 2 left four such
+pins over the slew limit (806 ps at worst). A new flop's scan enable is the one of the flop
 that it is stitched ahead of, a leaf of the enable's buffer tree.
 
 Revision 2's RTL is written for a small patch. The read data of the earlier

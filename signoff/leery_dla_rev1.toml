@@ -134,8 +134,8 @@ reason = "only ID has bits above 23, and its top byte, 0x44, holds 0 in these si
 [frozen]
 start = "build/leery_dla/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["push_word[4]$_SDFF_PN0_"]
-reason = "push_word[4] is CTRL.ROUND_EVEN, the revision's one new register, which joins the nearest fabric_clk leaf and scan chain 115"
+except = ["push_word[4]$_SDFF_PN0_", "column_rst_n[1]$_DFF_P_", "column_rst_n[3]$_DFF_P_", "_25822_"]
+reason = "push_word[4] is CTRL.ROUND_EVEN, the revision's one new register, which joins the nearest fabric_clk leaf and scan chain 115; column_rst_n[1] is the copy of the equal column reset registers that the revision's synthesis keeps where the base's kept column_rst_n[3], so the cone copy adds it beside lanes 1 and 5 on the nearest core_clk leaf and removes column_rst_n[3] with its output inverter _25822_"
 
 # At most 1% of the top's instances may move: 32,382 cells in the base of run 34, fill and
 # taps left out as the placement stage counts them, gives 323.
