@@ -282,3 +282,13 @@ the slew limit on the estimate feeds them from a load driver beside its
 source as well, and the estimate reads no violation (234 new cells placed,
 38 of them from repair). Revision 1's placement databases are unchanged
 byte for byte by both; revision 2 has not been signed off with them.
+
+With the top's RTL of ``bd8f2a0``, run 44 built both revisions on its own
+base (R025). Revision 1 adds 6 cells and removes 2 at the top (the merged
+reset copy and its inverter), with 0 moved, and reads SIGNOFF PASS at both
+levels. Revision 2's top adds 208 cells: the cone copy's 175 (50 flops), 9
+load drivers, 20 repair buffers and 4 hold cells, with 12 removed and 0 of
+32,975 moved. Its sign-off reads SIGNOFF OPEN, with every check passing but
+the cell goal, and no pin is over the slew limit. The project's flat timing
+misses setup by 15.1 ps at SS from ``core_rst_n_q`` into lanes 0 and 4, whose
+reset inputs the cone copy moved onto the far end of that register's tree.

@@ -112,6 +112,12 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 43b 0e1c24b leery_dla ECO, sign-off +38.5    0        +6.2   0        0   5,662 (76.3%) R024 closing
 43c 94be36b leery_dla GDS, sign-off +38.5    0        +6.5   0        0   5,662 (76.3%) R024 closing
 43d 0e1c24b leery_dla ECO, sign-off +38.7    0        +6.6   0        0                     R024 closing
+44l feb7957 dla_lane  GDS, sign-off +12.2    0        +9.9   0        0   5,843 (64.5%) R025 merged
+44  feb7957 leery_dla GDS, sign-off +38.5    0        +6.5   0        0   5,662 (76.3%) R025 merged
+44f feb7957 both      flat timing   +12.2    0        +6.5                              R025 merged
+44a feb7957 dla_lane  ECO, sign-off +12.2    0        +9.5   0        0   5,843 (64.5%) R025 merged
+44b c80e0b9 leery_dla ECO, sign-off +38.8    0        +6.2   0        0   5,662 (76.3%) R025 merged
+44c f716e1e leery_dla ECO, sign-off +14.9    0        +6.5   0        0   5,698 (76.4%) R025 merged
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Run 39 is ``RECORD=1 make -k -j2 signoff NUM_THREADS=8`` from an empty
@@ -133,6 +139,18 @@ stages again with ``94be36b`` on a copy of run 43's build folder, SIGNOFF
 PASS. Row 43d is revision 2's top, whose sign-off ran by hand in the same
 folder and failed on ``frozen``, with ``electrical`` and ``goals`` open; its
 timing is read from that run's own reports.
+
+Run 44 goes on in the same folder (R025). It began with the same command on
+``feb7957``, which built and signed off the base (rows 44l, 44 and 44f, all
+passing, the clock-tree check at 90.8 ps). That make was stopped in
+revision 1's ECO, and the revisions were built by ``make -k -j2
+rev1-leery_dla-gds`` and ``rev2-leery_dla-gds`` with the cone copy of
+``e5159da`` and the placement stage of ``fc8a155``; each part of the
+sign-off script was started by hand with ``RECORD=1``, and the commit column
+names the commit of its verdict. Rows 44a and 44b are revision 1's lane and
+top, SIGNOFF PASS, with their flat timing passing; row 44c is revision 2's
+top, SIGNOFF OPEN on the cell goal alone, whose flat timing failed setup at
+SS by 15.1 ps on lanes 0 and 4's reset (the row gives sign-off's +14.9 ps).
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
 databases of runs 9 and 14, and their figures are the flow's own on

@@ -50,48 +50,48 @@ dla_lane_rev1,wire_length_um,467291
 leery_dla,bench_add_rows_per_cycle,7.73
 leery_dla,bench_div_cycles_per_row,86
 leery_dla,bench_mulr_cycles_per_row,86
-leery_dla,cell_area_um2,5628.08
+leery_dla,cell_area_um2,5661.52
 leery_dla,core_area_um2,200572
 leery_dla,die_area_um2,201510
 leery_dla,excepted_endpoints,568
 leery_dla,exceptions,18
-leery_dla,hold_slack_ns,0.006735
+leery_dla,hold_slack_ns,0.006536
 leery_dla,max_delays_ns,3.5
 leery_dla,period_ns,1
-leery_dla,power_mw,306.238
-leery_dla,setup_slack_ns,0.026793
-leery_dla,synth_cells,18148
+leery_dla,power_mw,306.237
+leery_dla,setup_slack_ns,0.038495
+leery_dla,synth_cells,18095
 leery_dla,timed_endpoints,35603
-leery_dla,wire_length_um,640705
+leery_dla,wire_length_um,639379
 leery_dla_rev1,bench_add_rows_per_cycle,7.73
 leery_dla_rev1,bench_div_cycles_per_row,86
 leery_dla_rev1,bench_mulr_cycles_per_row,86
-leery_dla_rev1,cell_area_um2,5628.89
+leery_dla_rev1,cell_area_um2,5662.07
 leery_dla_rev1,core_area_um2,200572
 leery_dla_rev1,die_area_um2,201510
 leery_dla_rev1,excepted_endpoints,568
 leery_dla_rev1,exceptions,18
-leery_dla_rev1,hold_slack_ns,0.006098
+leery_dla_rev1,hold_slack_ns,0.006178
 leery_dla_rev1,max_delays_ns,3.5
 leery_dla_rev1,period_ns,1
-leery_dla_rev1,power_mw,306.242
-leery_dla_rev1,setup_slack_ns,0.029968
-leery_dla_rev1,synth_cells,18138
+leery_dla_rev1,power_mw,306.241
+leery_dla_rev1,setup_slack_ns,0.038791
+leery_dla_rev1,synth_cells,18153
 leery_dla_rev1,timed_endpoints,35607
-leery_dla_rev1,wire_length_um,640869
+leery_dla_rev1,wire_length_um,639619
 leery_dla_rev2,bench_add_rows_per_cycle,7.73
 leery_dla_rev2,bench_div_cycles_per_row,86
 leery_dla_rev2,bench_mulr_cycles_per_row,86
-leery_dla_rev2,cell_area_um2,5669.42
+leery_dla_rev2,cell_area_um2,5697.91
 leery_dla_rev2,core_area_um2,200572
 leery_dla_rev2,die_area_um2,201510
 leery_dla_rev2,excepted_endpoints,696
 leery_dla_rev2,exceptions,18
-leery_dla_rev2,hold_slack_ns,0.005995
+leery_dla_rev2,hold_slack_ns,0.006494
 leery_dla_rev2,max_delays_ns,3.5
 leery_dla_rev2,period_ns,1
-leery_dla_rev2,power_mw,306.314
-leery_dla_rev2,setup_slack_ns,0.026529
-leery_dla_rev2,synth_cells,20021
+leery_dla_rev2,power_mw,306.309
+leery_dla_rev2,setup_slack_ns,0.014859
+leery_dla_rev2,synth_cells,20023
 leery_dla_rev2,timed_endpoints,35803
-leery_dla_rev2,wire_length_um,654405
+leery_dla_rev2,wire_length_um,646997

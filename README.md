@@ -10,53 +10,67 @@ rescale by powers of ten and divide in a few tens of cycles per row.
 
 ![Routed lane](runs/dla_lane_route.png)
 
-![Routed top level, run 43](runs/leery_dla_route.png)
+![Routed top level, run 44](runs/leery_dla_route.png)
 
-![Routed top level, revision 2, run 43](runs/leery_dla_rev2_route.png)
+![Routed top level, revision 2, run 44](runs/leery_dla_rev2_route.png)
 
 ## Current state
 
 The top's RTL changed after release 1.0, at `bd8f2a0` (R023): `s_axis_tready`
 falls in the cycle after every `tlast`, and the command FIFO's entries load in
 a fabric reset only as the core's echo ends the request. Release 1.0's top
-figures below are therefore of the earlier RTL. Runs 39, 42 and 43 (R023,
-R024) build every configuration again with it, in one clone and build folder
-with `RECORD=1 make -k -j2 signoff NUM_THREADS=8`, each keeping the stages
-whose inputs kept their content. Run 43's verdicts ran on `0e1c24b`:
+figures below are therefore of the earlier RTL. Runs 39 to 44 (R023 to R025)
+build every configuration again with it, in one clone and build folder,
+each keeping the stages whose inputs kept their content. Run 44 (R025) is
+the latest: it began as `RECORD=1 make -k -j2 signoff NUM_THREADS=8` on
+`feb7957`, and after that make was stopped for the cone copy's fix, the
+revisions were built with `make -k -j2 rev1-leery_dla-gds` and
+`rev2-leery_dla-gds` and each part of `tests/run_signoff.sh` was run with
+`RECORD=1`. The base's verdicts ran on `feb7957`, revision 1's lane on
+`feb7957`, revision 1's top on `c80e0b9` and revision 2's on `f716e1e`.
+The revisions' top configurations took their frozen lists at `c80e0b9`;
+the other configurations are the same in all three commits.
 
-| configuration | run 43 | project checks |
+| configuration | run 44 | project checks |
 |---|---|---|
 | `dla_lane` (base) | SIGNOFF PASS, 28 checks; every figure equals run 37's | scan shift, four-state, SLVT, kept flops, floorplan: pass |
-| `leery_dla` (base) | SIGNOFF PASS, 29 checks: setup +38.3 ps (SS), hold +6.5 ps (FF), IR drop VDD 1.62% and VSS 1.91%, DRC 0, LVS pass | scan shift, four-state, SLVT, floorplan, flat timing: pass; clock tree: FAIL, skew 101.8 ps against 100 ps |
-| `dla_lane_rev1` | SIGNOFF PASS, 29 checks | scan shift, four-state, SLVT, kept flops: pass |
-| `leery_dla_rev1` | SIGNOFF FAIL: 29 checks passed, `equiv` failed (5,780 of 7,861 registers' next states differ from the revision's synthesis); setup +38.5 ps, hold +6.2 ps | scan shift, four-state, SLVT: pass; flat timing: stopped unfinished |
-| `leery_dla_rev2` | SIGNOFF FAIL: 27 checks passed, `frozen` failed (list of removed cells out of date, mended since), `electrical` and `goals` open on their pending rows (4 slew pins, 211 cells added); `equiv`, setup +38.7 ps, hold +6.6 ps, DRC 0 and LVS pass | not run |
+| `leery_dla` (base) | SIGNOFF PASS, 29 checks: setup +38.5 ps (SS), hold +6.5 ps (FF), IR drop VDD 1.62% and VSS 1.91%, DRC 0, LVS pass | scan shift, four-state, SLVT, floorplan, flat timing: pass; clock tree: pass, insertion 539.7 ps, skew 90.8 ps |
+| `dla_lane_rev1` | SIGNOFF PASS, 29 checks; 2 cells added, 0 moved | scan shift, four-state, SLVT, kept flops: pass |
+| `leery_dla_rev1` | SIGNOFF PASS, 30 checks: `equiv` and `frozen` pass; 6 cells added, 2 removed, 0 moved; setup +38.8 ps (SS), hold +6.2 ps (FF) | scan shift, four-state, SLVT, flat timing: pass; clock tree: pass, insertion 540.0 ps, skew 91.2 ps |
+| `leery_dla_rev2` | SIGNOFF OPEN, 29 checks passed, `goals` open on its pending row (208 cells added against 150); `equiv`, `frozen` and `electrical` pass; 0 moved; setup +14.9 ps (SS, at `u_lane0/core_rst_n`), hold +6.5 ps (FF), IR drop VSS 1.91%, DRC 0, LVS pass | scan shift, four-state, SLVT: pass; clock tree: pass, insertion 540.1 ps, skew 91.1 ps; flat timing: FAIL, func SS setup -15.1 ps (TNS -95.2 ps) from `core_rst_n_q` into lanes 0 and 4; shift mode and FF pass |
 
-Run 39's base top failed static IR drop at clock cells east of the outermost
-M5 strap. `6668a71` moves them inside it at the clock stage, and run 42's
-sign-off read 1.91% where run 39's read 2.60%. Run 42 then missed setup from
-`m_axis_tready` by 3.7 ps where the flow read +21 ps, because the flow had
-picked the port budgets' reference register before it had parasitics;
-`31b1d22` reads the SDC after them in the repair stages after routing, and
-run 43 passed with +38.3 ps.
+The base top's repair stage after routing makes the eight egress slot clock
+gates SLVT (`94be36b`), which brings the latest `core_clk` sinks from 550.7
+ps to 539.7 ps, and the clock-tree check, which run 43 failed at 101.8 ps,
+now passes at 90.8 ps.
 
-The clock-tree check fails on the egress slots' data registers, the latest
-sinks of `core_clk` at 550.7 ps, against lane 5's earliest at 448.9 ps. Since
-`94be36b` the repair stage after routing makes the eight slot clock gates
-SLVT. Trial 43c ran that stage and the final stage on a copy of run 43's
-base databases: the clock-tree check then reads 90.8 ps and passes, and
-sign-off reads SIGNOFF PASS with 30 checks (setup +38.5 ps at SS, hold +6.5
-ps at FF). Its flat timing passed in both modes at SS and FF (hold +6.5 ps at FF). Neither revision has been built on that base, and
-make has not built the base with it from its own folder.
+Revision 1's top failed `equiv` in run 43 on 5,780 registers. Synthesis
+merges one of the five equal core reset registers (`core_rst_n_q`,
+`column_rst_n[0]` to `[3]`) into `core_rst_n_q`, a different one in each
+netlist, and the cone copy had kept the base's copy under its own name.
+Since `e5159da` it removes a copy that the revision lacks and adds the one
+that the revision keeps as a new flop beside its lanes, and a lane input
+that moves to another net takes the nearest copy of that net (R025).
+Since `fc8a155` the ECO placement stage also takes a new cell's input from
+the nearest copy in its net's buffer tree when the net has no start pin
+within 30 um, which clears the four slew pins that run 43's revision 2 left
+(routed round lane 0, up to 806 ps against 320 ps).
 
-Revision 1's top fails `equiv` alone, and its `rtl` check, which proves the
-layout against the revision's RTL, passes. The base's synthesis kept
-`column_rst_n[3]` of two equal registers of the lane columns' reset, and the
-revision's synthesis kept `column_rst_n[1]`. With that one flop renamed in a
-scratch copy of the revision's synthesis, sign-off's `equiv` proves every
-register and still finds the four lane reset inputs that read it different,
-which the cone copy's own proof does not (R024). The row stands on the
-pending list.
+Revision 2's synthesis drives lanes 0 and 4 from `core_rst_n_q`, so the
+cone copy moves their reset inputs onto the nearest copy of that register's
+tree, the end of a chain of six buffers from its inverter. Sign-off, which
+reads the lanes through their timing views, passes that path at +14.9 ps at
+the lane pin; the project's flat timing, through the lane's own netlist,
+misses setup by 15.1 ps at SS into `u_lane0/rd_data[124]`, three endpoints
+in lanes 0 and 4 failing. The nearest copy is chosen by distance alone; a
+choice by arrival, or a new copy of the register beside those lanes, was not
+built in this run.
+
+Closed with the mended RTL: the base and revision 1 at both levels, with
+every project check. Open: revision 2's top, on its cell goal and on the
+flat-timing miss above (see Open below). The release bars (`signoff run
+--release`) have not been run on run 44's databases. `make handoff` was run
+on run 44's databases in the same folder, for the base and both revisions.
 
 ## Release 1.0
 
@@ -137,10 +151,10 @@ as it stands.
 The base's figures come from run 37, the release run (R022, see Release
 1.0), whose verdicts ran on `79674bc`. Both levels read SIGNOFF PASS, the
 lane with 28 checks passed and the top with 29. The top's column is of the
-RTL before `bd8f2a0`. Run 43's top with the mended RTL is SIGNOFF PASS
-with setup +38.3 ps and hold +6.5 ps and fails the clock-tree target (skew
-101.8 ps), see Current state; runs 39, 42 and 43 repeat every figure of the
-lane's column. The lane's databases are
+RTL before `bd8f2a0`. Run 44's top with the mended RTL is SIGNOFF PASS
+with setup +38.5 ps and hold +6.5 ps, and meets the clock-tree target
+(insertion 539.7 ps, skew 90.8 ps), see Current state; runs 39 to 44 repeat
+every figure of the lane's column. The lane's databases are
 byte-identical to those of run 34 (R019), the earlier closing run; the
 top's differ from global placement on (see Open).
 
@@ -188,8 +202,9 @@ added 195 and then failed sign-off's `electrical` on a new inverter's slew
 (R021). The cone copy's 184 were judged the least that the mapping gives
 (R020); the ways to the goal that were not tried are in *Leery-DLA ECO
 revisions*, section Results. On the mended RTL, run 43's revision 2 added
-211: the cone copy's 173, 11 drivers and copies for start nets, 24 repair
-buffers and 3 hold cells (R024).
+211 (R024), and run 44's 208: the cone copy's 175 (with the merged reset
+copy `column_rst_n[3]` and its inverter), 9 drivers and copies for start
+nets, 20 repair buffers and 4 hold cells (R025).
 
 Since `f14d5ef` a start net that the patch loads four times or more feeds
 its new loads from a copy of its driver, and repair may not touch a net that
@@ -202,9 +217,9 @@ shift paths short of the flow's margin; revision 1's top gets one, before
 
 In run 37, the release run on `79674bc`, the base and revision 1 are signed
 off at both levels and at the release bars; revision 2's top is not (see
-Release 1.0 and Open). With the top's RTL of `bd8f2a0`, run 43 signs off the
-base at both levels and revision 1's lane; the base top's clock-tree check
-and revision 1's top are open (see Current state). The lane's RTL is frozen at commit
+Release 1.0 and Open). With the top's RTL of `bd8f2a0`, run 44 signs off the
+base and revision 1 at both levels, with every project check passing; for
+revision 2's top see Current state. The lane's RTL is frozen at commit
 `f4797ea`, and the top's at `bd8f2a0`. The RTL was first frozen at
 `e0e95c3`. Four changes have come since: the SRT unit's next-digit select,
 for the top's gate-level simulation (R011, R013), the egress data register's
@@ -231,24 +246,18 @@ the trunk.
 
 Open:
 
-- With the RTL of `bd8f2a0`, the base top is SIGNOFF PASS in run 43 but
-  its clock-tree check fails (skew 101.8 ps over both levels against 100
-  ps). The slot clock gates' SLVT swap that mends it has been run on a copy
-  of run 43's base only (trial 43c, R024); the base, then both revisions,
-  must be built again with it and signed off.
-- Revision 1's top fails `equiv` in run 43 (5,780 registers' next states
-  differ from its synthesis), with its `rtl` check passing; the cause is
-  not traced (R024).
-- Revision 2's top is not signed off. In run 43 (R024), on revision 1's top
-  with the RTL of `bd8f2a0` and with the placement fixes `c0c7c68` and
-  `fe9dc66`, sign-off reads SIGNOFF FAIL with 27 checks passed, `equiv`, `slack`, DRC and LVS among them. `electrical` fails on 4 pins over the
-  slew limit at SS (worst `wire21513/A` at 0.806 ns against 0.32 ns), where
-  run 37 had 105 pins over and one capacitance miss; the nets left were not
-  traced. `goals` fails on `cells_added`, 211 against 150 (run 37: 238).
-  `frozen` failed because the configuration's list of removed cells still
-  named run 37's, which the new synthesis names afresh; the list now names
-  run 43's ten and has not been run. All three stand in `signoff/pending`.
-  The hand-off views of revision 2 come from run 37's routed database.
+- Revision 2's top is not signed off. In run 44 (R025) sign-off reads
+  SIGNOFF OPEN with 29 checks passed, `goals` alone open on `cells_added`:
+  208 against 150 (run 43: 211, run 37: 238), which stands in
+  `signoff/pending`. Its worst setup path at SS, +14.9 ps, is
+  `core_rst_n_q` to lane 0's reset input, which the merged copy moves onto
+  that register's tree. The project's flat timing fails on that path at SS,
+  -15.1 ps into lane 0's registers, where sign-off's lane views read +14.9
+  ps at the lane pin.
+  Its hand-off views come from run 44's database as it stands.
+- Run 44 was not one make: make was stopped during revision 1's ECO and the
+  revisions were built by make targets of their own, with each part of the
+  sign-off script started by hand (R025).
 - Run 37 was not one make on one commit (R022): make began on `c8dbb5e` and
   was started again on `79674bc`, and three parts of the sign-off script
   were run again alone after an out-of-memory stop and a full disk.
@@ -362,8 +371,21 @@ Weaknesses found and not fixed:
   does.
 - Synthesis keeps a different copy of equal registers in each revision
   (`column_rst_n`: 0, 2 and 3 in the base, 0, 1 and 2 in revision 1, 1, 2
-  and 3 in revision 2), and the cone copy keeps the database's copy under its
-  own name. Sign-off's `equiv` failed on that in revision 1 (R024).
+  and 3 in revision 2), so each revision's cone copy removes one reset flop
+  and adds another beside its lanes, and each revision's frozen list names
+  them by the synthesis's cell names. Keeping every copy in synthesis would
+  end this at its cause; it changes the base's netlist and was not done.
+- The tops' worst slew at SS is the base's `place9193/A` at 319.7 ps
+  against 320 ps in run 44, in the base and both revisions. The repair
+  stage after routing judges slew against the limit itself, so it keeps no
+  margin there.
+- The new placement step for far start nets follows buffer trees only
+  (`BUF*` and `HB*` cells); a signal with no buffered copy on the far side
+  of a lane still crosses it, and is judged on the placement estimate
+  (R025).
+- Sign-off's `equiv` passed revision 2 in run 43 with a merged-copy
+  difference of the same kind as revision 1's, which failed; the difference
+  between the two cases was not found from outside the check.
 
 ## Surviving mutants
 
