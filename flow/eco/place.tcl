@@ -247,11 +247,13 @@ global_connect
 # the clock root, revision 2's flops read 500 ps early and repair saw -817 ps.
 source flow/eco/leaves.tcl
 
-# New loads onto the nearest copy of their start net
-# A new load more than 30 um from every start pin of its start net reads the copy of that
-# signal in the net's buffer tree whose start pins stand nearest it. In run 43 four spine
-# cells read AHB inputs from the south channel, 158 to 185 ps on the placement estimate
-# straight over lane 0, and 367 to 806 ps at sign-off, routed round it.
+# New loads onto the best copy of their start net
+# A new load more than 30 um from every start pin of its start net reads another copy of that
+# signal in the net's buffer tree: the one with the earliest arrival at the load, taken as the
+# arrival at the copy's nearest start pin on the placement estimate and a hop from there, as the
+# cone copy estimates it. A copy farther than 110 um is taken only when none is nearer, since
+# its wire would pass the slew limit. The nearest copy can hang at the end of a long buffer
+# chain, and one read from far off can run round a lane when routed.
 proc buffer_tree {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
     set net [[[$driver getInst] findITerm A] getNet]
@@ -266,33 +268,248 @@ proc buffer_tree {net} {
   }
   return $nets
 }
+# Start pin of a net nearest to a cell, as {distance iterm}
 proc nearest_pin {net inst} {
-  return [tcl::mathfunc::min 1e12 {*}[lmap iterm [$net getITerms] {
-    expr {[dict exists $::new_set [$iterm getInst]] ? [continue] : [distance [centre $inst] [centre [$iterm getInst]]]}
-  }]]
+  set best [list 1e12 ""]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $::new_set [$iterm getInst]]} {
+      continue
+    }
+    set gap [distance [centre $inst] [centre [$iterm getInst]]]
+    if {$gap < [lindex $best 0]} {
+      set best [list $gap $iterm]
+    }
+  }
+  return $best
 }
+proc pin_arrival {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    fail "no timing pin for [$iterm getName]"
+    return 0.0
+  }
+  set arrival 0.0
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && $value > $arrival} {
+      set arrival $value
+    }
+  }
+  return $arrival
+}
+# Same wire model as the cone copy's
+proc hop {gap} {
+  set length [ord::dbu_to_microns $gap]
+  return [expr {0.43 * $length + 0.0015 * $length * $length}]
+}
+estimate_parasitics -placement
 set copy_reach [expr {30.0 * [$block getDbUnitsPerMicron]}]
+set tree_reach [expr {110.0 * [$block getDbUnitsPerMicron]}]
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"
-        || [dict exists $new_set [[$net getFirstOutput] getInst]] || [nearest_pin $net $inst] <= $copy_reach} {
+        || [dict exists $new_set [[$net getFirstOutput] getInst]] || [lindex [nearest_pin $net $inst] 0] <= $copy_reach} {
       continue
     }
-    set best $net
+    set within {}
+    set beyond {}
     foreach copy [buffer_tree $net] {
-      if {[$copy getFirstOutput] ne "NULL" && [nearest_pin $copy $inst] < [nearest_pin $best $inst]} {
-        set best $copy
+      if {[$copy getFirstOutput] eq "NULL"} {
+        continue
+      }
+      lassign [nearest_pin $copy $inst] gap tap
+      if {$tap eq ""} {
+        continue
+      }
+      if {$gap <= $tree_reach} {
+        lappend within [list [expr {[pin_arrival $tap] + [hop $gap]}] $copy]
+      } else {
+        lappend beyond [list $gap $copy]
       }
     }
+    set best $net
+    if {[llength $within] > 0} {
+      set best [lindex [lsort -real -index 0 $within] 0 1]
+    } elseif {[llength $beyond] > 0} {
+      set best [lindex [lsort -real -index 0 $beyond] 0 1]
+    }
     if {$best ne $net} {
-      puts "nearest copy: [$inst getName]/[[$iterm getMTerm] getName] from [$net getName] to [$best getName]"
+      puts "copy by arrival: [$inst getName]/[[$iterm getMTerm] getName] from [$net getName] to [$best getName]"
       strip $net
       strip $best
       $iterm disconnect
       $iterm connect $best
     }
   }
+}
+
+# Repeaters for moved start pins
+# A start cell's input that the cone copy moved onto a net whose start pins all stand more
+# than 30 um away is driven from no nearer point, and repair may not rebuffer that net. Pins
+# of one net within 110 um of each other read it through one new repeater, placed three
+# quarters of the way from a copy's driver to them, when the placement estimate gives them an
+# arrival at least a stage (25 ps) earlier than now. Each copy in the net's buffer tree whose
+# driver stands within 440 um is tried, and a copy whose wires pass 272 ps of slew is not
+# taken. In this way a lane's reset that the cone copy moves onto a register at the far end
+# of the spine is not left at the end of that register's chain of spine buffers.
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  return [centre [$iterm getInst]]
+}
+proc pin_slew {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && $value > $slew} {
+      set slew $value
+    }
+  }
+  return $slew
+}
+proc group_timing {iterms repeater} {
+  estimate_parasitics -placement
+  set arrival 0.0
+  set slew 0.0
+  foreach iterm [concat $iterms [list [$repeater findITerm A]]] {
+    set arrival [expr {max($arrival, [pin_arrival $iterm])}]
+    set slew [expr {max($slew, [pin_slew $iterm])}]
+  }
+  return [list $arrival $slew]
+}
+set moved_groups {}
+set moved_file $out/reports/eco_moved_pins.txt
+if {![file exists $moved_file]} {
+  fail "$moved_file is missing"
+} else {
+  set fh [open $moved_file]
+  set moved_lines [split [string trim [read $fh]] \n]
+  close $fh
+  foreach line $moved_lines {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line " "] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+      fail "moved pin $inst_name/$pin_name is not in the database"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"
+        || [dict exists $new_set [[$net getFirstOutput] getInst]]} {
+      continue
+    }
+    set point [pin_point $iterm]
+    set gap 1e12
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && ![dict exists $new_set [$other getInst]]} {
+        set gap [expr {min($gap, [distance $point [pin_point $other]])}]
+      }
+    }
+    if {$gap <= $copy_reach} {
+      continue
+    }
+    set joined 0
+    for {set index 0} {$index < [llength $moved_groups]} {incr index} {
+      lassign [lindex $moved_groups $index] group_net group_iterms
+      if {$group_net eq $net && [distance $point [pin_point [lindex $group_iterms 0]]] <= $tree_reach} {
+        lset moved_groups $index 1 [concat $group_iterms [list $iterm]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend moved_groups [list $net [list $iterm]]
+    }
+  }
+}
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set slew_limit [expr {0.85 * 320.0}]
+set repeaters 0
+foreach group $moved_groups {
+  lassign $group net iterms
+  set xs [lmap iterm $iterms {lindex [pin_point $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_point $iterm] 1}]
+  set target [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  estimate_parasitics -placement
+  set now [tcl::mathfunc::max {*}[lmap iterm $iterms {pin_arrival $iterm}]]
+  set index $repeaters
+  while {[$block findInst eco_repeater_$index] ne "NULL" || [$block findNet eco_repeater_net_$index] ne "NULL"} {
+    incr index
+  }
+  set repeater [odb::dbInst_create $block $repeater_master eco_repeater_$index]
+  set repeater_net [odb::dbNet_create $block eco_repeater_net_$index]
+  [$repeater findITerm Y] connect $repeater_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $repeater_net
+  }
+  set best ""
+  foreach copy [buffer_tree $net] {
+    set driver [$copy getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [centre [$driver getInst]]
+    if {[distance $source $target] > 4 * $tree_reach} {
+      continue
+    }
+    set x [expr {round([lindex $source 0] + 0.75 * ([lindex $target 0] - [lindex $source 0]))}]
+    set y [expr {round([lindex $source 1] + 0.75 * ([lindex $target 1] - [lindex $source 1]))}]
+    [$repeater findITerm A] disconnect
+    [$repeater findITerm A] connect $copy
+    $repeater setLocation [expr {$x - [$repeater_master getWidth] / 2}] [expr {$y - [$repeater_master getHeight] / 2}]
+    $repeater setPlacementStatus PLACED
+    lassign [group_timing $iterms $repeater] arrival slew
+    puts "repeater trial: [llength $iterms] pins of [$net getName] from [$copy getName] at\
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]: arrival [format %.1f $arrival] ps, slew [format %.1f $slew] ps"
+    if {$slew <= $slew_limit && ($best eq "" || $arrival < [lindex $best 0])} {
+      set best [list $arrival $copy $x $y]
+    }
+  }
+  [$repeater findITerm A] disconnect
+  if {$best ne "" && [lindex $best 0] <= $now - 25.0} {
+    lassign $best arrival copy x y
+    [$repeater findITerm A] connect $copy
+    strip $net
+    strip $copy
+    $repeater setLocation [expr {$x - [$repeater_master getWidth] / 2}] [expr {$y - [$repeater_master getHeight] / 2}]
+    $repeater setPlacementStatus PLACED
+    lappend new_cells $repeater
+    dict set new_set $repeater 1
+    set ::start_point($repeater) [list $x $y]
+    incr repeaters
+    puts "repeater [$repeater getName]: [llength $iterms] pins of [$net getName] read [$copy getName],\
+      [format %.1f $arrival] ps against [format %.1f $now] ps on the placement estimate"
+  } else {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeater_net
+    puts "no repeater: [llength $iterms] pins of [$net getName] at [format %.1f $now] ps, best trial\
+      [expr {$best eq "" ? "none within the slew limit" : [format %.1f [lindex $best 0]]}]"
+  }
+}
+if {$repeaters > 0} {
+  set locked {}
+  dict for {inst location} $start_locations {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
 }
 
 # Slew is judged from here on with 15% of the kit's 320 ps limit in hand, as the top's

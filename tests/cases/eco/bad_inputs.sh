@@ -58,6 +58,24 @@ link_design tiny
 write_db $scratch/base_merged/6_final.odb
 TCL
 
+# The stand-in with a long buffer chain, placed: the chain's last buffer stands beside r3's
+# load, and r1 and the chain's first buffer about 60 um from it
+mkdir -p "$scratch/base_chain"
+openroad -exit -no_init -no_splash > "$scratch/base_chain.log" 2>&1 <<TCL || { cat "$scratch/base_chain.log"; exit 1; }
+read_lef $kit/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $kit/asap7sc7p5t_28_\${vt}_1x_220121a.lef }
+read_verilog $cases/base_chain.v
+link_design tiny
+set block [ord::get_db_block]
+set dbu [\$block getDbUnitsPerMicron]
+foreach {name x y} {g1 50 20 r1\$_DFF_P_ 40 10 r3\$_DFF_P_ 100 20 c1 45 10 c2 200 10 c3 300 10 c4 300 60 c5 100 14 g3 300 100 g4 100 10} {
+  set inst [\$block findInst \$name]
+  \$inst setLocation [expr {\$x * \$dbu}] [expr {\$y * \$dbu}]
+  \$inst setPlacementStatus PLACED
+}
+write_db $scratch/base_chain/6_final.odb
+TCL
+
 # cone_copy NAME NETLIST [LIMIT [START]]
 cone_copy() {
   mkdir -p "$scratch/$1"
@@ -70,9 +88,10 @@ expect pass good "1 cells added, 1 removed" cone_copy good $cases/rev_good.v
 expect pass good_proved "2 of 3 endpoints proved unchanged" cone_copy good_again $cases/rev_good.v
 
 # The new gate reads the buffered copy of port c, never the port's own net.
+# reads_of [CASE]
 reads_of() {
   openroad -exit -no_init -no_splash <<TCL
-read_db $scratch/good/eco_1_cones.odb
+read_db $scratch/${1:-good}/eco_1_cones.odb
 foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [\$inst getITerms] {
     set net [\$iterm getNet]
@@ -89,6 +108,10 @@ expect pass merged_copy "0 new, 0 removed, 1 renamed, 0 merged" cone_copy merged
 expect pass merged_kept "1 new, 1 removed, 0 renamed, 2 merged copies" cone_copy merged_kept $cases/rev_merged_kept.v 150 \
   "$scratch/base_merged"
 expect pass merged_kept_proved "endpoints proved equal after the patch 5 of 5" cat "$scratch/merged_kept/reports/eco_cones.txt"
+# The start buffer that the search moves onto r1 reads r1 itself, 60 um off, and not the
+# chain's last buffer beside it, which is five stages and some 700 um of wire later.
+expect pass chain "1 removed, 0 renamed, 1 merged copies" cone_copy chain $cases/rev_chain.v 150 "$scratch/base_chain"
+expect pass chain_earliest "read g4/A q1" reads_of chain
 expect pass renamed_changed "1 new, 1 removed, 0 renamed" cone_copy renamed_changed $cases/rev_renamed_changed.v
 expect pass spare_released "spare spare_inv released onto spare_low" cone_copy spare_released $cases/rev_spare.v 150 \
   "$scratch/base_spare"
