@@ -142,8 +142,8 @@ reason = "only ID has bits above 23, and its top byte, 0x44, holds 0 in these si
 start = "build/rev1/leery_dla/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The cone copy's 50 new flops join the clock tree, and it removes 10 cells of revision 1's
-# read-data logic, as eco_compare lists them in run 43 (revision 1's top on the RTL of
-# bd8f2a0), and one merged copy of the column reset registers with its output inverter.
+# read-data logic, one merged copy of the column reset registers with its output inverter,
+# and revision 1's repeater of the reset of lanes 3 and 7.
 except = [
   "u_cdc.held_lane_flags[0]$_DFF_P_", "u_cdc.held_lane_flags[10]$_DFF_P_",
   "u_cdc.held_lane_flags[11]$_DFF_P_", "u_cdc.held_lane_flags[12]$_DFF_P_",
@@ -171,9 +171,9 @@ except = [
   "u_regs.lane_flags[8]$_SDFF_PN0_", "u_regs.lane_flags[9]$_SDFF_PN0_",
   "u_regs.write_lanes$_SDFF_PN0_", "_24718_", "_24719_", "_24759_", "_24786_", "_24787_",
   "_24788_", "_24789_", "_24790_", "_24791_", "_24792_",
-  "column_rst_n[3]$_DFF_P_", "column_rst_n[0]$_DFF_P_", "_15647_"
+  "column_rst_n[3]$_DFF_P_", "column_rst_n[0]$_DFF_P_", "_15647_", "rev1_eco_repeater_0"
 ]
-reason = "the 49 flops are LANE_FLAGS (u_regs.lane_flags), its write strobe (u_regs.write_lanes), and the pending and held words that carry the lane flags across (u_cdc.pending_lane_flags, u_cdc.held_lane_flags), each on the nearest leaf buffer of its clock and in the nearest scan chain of its domain; the 10 removed cells are gates of revision 1's read-data logic (an AO22, three AO21, four AND2, an OA21 and an inverter), which the cone copy replaces with revision 2's mapping of the same endpoints; column_rst_n[3] is the copy of the equal column reset registers that the revision's synthesis keeps where revision 1 kept column_rst_n[0], so the cone copy adds it beside lanes 3 and 7 and removes column_rst_n[0] with its output inverter _15647_"
+reason = "the 49 flops are LANE_FLAGS (u_regs.lane_flags), its write strobe (u_regs.write_lanes), and the pending and held words that carry the lane flags across (u_cdc.pending_lane_flags, u_cdc.held_lane_flags), each on the nearest leaf buffer of its clock and in the nearest scan chain of its domain; the 10 removed cells are gates of revision 1's read-data logic (an AO22, three AO21, four AND2, an OA21 and an inverter), which the cone copy replaces with revision 2's mapping of the same endpoints; column_rst_n[3] is the copy of the equal column reset registers that the revision's synthesis keeps where revision 1 kept column_rst_n[0], so the cone copy adds it beside lanes 3 and 7 and removes column_rst_n[0] with its output inverter _15647_; rev1_eco_repeater_0 is revision 1's repeater of lanes 3 and 7's reset from core_rst_n_q's tree, which the cone copy sweeps when it moves those lanes onto column_rst_n[3]"
 
 # At most 1% of the top's instances may move: 32,387 cells in revision 1's top of run 35, fill
 # and taps left out as the placement stage counts them, gives 323.

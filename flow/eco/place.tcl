@@ -429,6 +429,8 @@ if {![file exists $moved_file]} {
   }
 }
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# Repeaters carry their revision's name, so that a later revision's are never taken for them.
+set repeater_prefix [file tail [file dirname [file normalize $out]]]_eco_repeater
 set slew_limit [expr {0.85 * 320.0}]
 set repeaters 0
 foreach group $moved_groups {
@@ -439,11 +441,11 @@ foreach group $moved_groups {
   estimate_parasitics -placement
   set now [tcl::mathfunc::max {*}[lmap iterm $iterms {pin_arrival $iterm}]]
   set index $repeaters
-  while {[$block findInst eco_repeater_$index] ne "NULL" || [$block findNet eco_repeater_net_$index] ne "NULL"} {
+  while {[$block findInst ${repeater_prefix}_$index] ne "NULL" || [$block findNet ${repeater_prefix}_net_$index] ne "NULL"} {
     incr index
   }
-  set repeater [odb::dbInst_create $block $repeater_master eco_repeater_$index]
-  set repeater_net [odb::dbNet_create $block eco_repeater_net_$index]
+  set repeater [odb::dbInst_create $block $repeater_master ${repeater_prefix}_$index]
+  set repeater_net [odb::dbNet_create $block ${repeater_prefix}_net_$index]
   [$repeater findITerm Y] connect $repeater_net
   foreach iterm $iterms {
     $iterm disconnect
