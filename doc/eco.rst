@@ -49,8 +49,10 @@ stage           script                  work
                                         of a leaf buffer of their clock, a new driver for a
                                         start net that the patch loads four times or more,
                                         legalised with every start cell locked, new flops
-                                        onto the nearest leaf of their clock, timing repair
-                                        of the new cells and nets
+                                        onto the nearest leaf of their clock, far inputs
+                                        onto the copy with the earliest arrival, repeaters
+                                        for far moved start pins, timing repair of the new
+                                        cells and nets
 ``eco_3_flops`` ``flow/eco/flops.tcl``  new flops into the nearest chain of their domain,
                                         with the scan enable of the flop they go ahead of,
                                         hold cells on stitched shift paths short of margin
@@ -86,9 +88,9 @@ revision's copies and wire them as the revision does. Where a class of equal
 registers keeps one of them under its name in both netlists, a copy that the
 revision lacks is removed and one that it adds becomes a new flop beside its
 loads. A copy renamed in place would drive the other column's lanes from where
-it stands: revision 1's renamed ``column_rst_n[3]`` fed lanes 1 and 5 over
-300 um (-272 ps on the placement estimate). A class with no register kept in
-both (a register named afresh) is paired by name as above. For the endpoints that differ, bit-parallel
+it stands: renamed, revision 1's ``column_rst_n[3]`` would feed lanes 1 and 5
+from beside lanes 3 and 7, 300 um away. A class with no register kept in both
+(a register named afresh) is paired by name as above. For the endpoints that differ, bit-parallel
 simulation looks for a database net whose loads towards them can take either
 a revision net or the old net qualified by one gate of two revision nets, and
 ABC proves each proposal before it is taken. Counter-examples come with
@@ -101,20 +103,41 @@ load are swept.
 
 A revision net has many copies in the database (a port and its input buffer,
 a net and its repeaters). A new gate reads a port through its input buffer,
-never from the port's own net, and a gate that would read an input from
-farther than 30 um takes the nearest copy instead. Revision 1's AND4 had read
-``ahb_haddr[2]`` from its input buffer at the die's south edge, 150 um away,
-with 409 ps of slew at SS. A start cell's input that the search moves to
-another net takes the nearest copy in the same way, measured from the pin:
-revision 1's lanes 3 and 7 take ``core_rst_n_q``'s reset from a buffer of its
-tree beside them, where its first inverter had driven them at 523 ps of slew.
-After placement, the placement stage does the same for a new cell whose input
-net has no start pin within 30 um: it reads the copy in that net's buffer tree
-nearest to it. Lane 0 blocks metal 1 to 6, so a wire from the south channel
-to the spine is routed round it at one and a half to two times the length
-that the placement estimate takes, and run 43's revision 2 left four such
-pins over the slew limit (806 ps at worst). A new flop's scan enable is the one of the flop
-that it is stitched ahead of, a leaf of the enable's buffer tree.
+never from the port's own net. A gate that would read an input from farther
+than 30 um, and a start cell's input that the search moves to another net,
+take another copy of that net: the one with the earliest estimated arrival at
+the pin among the copies whose driver stands within 110 um of it, or the
+nearest copy when none does. The estimate counts 25 ps for each gate behind
+the copy, back to the registers and ports of its cone, and 0.43 ps/um plus
+0.0015 ps/um² for each wire between them, the quadratic term being the wire's
+own resistance. These figures fit the top's placement estimate at SS for a
+pair of lane pins driven from 30 to 340 um away, and 110 um is about as far as
+a BUFx3 drives them within the 272 ps of slew that ECO repair keeps. Distance
+alone is not enough, because the nearest copy can be the last of a long buffer
+chain. For example, revision 2's synthesis gives lanes 0 and 4 their reset
+from ``core_rst_n_q``, which stands at the spine's east end, and the copy of it
+nearest to those lanes is the eighth stage of its buffer chain along the
+spine. By arrival they take the seventh, about 45 um farther off and 29 ps
+earlier on the placement estimate.
+
+After placement, the placement stage makes the same choice on its own timing
+for a new cell whose input net has no start pin within 30 um. Among the copies
+in that net's buffer tree within 110 um, it takes the one whose nearest start
+pin has the earliest arrival on the placement estimate, plus the same wire
+estimate from there. Lane 0 blocks metal 1 to 6, so a wire from the south
+channel to the spine is routed round it at one and a half to two times the
+length that the placement estimate takes. A start pin that the cone copy moved
+onto a net whose start pins all stand farther than 30 um away reads that net
+through a new BUFx12f repeater, placed three quarters of the way from one of
+the net's copies to the pins, when the placement estimate then gives the pins
+an arrival at least one stage (25 ps) earlier. Moved pins of one net within
+110 um of each other share a repeater. Each copy in the net's buffer tree
+within 440 um is tried, and a trial that takes the pins or the repeater's
+input past 272 ps of slew is not used. The repeater is needed because repair
+may not rebuffer a net that reaches start cells. Revision 1's lanes 3 and 7
+and revision 2's lanes 0 and 4 take their reset through such a repeater. A new
+flop's scan enable is the one of the flop that it is stitched ahead of, a leaf
+of the enable's buffer tree.
 
 Revision 2's RTL is written for a small patch. The read data of the earlier
 revisions, the load term of LANE_FLAGS and the flags shown are kept nets, so
@@ -164,15 +187,9 @@ copy of the driving gate on the same inputs, which adds no stage, or a buffer
 after a driving flop or after a spare whose loads are all new. Revision 2's
 held and pending words read ``report_send``'s decode from sixteen and seventeen
 new cells; on the start AND5 and NOR2 of that decode they reached 697 and 644
-ps of slew at SS, and repair, barred from them, saw -545 ps. With copies of the
-two gates and of three repeaters and one buffer after ``arith_report``,
-repair ends on the base's own -15 ps of the placement estimate (the reset
-synchroniser's input, which sign-off's extracted timing meets). Revision 1
-has no start net with four new loads and no new flop beyond 20 um of a leaf
-buffer (its one new flop stands 7.6 um from its buffer), and its placement
-databases were byte-identical before and after these changes; its top's
-flops stage now puts one hold cell before ``u_cdc.fifo_mem[58]``, whose
-shift path the estimate gives -6.1 ps (run 35 routed it at +3.5 ps).
+ps of slew at SS, and repair, barred from them, saw -545 ps. Revision 1 has
+no start net with four new loads and no new flop beyond 20 um of a leaf
+buffer.
 
 Checking a revision
 -------------------
@@ -195,100 +212,68 @@ The cone copy's own failures are tested on small netlists by
 with no scan twin, a new port, a loop, a garbled netlist and a missing one
 must each stop the stage with its message, a renamed register must keep
 its flop only while its next state proves equal, a register replaced by an
-equal copy of another name must stay, and a new gate must read a port through
-its input buffer.
+equal copy of another name must stay, a new gate must read a port through
+its input buffer, and a start gate that the search moves onto a merged
+register must read that register, 60 um off, rather than the last of its five
+buffers, which stands beside the gate at the end of some 550 um of wire.
 
 Results
 -------
 
-The figures below come from run 35, the ECO runs on the base databases of
-run 34 (see the runs index), and are sign-off's unless named. The lane's
-revision 1 is two new cells and one spare: an OA21 qualifies one input of
-the tie comparator with the mode and the quotient's parity (``tie &
+The figures below are sign-off's in run 45 (see the runs index), unless
+named, for each revision as built from the base of run 44. Setup and hold
+TNS are 0 wherever the WNS is positive.
+
+The lane's revision 1 is two new cells and one spare. An OA21 qualifies one
+input of the tie comparator with the mode and the quotient's parity (``tie &
 (half_up | quotient_lsb)``), the spare XOR2 gives the parity, and a NOR2
 takes the new illegal rule, which leaves one OAI21 without a load. The mode
 register stays the database's ``cmd_op_q[4]``, so the lane gets no new flop
-and its chains are unchanged. The path through the new OA21 into
-``round_tie_q`` has 194.7 ps of setup slack at SS in the final stage's
-extracted timing, and twelve flavour swaps took the lane's worst path from
--6 ps back to +12.2 ps.
+and its chains are unchanged. Eleven flavour swaps hold the lane's worst
+setup path at +12.2 ps at SS.
 
 The top's revision 1 is patched at the register block. The CTRL.ROUND_EVEN
 flop (named ``push_word[4]`` by synthesis) joins the nearest ``fabric_clk``
-leaf and scan chain 115 ahead of ``u_cdc.fifo_mem[58]``, whose scan enable
-it shares, and an AO221 with four spares puts it into the FIFO word in place
-of ``ahb_hwdata[4]``.
+leaf and scan chain 115 ahead of ``u_regs.done_count[1]``, whose scan
+enable it shares, and the command FIFO's word takes it in place of
+``ahb_hwdata[4]``. The cone copy also adds ``column_rst_n[1]`` and removes
+``column_rst_n[3]`` with its inverter (see Cone copy), and lanes 3 and 7 read
+their reset through the repeater ``rev1_eco_repeater_0``.
 
-=========================== ========================== ==========================
-figure                      lane, revision 1           top, revision 1
-=========================== ========================== ==========================
-cells added                 2                          5 (1 flop)
-cells removed               1                          0
-spares used                 1                          6
-cells moved                 0 of 46,070                0 of 32,382
-nets rerouted or new        44                         135
-setup WNS at SS             +12.2 ps                   +18.7 ps
-hold WNS at FF              +9.5 ps                    +6.6 ps
-static IR drop, VDD         0.41%                      2.38%
-DRC, LVS                    0, pass                    0, pass
-sign-off                    SIGNOFF PASS (29 checks)   SIGNOFF PASS (30 checks)
-=========================== ========================== ==========================
+Revision 2's top adds the 48 lane-flag registers and the LANE_FLAGS write
+strobe, their next state and the read data, and the merged reset copy
+``column_rst_n[3]``, whose lanes it moves off revision 1's repeater. Lanes 0
+and 4 read ``core_rst_n_q`` through the repeater ``rev2_eco_repeater_0``.
 
-Setup and hold TNS are 0 wherever the WNS is positive. The base of run 34
-read +12.2 ps and +9.9 ps in the lane and +19.0 ps and +6.5 ps at the top,
-so neither level of revision 1 loses slack beyond 0.4 ps. Flat timing of
-revision 1's top with its lane reads +12.2 ps of setup and +16.9 ps of hold
-at SS, and +6.6 ps of hold at FF, with clock insertion 530.0 ps and skew
-86.0 ps. Both tops' ECO routing stopped once on ``DRT-1231`` at a spare
-flop's scan enable, a pin that the ECO had not touched, and routed clean on
-the second try.
+=========================== ====================== ====================== ======================
+figure                      lane, revision 1       top, revision 1        top, revision 2
+=========================== ====================== ====================== ======================
+cells added                 2                      6 (2 flops)            208 (50 flops)
+cells removed               1                      2                      13
+spares used                 1                      3                      9
+cells moved                 0 of 46,070            0 of 32,971            0 of 32,975
+nets rerouted or new        44                     145                    562
+setup WNS at SS             +12.2 ps               +37.8 ps               +38.6 ps
+hold WNS at FF              +9.5 ps                +6.2 ps                +6.5 ps
+static IR drop, VDD / VSS   0.41% / 0.40%          1.62% / 1.91%          1.62% / 1.91%
+flat timing, SS setup       (lane's own)           +12.2 ps               +12.2 ps
+DRC, LVS                    0, pass                0, pass                0, pass
+sign-off                    SIGNOFF PASS (29)      SIGNOFF PASS (30)      SIGNOFF OPEN (29 passed,
+                                                                          cell goal open)
+=========================== ====================== ====================== ======================
 
-Revision 2's cone copy on revision 1's top adds
-184 cells (49 flops), against the goal of 150, with 9 spares used and 12
-cells removed. The 48 registers of the lane flags cost one flop each, and
-their next state and the read data about 2.8 gates a bit, because the
-revision's mapping keeps the QN-only flops' inversions and the search finds
-the read-data bits but not cheaper forms of the new registers' cones. The
-placement stage then stopped, in a trial from the first build of revision
-1's top: repair timing saw -545 ps at SS on the
-placement estimate into ``pending_lane_flags``, whose sources are the eight
-lanes' status registers along the spine, and its first rebuffering move
-reached a locked start cell (``ODB-0370``). Ways to the goal that were not
-tried: the held word on a clock gate of its own, as the FIFO entries are,
-which would save about sixteen cells, and new flops that store the inverse
-where their output is used inverted. (Repair that may buffer the new nets
-only came in ``f14d5ef``.)
+Flat timing of each top with revision 1's lane passes in both modes at SS
+and FF; its worst setup at SS is the lane's own +12.2 ps, and the clock
+insertion and skew over both levels read 540.1 ps and 91.2 ps for both
+tops. Revision 1's top reads 1.0 ps less setup at SS than in run 44, on the
+base's egress path from ``u_egress.spare_valid`` to ``m_axis_tdata[27]``,
+whose cells the ECO does not change; the difference was not traced.
 
-In run 37, the release run on ``79674bc``, both revisions were built on
-that run's own base (R022). Revision 1 came out as in run 35 in the lane,
-and at the top with one hold cell more (6 cells added, 0 moved of 32,472,
-137 nets); both levels read SIGNOFF PASS. Revision 2's top was routed with
-0 router and antenna violations and added 238 cells: the cone copy's 184, 8
-drivers of start nets, 45 buffers that ``repair_design`` put on 18 new nets
-for slew on the placement estimate, and 1 hold cell; 0 of 32,478 cells
-moved and 575 nets were rerouted or new. Its sign-off failed ``goals`` on
-the cell count and ``electrical`` on slew: the new INVx1 after the
-LANE_FLAGS write strobe drives 16 loads over 140 x 155 um, two of them
-spares that the patch uses, so that the placement stage held its net through
-repair as it holds every net that reaches a start cell, and the copies of
-start drivers, which stood among their loads, drew the start nets that feed
-them out to 0.48 ns behind flops' QN. Since ``c0c7c68``, a new driver's net
-that reaches a start cell hands its new loads to a copy of the driver, and
-a load driver stands beside its source. On run 37's revision 2 cones this
-took the placement estimate from 94 pins over the slew limit (worst 1.19
-ns) to 9 (worst 0.45 ns, on two start nets that each gain one far new
-load). Since ``fe9dc66``, a start net that its placed new loads take over
-the slew limit on the estimate feeds them from a load driver beside its
-source as well, and the estimate reads no violation (234 new cells placed,
-38 of them from repair). Revision 1's placement databases are unchanged
-byte for byte by both; revision 2 has not been signed off with them.
-
-With the top's RTL of ``bd8f2a0``, run 44 built both revisions on its own
-base (R025). Revision 1 adds 6 cells and removes 2 at the top (the merged
-reset copy and its inverter), with 0 moved, and reads SIGNOFF PASS at both
-levels. Revision 2's top adds 208 cells: the cone copy's 175 (50 flops), 9
-load drivers, 20 repair buffers and 4 hold cells, with 12 removed and 0 of
-32,975 moved. Its sign-off reads SIGNOFF OPEN, with every check passing but
-the cell goal, and no pin is over the slew limit. The project's flat timing
-misses setup by 15.1 ps at SS from ``core_rst_n_q`` into lanes 0 and 4, whose
-reset inputs the cone copy moved onto the far end of that register's tree.
+Revision 2 misses the cell goal of 150. The 48 registers of the lane flags
+cost one flop each, and their next state and the read data about 2.8 gates
+a bit, because the revision's mapping keeps the QN-only flops' inversions
+and the search finds the read-data bits but not cheaper forms of the new
+registers' cones. Ways to the goal that were not tried: the held word on a
+clock gate of its own, as the FIFO entries are, which would save about
+sixteen cells, and new flops that store the inverse where their output is
+used inverted.

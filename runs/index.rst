@@ -118,6 +118,12 @@ run commit  level     stage reached WNS (ps) TNS (ps) hold   overflow DRC area (
 44a feb7957 dla_lane  ECO, sign-off +12.2    0        +9.5   0        0   5,843 (64.5%) R025 merged
 44b c80e0b9 leery_dla ECO, sign-off +38.8    0        +6.2   0        0   5,662 (76.3%) R025 merged
 44c f716e1e leery_dla ECO, sign-off +14.9    0        +6.5   0        0   5,698 (76.4%) R025 merged
+45l 9eac407 dla_lane  GDS, sign-off +12.2    0        +9.9   0        0   5,843 (64.5%) R026 arrival
+45  9eac407 leery_dla GDS, sign-off +38.5    0        +6.5   0        0   5,662 (76.3%) R026 arrival
+45f 9eac407 both      flat timing   +12.2    0        +6.5                              R026 arrival
+45a 9eac407 dla_lane  ECO, sign-off +12.2    0        +9.5   0        0   5,843 (64.5%) R026 arrival
+45b 9eac407 leery_dla ECO, sign-off +37.8    0        +6.2   0        0   5,662 (76.3%) R026 arrival
+45c 9eac407 leery_dla ECO, sign-off +38.6    0        +6.5   0        0   5,699 (76.4%) R026 arrival
 === ======= ========= ============= ======== ======== ====== ======== === ============= ===============
 
 Run 39 is ``RECORD=1 make -k -j2 signoff NUM_THREADS=8`` from an empty
@@ -151,6 +157,16 @@ names the commit of its verdict. Rows 44a and 44b are revision 1's lane and
 top, SIGNOFF PASS, with their flat timing passing; row 44c is revision 2's
 top, SIGNOFF OPEN on the cell goal alone, whose flat timing failed setup at
 SS by 15.1 ps on lanes 0 and 4's reset (the row gives sign-off's +14.9 ps).
+
+Run 45 goes on in the same folder on ``9eac407`` (R026), with the ECO copy
+choice and repeaters of ``82505b1``. The base's databases are run 44's,
+since their inputs kept their content; rows 45l, 45 and 45f are its
+sign-off and flat timing run again. ``make -k -j2 rev2-leery_dla-gds``
+built revision 1's top and revision 2's top again (revision 1's lane came
+out byte-identical), and each part of the sign-off script was run by hand
+with ``RECORD=1``. Rows 45a and 45b are revision 1's lane and top, row 45c
+revision 2's top, SIGNOFF OPEN on the cell goal alone, whose flat timing
+passes in both modes at SS and FF.
 
 Runs 15, 15b and 16 ran the post-route repair stage by hand on the routed
 databases of runs 9 and 14, and their figures are the flow's own on

@@ -66,32 +66,32 @@ leery_dla,wire_length_um,639379
 leery_dla_rev1,bench_add_rows_per_cycle,7.73
 leery_dla_rev1,bench_div_cycles_per_row,86
 leery_dla_rev1,bench_mulr_cycles_per_row,86
-leery_dla_rev1,cell_area_um2,5662.07
+leery_dla_rev1,cell_area_um2,5662.27
 leery_dla_rev1,core_area_um2,200572
 leery_dla_rev1,die_area_um2,201510
 leery_dla_rev1,excepted_endpoints,568
 leery_dla_rev1,exceptions,18
-leery_dla_rev1,hold_slack_ns,0.006178
+leery_dla_rev1,hold_slack_ns,0.006158
 leery_dla_rev1,max_delays_ns,3.5
 leery_dla_rev1,period_ns,1
 leery_dla_rev1,power_mw,306.241
-leery_dla_rev1,setup_slack_ns,0.038791
+leery_dla_rev1,setup_slack_ns,0.037839
 leery_dla_rev1,synth_cells,18153
 leery_dla_rev1,timed_endpoints,35607
-leery_dla_rev1,wire_length_um,639619
+leery_dla_rev1,wire_length_um,639728
 leery_dla_rev2,bench_add_rows_per_cycle,7.73
 leery_dla_rev2,bench_div_cycles_per_row,86
 leery_dla_rev2,bench_mulr_cycles_per_row,86
-leery_dla_rev2,cell_area_um2,5697.91
+leery_dla_rev2,cell_area_um2,5698.72
 leery_dla_rev2,core_area_um2,200572
 leery_dla_rev2,die_area_um2,201510
 leery_dla_rev2,excepted_endpoints,696
 leery_dla_rev2,exceptions,18
-leery_dla_rev2,hold_slack_ns,0.006494
+leery_dla_rev2,hold_slack_ns,0.006473
 leery_dla_rev2,max_delays_ns,3.5
 leery_dla_rev2,period_ns,1
-leery_dla_rev2,power_mw,306.309
-leery_dla_rev2,setup_slack_ns,0.014859
+leery_dla_rev2,power_mw,306.312
+leery_dla_rev2,setup_slack_ns,0.038613
 leery_dla_rev2,synth_cells,20023
 leery_dla_rev2,timed_endpoints,35803
-leery_dla_rev2,wire_length_um,646997
+leery_dla_rev2,wire_length_um,648272

@@ -109,7 +109,7 @@ expect pass merged_kept "1 new, 1 removed, 0 renamed, 2 merged copies" cone_copy
   "$scratch/base_merged"
 expect pass merged_kept_proved "endpoints proved equal after the patch 5 of 5" cat "$scratch/merged_kept/reports/eco_cones.txt"
 # The start buffer that the search moves onto r1 reads r1 itself, 60 um off, and not the
-# chain's last buffer beside it, which is five stages and some 700 um of wire later.
+# chain's last buffer beside it, which is five stages and some 550 um of wire later.
 expect pass chain "1 removed, 0 renamed, 1 merged copies" cone_copy chain $cases/rev_chain.v 150 "$scratch/base_chain"
 expect pass chain_earliest "read g4/A q1" reads_of chain
 expect pass renamed_changed "1 new, 1 removed, 0 renamed" cone_copy renamed_changed $cases/rev_renamed_changed.v
